@@ -1,0 +1,296 @@
+Microburst-SRE interface
+========================
+
+This document gives what is seen at the ports and the ring registers of ``microburst``, fully enough to verify the
+block from outside. The function behind it is in *Microburst-SRE specification*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - south
+     - core clock, 106 MHz (9.434 ns)
+   * - ``rst_n``
+     - in
+     - async
+     - south
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     -
+     - south
+     - ring clock, 12.5 MHz (80 ns), asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - async
+     - south
+     - ring reset, active low
+   * - ``pix_in_data[15:0]``, ``pix_in_valid``, ``pix_in_sof``
+     - in
+     - ``clk``
+     - west
+     - input pixel stream; bits 15 and 14 are ignored
+   * - ``pix_in_ready``
+     - out
+     - ``clk``
+     - west
+     - the engine takes a pixel in every cycle where valid and ready are high
+   * - ``pix_out_data[15:0]``, ``pix_out_valid``, ``pix_out_sof``
+     - out
+     - ``clk``
+     - east
+     - output image stream, unsigned 14.2
+   * - ``pix_out_ready``
+     - in
+     - ``clk``
+     - east
+     - the receiver takes a pixel in every cycle where valid and ready are high
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_in_sof``
+     - in
+     - ``ring_clk``
+     - south
+     - ring beats from the previous node
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``, ``ring_out_sof``
+     - out
+     - ``ring_clk``
+     - south
+     - ring beats to the next node
+   * - ``test_mode``
+     - in
+     - static
+     - south
+     - 1 in scan; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - south
+     - 1 while shifting; also the test enable of the clock gates
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``, chain 7 ``ring_clk``
+     - south
+     - eight scan chains
+   * - ``bist_mode``
+     - in
+     - static
+     - south
+     - memory BIST mode; changes only while ``rst_n`` is low
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - ``clk``
+     - south
+     - BIST finished, and any memory failed
+
+Every data output comes from a flop, and every data input goes to a flop first. Both streams follow the usual
+valid and ready rules: valid and data hold until a transfer, and ready may change at any time.
+
+Pixel input
+-----------
+
+Frames are 160 by 120 pixels in raster order. The pixel with ``pix_in_sof`` high is row 0, column 0 of a new frame.
+Pixels before the first ``pix_in_sof`` after reset, and pixels after the 19,200th of a frame, are taken and
+dropped. A start of frame in the middle of a frame abandons the rest of the old one. The engine takes pixels at up
+to one a cycle while it is idle or between bursts. During a burst it holds ``pix_in_ready`` low only when the ROI of
+the next frame would overwrite a frame-buffer word that the scatter has not read yet.
+
+Pixel output
+------------
+
+After the last frame of a burst, the 9,216 points of the grid come out in raster order, ``pix_out_sof`` on the first.
+Each point is ``floor(4 * value sum / weight sum)``, or 0 where no tap reached it. A low ``pix_out_ready`` holds the
+stream for as long as it lasts, and no point is lost.
+
+Ring
+----
+
+The ring carries frames of four beats, each beat one ``ring_clk`` cycle with ``ring_in_valid`` high. Gaps between
+beats are allowed. ``ring_in_sof`` marks beat 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - content
+   * - 0
+     - ``[7:4]``, ``[3:0]``
+     - node number, command: 1 write, 2 read
+   * - 1
+     - ``[7:0]``
+     - register address
+   * - 2
+     - ``[7:0]``
+     - data bits 15 to 8
+   * - 3
+     - ``[7:0]``
+     - data bits 7 to 0
+
+The node of this block has number 5. It forwards every beat one ``ring_clk`` cycle later, with valid and sof, and
+changes only frames of its own number:
+
+* a write (command 1) is forwarded with command 9 and takes effect when beat 3 arrives,
+* a read (command 2) is forwarded with command 10, and beats 2 and 3 carry the register's value as it stood when
+  beat 1 (the address) arrived, so a read is never torn.
+
+Frames for other nodes, and frames with other commands, pass unchanged. A frame that a new ``ring_in_sof`` cuts short
+is dropped: a write in it takes no effect. Beats that arrive without a start of frame since the node became ready are
+passed unchanged. Reads of an unknown address return 0, and writes to an unknown or read-only address are ignored.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x00
+     - CTRL
+     - read, write
+     - ``[15]`` ARM, ``[4:0]`` BURST_LEN
+     - ARM 0, BURST_LEN 4
+   * - 0x01
+     - STATUS
+     - read
+     - ``[8]`` PENDING, ``[7:4]`` FRAME, ``[3]`` BIST_FAIL, ``[2]`` BIST_DONE, ``[1]`` READY, ``[0]`` BUSY
+     - 0
+   * - 0x02
+     - SHIFT_X
+     - read
+     - horizontal shift of the last registered frame, sixteenths of a pixel, 11 bits signed, sign-extended
+     - 0
+   * - 0x03
+     - SHIFT_Y
+     - read
+     - vertical shift, as captured by the last read of SHIFT_X
+     - 0
+   * - 0x04
+     - PEAK_X
+     - read
+     - correlation peak of the x axis, 12 bits signed, as captured by the last read of SHIFT_X
+     - 0
+   * - 0x05
+     - PEAK_Y
+     - read
+     - correlation peak of the y axis, as captured by the last read of SHIFT_X
+     - 0
+   * - 0x06
+     - SCATTER_CYCLES
+     - read
+     - cycles of the last frame's scatter, from its first ROI pixel to its last, plus 2; saturates at 0xFFFF
+     - 0
+   * - 0x07
+     - BIST_FLAGS
+     - read
+     - ``[11:0]`` per-memory BIST failure: banks 0 to 8, frame buffer, projection memory, transform memory
+     - 0
+   * - 0x08
+     - APPLIED
+     - read
+     - the configuration in force in the core, laid out as CTRL
+     - ARM 0, BURST_LEN 4
+   * - 0x09
+     - FRAME_COUNT
+     - read
+     - starts of frame taken since the core reset, 16 bits, wrapping
+     - 0
+
+A BURST_LEN written below 4 becomes 4, and one above 16 becomes 16. STATUS bits: BUSY is high while a burst or its
+readout runs, READY once the clear pass after reset is done, FRAME is the index within the burst of the last
+registered frame, PENDING while a written configuration waits in the core. The x and y results of one frame take
+two reads, so a read of SHIFT_X captures SHIFT_Y, PEAK_X and PEAK_Y from the same status transfer, and the reads of
+0x03 to 0x05 return those captured values. The host reads SHIFT_X first.
+
+Configuration and status transfers
+----------------------------------
+
+The ring registers live in the ``ring_clk`` domain. Writes to CTRL are sent to the core as a held bundle with a
+request, and the core takes them into a pending register at once and applies them only while it is idle, that is
+between bursts. The last configuration written before the core becomes idle is the one applied. The core sends its
+status, results and applied configuration back the same way, continuously, so a register reflects the core within
+about 16 ``ring_clk`` cycles. ARM set to 1 makes the engine start a burst of BURST_LEN frames at the next start of
+frame, and again after each readout while ARM stays 1. ARM set to 0 lets the burst in progress finish.
+
+Resets
+------
+
+Each reset is asynchronous in assertion and released on the second edge of its clock by its own synchronizer. Both
+clocks must run while either reset is low. Each reset must stay low for at least 4 ``ring_clk`` cycles (320 ns),
+long enough for the other domain to see it through two synchronizer stages. While a domain is in reset, its ports
+take no transfer: ``pix_in_ready`` and ``pix_out_valid`` are low during the core reset, and ``ring_out_valid`` is low
+during the ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` alone
+     - The burst is aborted and the grid is cleared again. The pending configuration is dropped. When the reset ends
+       the core takes the configuration from CTRL, which the ring sends as soon as it sees the reset end. The ring
+       registers keep their values, and status reads show the core's reset state until then.
+   * - ``ring_rst_n`` alone
+     - CTRL returns to its reset value and ``ring_out_valid`` falls. The core keeps its applied configuration and its
+       burst, drops any configuration pending from the ring, and when the ring reset ends sends its applied
+       configuration back into CTRL. A frame that starts before the 34th rising edge of ``ring_clk`` after
+       ``ring_rst_n`` rises is passed on unchanged; from that edge on, frames are served.
+   * - both, overlapping
+     - If the core is in reset at any time between the start of the ring reset and the core's return of its
+       configuration, the ring registers win: CTRL keeps the value that the ring holds (its reset value, or a value
+       written after the ring became ready), and the core takes it when its own reset ends.
+
+None of these outcomes depends on the number of transfers that came before. The bundles carry no reset and change
+only while their handshake is idle, and each side sees the other side's reset through a synchronizer that is two
+cycles shorter than the request's, so a request that a reset cuts short is never taken.
+
+Memory BIST
+-----------
+
+``bist_mode`` is set while ``rst_n`` is low and held. When the reset ends, the controller runs March C- at speed over
+every memory (both ports of the two-port memories), in about 13,000 cycles, then raises ``bist_done`` and, if any
+word read back wrong, ``bist_fail``. BIST_FLAGS tells which memory failed. The pixel ports take no transfer in BIST
+mode.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - case
+     - outcome
+   * - bank word
+     - two pixels of a pair hit one grid point
+     - the second adds to the first's pending sum, so both taps count
+   * - frame-buffer word
+     - the next frame's ROI reaches a word the scatter has not read
+     - the read comes first and ``pix_in_ready`` falls until it has
+   * - frame-buffer port
+     - a scatter read and an ingest write in one cycle
+     - the read comes first and the write waits
+   * - CTRL
+     - a write during a burst
+     - pending until the burst and its readout end, then applied; a later write replaces it
+   * - CTRL
+     - a write during the core reset
+     - held by the ring and sent to the core when its reset ends
+   * - status registers
+     - a read while the core updates them
+     - the value is latched at the address beat; SHIFT_X captures the other results of the same frame
+   * - output stream
+     - ``pix_out_ready`` low in the middle of the readout
+     - the readout stalls back to its memory reads

@@ -1,0 +1,203 @@
+Microburst-SRE specification
+============================
+
+Microburst-SRE takes short bursts of thermal frames from the sensor front end, registers every frame of a burst
+against the first one and accumulates a region of interest of each frame onto a grid at twice the resolution. After
+the last frame of the burst it divides every grid point by its weight and streams the image out. The engine is one
+flat block, ``microburst``, in IHP SG13G2, with a core clock of 106 MHz (9.434 ns), a ring clock of 12.5 MHz and
+twelve SRAM macros. This document is the specification. The ports, registers and their ordering rules are in
+*Microburst-SRE interface*, the units and their internal interfaces in *Microburst-SRE units*.
+
+The reference model in ``model/`` implements every rule of this document bit for bit, and the RTL matches it.
+
+Frames and windows
+------------------
+
+A frame has 160 columns and 120 rows of 14-bit radiometric counts, sent in raster order. Bits 15 and 14 of every
+input pixel are ignored. Two regions of the frame are used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows
+     - columns
+     - use
+   * - projection window
+     - 28 to 91
+     - 48 to 111
+     - row and column sums for registration
+   * - region of interest (ROI)
+     - 36 to 83
+     - 56 to 103
+     - pixels accumulated onto the grid
+
+Within the window, row index ``r`` and column index ``c`` count from 0. Within the ROI, ``u`` is the column and
+``v`` the row, both from 0 to 47. The frame buffer holds the ROI four pixels a word: pixel ``(u, v)`` is in word
+``12 v + u / 4``, bits ``16 (u mod 4)`` upwards, zero-extended from 14 bits. The ROI takes words 0 to 575.
+
+Burst
+-----
+
+A burst has ``N`` frames, 4 to 16, set in the control register. Frame 0 is the reference: its spectra are stored and
+its shift is zero. Every later frame is registered against frame 0. Every frame of the burst, frame 0 included, is
+accumulated onto the grid with its own shift. After the last frame the grid is read out, divided and cleared.
+
+Registration
+------------
+
+Projections
+~~~~~~~~~~~
+
+For each frame the row sums ``S_row[r] = sum over c of p(r, c)`` and column sums ``S_col[c] = sum over r of p(r, c)``
+are formed over the window, 20 bits unsigned. The row sums give the vertical shift (y), the column sums the horizontal
+shift (x). Each axis is then processed alike, starting from its 64 sums ``s[k]``.
+
+Reduction to 12 bits
+~~~~~~~~~~~~~~~~~~~~
+
+1. ``mean = (sum of s[k]) >> 6``, the total being 26 bits.
+2. ``d[k] = s[k] - mean``, signed.
+3. ``m`` is the largest ``|d[k]|``. The block shift ``b`` is the smallest value from 0 to 10 for which
+   ``(m >> b) <= 2047``.
+4. ``x[k] = d[k] >>> b`` (arithmetic shift, rounding towards minus infinity), which lies in -2048 to 2047.
+5. Taper: ``y[k] = (x[k] * h[k] + 2048) >>> 12`` with the Hann table
+   ``h[k] = min(4095, floor(4096 * 0.5 * (1 - cos(2 pi k / 64)) + 0.5))``.
+
+The taper removes the jump between sample 63 and sample 0 that a scene with a gradient leaves after mean removal.
+Without it that jump dominates the spectrum and locks the correlation peak at zero shift.
+
+Transform
+~~~~~~~~~
+
+The 64-point transform is radix-2 decimation in time on 12-bit signed complex values. The input is loaded in
+bit-reversed order (sample ``k`` to position ``bitrev6(k)``) with a zero imaginary part. Stage ``s`` runs from 0 to
+5 with ``half = 2^s``. For every group start ``g`` (a multiple of ``2 half``) and every ``j`` below ``half``, the
+butterfly takes ``a = X[g + j]`` and ``b = X[g + j + half]`` with twiddle index ``t = j * (32 >> s)``:
+
+* ``pr = br * wr[t] - bi * wi[t]`` and ``pi = br * wi[t] + bi * wr[t]``, exact,
+* ``qr = (pr + 1024) >>> 11`` and ``qi = (pi + 1024) >>> 11``,
+* ``X[g + j] = sat12((a + q) >>> 1)`` and ``X[g + j + half] = sat12((a - q) >>> 1)``, for each of the real and
+  imaginary parts.
+
+``sat12`` limits to -2048 to 2047. The twiddles are ``wr[t] = floor(2047 cos(2 pi t / 64) + 0.5)`` and
+``wi[t] = floor(-2047 sin(2 pi t / 64) + 0.5)`` for the forward transform. The inverse transform uses the same
+procedure with ``wi[t]`` negated. Both scale by one half at each stage, so the output is the transform divided by 64.
+
+Cross-power spectrum
+~~~~~~~~~~~~~~~~~~~~
+
+For bin ``k`` with the current spectrum ``F`` and the reference spectrum ``R``:
+
+* ``cr = Fr * Rr + Fi * Ri`` and ``ci = Fi * Rr - Fr * Ri``, exact (25 bits signed).
+* The product is normalized to unit magnitude by 12 CORDIC steps. If ``cr`` and ``ci`` are both zero the result is
+  zero. Otherwise ``(x, y) = (cr, ci)`` and ``(ux, uy) = (1240, 0)``, and if ``x < 0`` both become their negatives
+  (``(x, y) = (-x, -y)`` and ``ux = -1240``). Then for ``i`` from 0 to 11, with ``>>>`` the arithmetic shift::
+
+      if y >= 0:  x, y   = x + (y >>> i),  y - (x >>> i)
+                  ux, uy = ux - (uy >>> i), uy + (ux >>> i)
+      else:       x, y   = x - (y >>> i),  y + (x >>> i)
+                  ux, uy = ux + (uy >>> i), uy - (ux >>> i)
+
+  Each pair is updated from its old values. The result is ``(sat12(ux), sat12(uy))``, a vector of magnitude about
+  2042 (1240 times the CORDIC gain of 1.6468) in the direction of the product. ``x`` and ``y`` need 27 bits.
+
+The normalized spectrum is inverse transformed. Its real parts ``c[n]``, ``n`` from 0 to 63, form the correlation.
+
+Peak and sub-pixel fit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The peak ``n0`` is the index of the largest ``c[n]``, the lowest index on a tie. With its circular neighbours
+``cm = c[(n0 - 1) mod 64]``, ``c0 = c[n0]`` and ``cp = c[(n0 + 1) mod 64]``:
+
+* ``den = 2 c0 - cm - cp`` (never negative) and ``num = 8 (cp - cm)``,
+* the fraction in sixteenths is ``f = 0`` when ``den`` is 0, else ``f = sign(num) * floor((2 |num| + den) / (2 den))``,
+  which lies in -8 to 8,
+* the integer shift is ``n0`` when ``n0 < 32`` and ``n0 - 64`` otherwise,
+* the shift is ``16 * integer shift + f``, in sixteenths of a pixel, from -520 to 504 (11 bits signed).
+
+A positive shift means that the scene moved towards higher column (x) or row (y) indices since frame 0. A flat
+scene has all bins zero, so the correlation is zero, the peak is at 0 and the shift is zero. The peak value reported
+on the ring is ``c0``. Frame 0 reports shift 0 and peak value 0.
+
+Scatter
+-------
+
+ROI pixel ``(u, v)`` with value ``p`` of a frame with shift ``(sx, sy)`` lies at grid coordinate ``2 u - sx / 8`` in
+grid pixels. In eighths of a grid pixel:
+
+* ``hx8 = 16 u - sx`` and ``hy8 = 16 v - sy``,
+* the base point is ``bx = floor((hx8 + 4) / 8)`` and ``by = floor((hy8 + 4) / 8)``,
+* the phase is ``px = hx8 - 8 bx`` and ``py = hy8 - 8 by``, from -4 to 3.
+
+The footprint has nine taps at ``(bx + i, by + j)`` for ``i`` and ``j`` in -1, 0 and 1. The per-axis weight is
+``w(d8) = floor((124 - 10 d8) / 8)`` for a distance ``d8 <= 12`` in eighths, else 0, a tent of radius 1.5 grid pixels
+scaled to 15. Its table by phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - -4
+     - -3
+     - -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 3
+   * - tap -1, ``w(8 + p)``
+     - 10
+     - 9
+     - 8
+     - 6
+     - 5
+     - 4
+     - 3
+     - 1
+   * - tap 0, ``w(|p|)``
+     - 10
+     - 11
+     - 13
+     - 14
+     - 15
+     - 14
+     - 13
+     - 11
+   * - tap +1, ``w(8 - p)``
+     - 0
+     - 1
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+     - 9
+
+Tap ``(i, j)`` has weight ``w = wx[i] * wy[j]`` (8 bits, at most 225) and value ``v = p * w`` (22 bits). A tap whose
+grid point lies outside 0 to 95 in either axis is dropped. ROI pixels are taken in raster order, ``v`` outer.
+
+Accumulation
+------------
+
+Grid point ``(hx, hy)`` is held in bank ``3 (hy mod 3) + (hx mod 3)`` at address ``32 (hy div 3) + (hx div 3)``.
+Each word is ``{weight sum[23:0], value sum[39:0]}``. A tap adds its weight and value to the word of its grid point.
+The nine taps of a footprint fall in nine different banks. Sums do not overflow: a grid point takes at most four taps
+a frame, so 16 frames give at most 14,400 of weight and 2.4e8 of value.
+
+Readout
+-------
+
+The readout walks the grid in raster order (``hy`` outer, ``hx`` inner). Each point gives
+``q = floor(4 * value sum / weight sum)``, the average pixel in unsigned 14.2 format (16 bits), or 0 where the weight
+sum is 0. Every word is cleared as it is read, so the grid is empty for the next burst.
+
+Timing of the work
+------------------
+
+With nine lanes the scatter accepts one ROI pixel every two cycles, 4,608 cycles a frame. From the acceptance of an
+ROI pixel (it leaves the frame-buffer read register into the scatter) to the first bank write of its taps is at most
+10 cycles without contention. Registration takes about 4,000 cycles after the end of the window. At one input pixel a
+cycle, the window of frame ``n`` ends 10,345 cycles before the ROI of frame ``n + 1`` starts to overwrite the frame
+buffer, so registration and scatter of frame ``n`` fit with room to spare. When they do not, the ingest holds
+``pix_in_ready`` low rather than overwrite an unread word.

@@ -1,0 +1,256 @@
+Microburst-SRE units
+====================
+
+The engine is split into units that each own their memories and registers. Every macro input is driven from a flop
+of the unit that owns the macro, and every macro output is registered in its wrapper before any logic. This document
+gives each unit's job, its ports towards the other units and the timing that they rely on. The arithmetic is in
+*Microburst-SRE specification*, the ports of the block and the ring registers in *Microburst-SRE interface*.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - contains
+   * - ``u_rst_core``, ``u_rst_ring``
+     - ``mb_reset_sync``
+     - ``clk``, ``ring_clk``
+     -
+   * - ``u_cg_reg``, ``u_cg_scatter``, ``u_cg_bank``, ``u_cg_readout``
+     - ``mb_clock_gate``
+     - ``clk``
+     - the kit's gating cell
+   * - ``u_ingest``
+     - ``mb_ingest``
+     - ``clk``
+     - frame buffer ``u_fbmem``
+   * - ``u_project``
+     - ``mb_project``
+     - ``clk``
+     - projection memory ``u_projmem``
+   * - ``u_register``
+     - ``mb_register``
+     - gated ``reg``
+     - ``u_fft``, ``u_xpower``, ``u_peak``, transform memory ``u_fftmem``
+   * - ``u_accum``
+     - ``mb_accum``
+     - gated ``scatter`` and ``bank``
+     - ``u_scatter`` with ``g_lane[l].u_lane``, ``u_xbar``, ``g_bank[i].u_bank`` with ``u_mem``
+   * - ``u_readout``
+     - ``mb_readout``
+     - gated ``readout``
+     - divider and output buffer
+   * - ``u_seq``
+     - ``mb_seq``
+     - ``clk``
+     - burst sequencer
+   * - ``u_ring``
+     - ``mb_ring``
+     - ``ring_clk`` and ``clk``
+     - ring node, registers, configuration and status transfers
+   * - ``u_bist``
+     - ``mb_bist``
+     - ``clk``
+     - March C- controller
+
+All resets inside the core are ``core_rst_n`` from ``u_rst_core``; those of the ring node are ``ring_core_rst_n``
+from ``u_rst_ring``. Both are asynchronous in assertion. Pulses below are one cycle long.
+
+Memory wrappers
+---------------
+
+``mb_sram_1p1024x64`` and ``mb_sram_2p256x32`` hold the macro, its read register and its BIST port logic. A read
+presented on the wrapper's inputs before clock edge ``t`` is performed at ``t``, and its data appears on ``dout``
+after edge ``t + 1``. ``dout`` is loaded only after a read and holds its value otherwise. ``A_DLY`` is tied to 1,
+bit masks to all ones, and the BIST clock pin to the functional clock.
+
+The BIST bus of ``mb_pkg`` is broadcast by ``mb_bist`` and registered in each wrapper. It carries an address of 10
+bits, a request, a write flag, a data background bit, a port B flag and a clear flag. A wrapper compares the word read
+with the background three cycles after the request and keeps a sticky ``bist_fail``. A two-port wrapper takes the
+addresses below 256 on the port that the port B flag names; a single-port wrapper ignores requests for port B.
+
+Ingest (``mb_ingest``)
+----------------------
+
+Owns the pixel input, the frame counters and the frame buffer. Input pixels enter a two-entry skid buffer, so
+``pix_in_ready`` comes from a flop. The pixel with ``pix_in_sof`` starts a frame at row 0, column 0. Pixels before the
+first start of frame, and pixels after the 19,200th of a frame, are accepted and dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``win_valid``, ``win_row[5:0]``, ``win_col[5:0]``, ``win_data[13:0]``
+     - out
+     - a window pixel, registered
+   * - ``win_end``
+     - out
+     - pulse after the last window pixel (63, 63) of a frame
+   * - ``frame_start``
+     - out
+     - pulse when a start of frame is accepted
+   * - ``roi_end``
+     - out
+     - pulse when the last ROI word of a frame is written
+   * - ``fb_write_enable``
+     - in
+     - from ``mb_seq``: write this frame's ROI into the frame buffer (level, sampled at ``frame_start``)
+   * - ``fb_free_words[9:0]``
+     - in
+     - ROI word ``w`` may be written only while ``w < fb_free_words``; otherwise the pixel waits and
+       ``pix_in_ready`` falls
+   * - ``fb_rd_req``, ``fb_rd_addr[9:0]``
+     - in
+     - a read request of the scatter
+   * - ``fb_rd_gnt``
+     - out
+     - the request is taken this cycle (combinational from ``fb_rd_req``; reads have priority over ingest writes)
+   * - ``fb_rd_valid``, ``fb_rd_data[63:0]``
+     - out
+     - the word, two cycles after the grant
+
+Projection (``mb_project``)
+---------------------------
+
+Accumulates the row sums in a register per window row and the column sums by read-add-write in ``u_projmem``, in
+the half of the memory that belongs to the frame (half ``h`` holds row sums at ``128 h`` to ``128 h + 63`` and
+column sums at ``128 h + 64`` upwards). On ``reduce_start`` it reduces the last completed frame's sums as the
+specification says and streams the 128 tapered samples to ``mb_register``, rows (y) first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``win_*``, ``win_end``
+     - in
+     - from ``mb_ingest``
+   * - ``reduce_start``
+     - in
+     - pulse from ``mb_seq``
+   * - ``prep_valid``, ``prep_axis``, ``prep_index[5:0]``, ``prep_data[11:0]``
+     - out
+     - one sample; axis 0 is y (row sums), 1 is x (column sums)
+   * - ``reduce_done``
+     - out
+     - pulse after the last sample
+
+Registration (``mb_register``)
+------------------------------
+
+Loads the samples into ``u_fftmem`` at bit-reversed addresses, transforms both axes, and then either stores the
+spectra as the reference (frame 0) or forms the normalized cross-power spectrum, inverse transforms it and fits the
+peak. The transform memory holds the work row axis at 0 to 63, the work column axis at 64 to 127, the reference row
+axis at 128 to 191 and the reference column axis at 192 to 255, each word ``{imaginary[11:0], real[11:0]}`` in the
+low 24 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``start``, ``is_reference``
+     - in
+     - pulse from ``mb_seq`` together with ``reduce_start``
+   * - ``prep_*``
+     - in
+     - from ``mb_project``
+   * - ``done``
+     - out
+     - pulse when the shifts are valid
+   * - ``shift_x[10:0]``, ``shift_y[10:0]``, ``peak_x[11:0]``, ``peak_y[11:0]``
+     - out
+     - registered results of the last registration, held until the next ``done``
+
+Accumulation (``mb_accum``)
+---------------------------
+
+Holds the scatter, the nine lanes, the crossbar and the nine bank units. On ``scatter_start`` it latches the shift,
+reads the ROI words 0 to 575 through the frame buffer read port and scatters one pixel every two cycles. Each bank
+unit performs the paired read-add-write with forwarding described in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``scatter_start``, ``shift_x[10:0]``, ``shift_y[10:0]``
+     - in
+     - from ``mb_seq``
+   * - ``scatter_done``
+     - out
+     - pulse after the last bank write of the frame
+   * - ``scatter_cycles[15:0]``
+     - out
+     - cycles from the acceptance of the first ROI pixel to that of the last, plus 2; saturates; held
+   * - ``fb_read_count[9:0]``
+     - out
+     - number of ROI words read in this frame (for the overwrite interlock)
+   * - ``fb_rd_*``
+     - out, in
+     - frame buffer read port of ``mb_ingest``
+   * - ``acc_sel[8:0]``, ``acc_read``, ``acc_clear``, ``acc_addr[9:0]``
+     - in
+     - from ``mb_readout``: read and clear, or clear only, the word at ``acc_addr`` of every selected bank
+   * - ``acc_data[575:0]``
+     - out
+     - bank ``i``'s last word read, at bits ``64 i`` upwards; it appears 3 cycles after ``acc_read`` and holds
+       until the next read of that bank
+
+A bank takes a read and clear at most every other cycle, and a clear alone in every cycle. The readout, the clear
+pass and the scatter never run at the same time.
+
+Readout (``mb_readout``)
+------------------------
+
+On ``clear_start`` it writes zero to all 1,024 words of every bank and pulses ``clear_done``. On ``readout_start`` it
+walks the grid, reads and clears each word, divides, and sends the results on the output stream with ``pix_out_sof``
+on point (0, 0). A low ``pix_out_ready`` stalls the whole path back to the read issue, so no point is lost. It pulses
+``readout_done`` when the last point has been taken by the output.
+
+Sequencer (``mb_seq``)
+----------------------
+
+Runs the burst from the applied configuration: it takes ``N`` consecutive frames from the next start of frame after
+the burst begins, starts reduction and registration at each ``win_end``, the scatter of a frame once its registration
+is done and the previous scatter has finished, and the readout after the last scatter. It drives
+``fb_write_enable`` and ``fb_free_words`` (576 when no scatter is pending, the scatter's ``fb_read_count`` while the
+frame buffer holds an unread ROI), the four clock gate enables (registered; all on in BIST mode) and ``idle``, under
+which the applied configuration may change. After reset it runs the clear pass once before the first burst.
+
+Ring (``mb_ring``)
+------------------
+
+The ring node in the ``ring_clk`` domain, the ring registers, and the configuration and status transfers to and from
+the core, with their synchronizers. Its core side holds the applied and pending configuration and gives
+``cfg_arm`` and ``cfg_burst_len[4:0]`` to ``mb_seq``. The transfers are described in *Microburst-SRE interface*.
+
+BIST (``mb_bist``)
+------------------
+
+In BIST mode, after the core reset ends, runs March C- over all twelve memories through the BIST bus, first with
+port A of every memory over 1,024 addresses, then with port B of the two-port memories over 256. It collects the
+twelve ``bist_fail`` flags, and drives ``bist_done`` and ``bist_fail`` from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag bit
+     - memory
+   * - 0 to 8
+     - banks 0 to 8
+   * - 9
+     - frame buffer
+   * - 10
+     - projection memory
+   * - 11
+     - transform memory
