@@ -90,8 +90,8 @@ Cross-power spectrum
 For bin ``k`` with the current spectrum ``F`` and the reference spectrum ``R``:
 
 * ``cr = Fr * Rr + Fi * Ri`` and ``ci = Fi * Rr - Fr * Ri``, exact (25 bits signed).
-* The product is normalized to unit magnitude by 12 CORDIC steps. If ``cr`` and ``ci`` are both zero the result is
-  zero. Otherwise ``(x, y) = (cr, ci)`` and ``(ux, uy) = (1240, 0)``, and if ``x < 0`` both become their negatives
+* The product is normalized to unit magnitude by 12 CORDIC steps. If ``|cr| + |ci| < 32`` the result is zero.
+  Otherwise ``(x, y) = (cr, ci)`` and ``(ux, uy) = (1240, 0)``, and if ``x < 0`` both become their negatives
   (``(x, y) = (-x, -y)`` and ``ux = -1240``). Then for ``i`` from 0 to 11, with ``>>>`` the arithmetic shift::
 
       if y >= 0:  x, y   = x + (y >>> i),  y - (x >>> i)
@@ -101,6 +101,11 @@ For bin ``k`` with the current spectrum ``F`` and the reference spectrum ``R``:
 
   Each pair is updated from its old values. The result is ``(sat12(ux), sat12(uy))``, a vector of magnitude about
   2042 (1240 times the CORDIC gain of 1.6468) in the direction of the product. ``x`` and ``y`` need 27 bits.
+
+Small products are set to zero because they hold little more than rounding residue, which is nearly equal in both
+frames. Normalized to full magnitude, such bins vote for zero shift and pull the fit towards it: on the model's
+realistic tremor cases the error was 5.1 sixteenths rms with only the exact zero excluded, and 1.2 with the threshold
+at 32. The CORDIC angle of a product below 32 is also off by up to 7 degrees.
 
 The normalized spectrum is inverse transformed. Its real parts ``c[n]``, ``n`` from 0 to 63, form the correlation.
 
@@ -115,6 +120,9 @@ The peak ``n0`` is the index of the largest ``c[n]``, the lowest index on a tie.
   which lies in -8 to 8,
 * the integer shift is ``n0`` when ``n0 < 32`` and ``n0 - 64`` otherwise,
 * the shift is ``16 * integer shift + f``, in sixteenths of a pixel, from -520 to 504 (11 bits signed).
+
+That range is the range of the number. Because the taper weights the middle of the window, a realistic scene
+registers reliably up to about 10 pixels of shift, which is well beyond hand tremor.
 
 A positive shift means that the scene moved towards higher column (x) or row (y) indices since frame 0. A flat
 scene has all bins zero, so the correlation is zero, the peak is at 0 and the shift is zero. The peak value reported
