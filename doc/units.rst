@@ -113,7 +113,8 @@ first start of frame, and pixels after the 19,200th of a frame, are accepted and
      - the request is taken this cycle (combinational from ``fb_rd_req``; reads have priority over ingest writes)
    * - ``fb_rd_valid``, ``fb_rd_data[63:0]``
      - out
-     - the word, two cycles after the grant
+     - the word, three cycles after the grant (request flop, macro read, read register); ``fb_rd_data`` holds until
+       the next read
 
 Projection (``mb_project``)
 ---------------------------

@@ -1,0 +1,264 @@
+// Accumulator bank: paired read-add-write with forwarding, readout access and the bank memory.
+module mb_bank
+  import mb_pkg::*;
+#(
+  parameter int COLUMN = 0,   // hx mod 3 of the points held
+  parameter int ROW = 0       // hy mod 3 of the points held
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  pixel_valid,
+  input  logic                  pixel_slot,       // second pixel of a pair
+  input  logic                  pixel_last,
+  input  logic [13:0]           base,             // {qy[4:0], ry, qx[4:0], rx}
+  input  logic                  tap_valid,
+  input  logic [7:0]            tap_weight,
+  input  logic [21:0]           tap_value,
+  output logic                  pixel_written,    // a pixel's write slot ended at the last edge
+  output logic                  last_written,
+  input  logic                  acc_sel,
+  input  logic                  acc_read,
+  input  logic                  acc_clear,
+  input  logic [9:0]            acc_addr,
+  output logic [63:0]           acc_data,
+  input  logic                  bist_mode,
+  input  logic [BIST_BUS_W-1:0] bist_bus,
+  output logic                  bist_fail
+);
+
+  logic [9:0]  tap_address;
+
+  logic        first_valid;
+  logic [9:0]  first_address;
+  logic [7:0]  first_weight;
+  logic [21:0] first_value;
+  logic        second_valid;
+  logic [9:0]  second_address;
+  logic [7:0]  second_weight;
+  logic [21:0] second_value;
+  logic        second_last;
+  logic        forward;
+
+  logic        read_first_next;    // the first pixel waits one cycle to pair with the second
+  logic        reading_second;     // the port holds the second pixel's read
+  logic        writing_first;      // the port holds the first pixel's write
+  logic        writing_second;
+  logic        clear_next;         // the port holds a readout read, to be followed by its clearing write
+
+  logic        mem_enable;
+  logic        mem_write;
+  logic        mem_read;
+  logic [9:0]  mem_address;
+  logic        select_read;
+  logic        select_pending;
+  logic [7:0]  add_weight;         // the tap of the pixel written in this cycle, else zero
+  logic [21:0] add_value;
+  logic [63:0] pending;            // the first pixel's sum, written at the same edge
+  logic [63:0] read_data;
+  logic [63:0] operand;
+  logic [63:0] write_data;
+
+  // Grid index div 3 of the tap in this bank's column or row, modulo 32.
+  function automatic logic [4:0] grid_index(input int unsigned bank_index, input logic [4:0] quotient,
+                                            input logic [1:0] remainder);
+    if ((bank_index == 0) && (remainder == 2'd2)) begin
+      grid_index = quotient + 5'd1;
+    end else if ((bank_index == 2) && (remainder == 2'd0)) begin
+      grid_index = quotient - 5'd1;
+    end else begin
+      grid_index = quotient;
+    end
+  endfunction
+
+  // TAP ADDRESS
+  assign tap_address = {grid_index(ROW, base[13:9], base[8:7]), grid_index(COLUMN, base[6:2], base[1:0])};
+
+  // PAIR REGISTERS
+  always_ff @(posedge clk) begin
+    if (pixel_valid && !pixel_slot) begin
+      first_valid <= tap_valid;
+      first_address <= tap_address;
+      first_weight <= tap_weight;
+      first_value <= tap_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_valid && pixel_slot) begin
+      second_valid <= tap_valid;
+      second_address <= tap_address;
+      second_weight <= tap_weight;
+      second_value <= tap_value;
+      second_last <= pixel_last;
+    end
+  end
+
+  // The address compare takes the cycle of the first write, so that the cycle of the second write holds only
+  // the select, the add and the write port.
+  assign forward = first_valid & (first_address == second_address);
+
+  // SCHEDULE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first_next <= 1'b0;
+      reading_second <= 1'b0;
+      writing_first <= 1'b0;
+      writing_second <= 1'b0;
+      pixel_written <= 1'b0;
+      last_written <= 1'b0;
+    end else begin
+      read_first_next <= pixel_valid & ~pixel_slot;
+      reading_second <= pixel_valid & pixel_slot;
+      writing_first <= reading_second;
+      writing_second <= writing_first;
+      pixel_written <= writing_first | writing_second;
+      last_written <= writing_second & second_last;
+    end
+  end
+
+  // PORT REGISTERS
+  // Order per pair: read first, read second, write first, write second. Readout requests never meet the scatter.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_enable <= 1'b0;
+      mem_write <= 1'b0;
+      mem_read <= 1'b0;
+      select_read <= 1'b0;
+      select_pending <= 1'b0;
+      clear_next <= 1'b0;
+    end else begin
+      clear_next <= 1'b0;
+      select_read <= 1'b0;
+      select_pending <= 1'b0;
+      if (pixel_valid && pixel_slot) begin
+        mem_enable <= tap_valid;
+        mem_write <= 1'b0;
+        mem_read <= 1'b1;
+      end else if (read_first_next) begin
+        mem_enable <= first_valid;
+        mem_write <= 1'b0;
+        mem_read <= 1'b1;
+      end else if (reading_second) begin
+        mem_enable <= first_valid;
+        mem_write <= 1'b1;
+        mem_read <= 1'b0;
+        select_read <= 1'b1;
+      end else if (writing_first) begin
+        mem_enable <= second_valid;
+        mem_write <= 1'b1;
+        mem_read <= 1'b0;
+        select_read <= ~forward;
+        select_pending <= forward;
+      end else if (clear_next) begin
+        mem_enable <= 1'b1;
+        mem_write <= 1'b1;
+        mem_read <= 1'b0;
+      end else if (acc_sel && acc_read) begin
+        mem_enable <= 1'b1;
+        mem_write <= 1'b0;
+        mem_read <= 1'b1;
+        clear_next <= 1'b1;
+      end else if (acc_sel && acc_clear) begin
+        mem_enable <= 1'b1;
+        mem_write <= 1'b1;
+        mem_read <= 1'b0;
+      end else begin
+        mem_enable <= 1'b0;
+        mem_write <= 1'b0;
+        mem_read <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel_valid && pixel_slot) begin
+      mem_address <= tap_address;
+    end else if (read_first_next || reading_second) begin
+      mem_address <= first_address;
+    end else if (writing_first) begin
+      mem_address <= second_address;
+    end else if (!clear_next && acc_sel && (acc_read || acc_clear)) begin
+      mem_address <= acc_addr;
+    end
+  end
+
+  // ADD
+  // This is the bank's critical path: registered read data, select, 40-bit add, write port. A clearing write
+  // selects neither operand and adds zero.
+  assign add_weight = ({8{writing_first}} & first_weight) | ({8{writing_second}} & second_weight);
+  assign add_value = ({22{writing_first}} & first_value) | ({22{writing_second}} & second_value);
+  assign operand = ({64{select_read}} & read_data) | ({64{select_pending}} & pending);
+  assign write_data[39:0] = operand[39:0] + {18'd0, add_value};
+  assign write_data[63:40] = operand[63:40] + {16'd0, add_weight};
+
+  // Loaded at every edge without an enable, because only the sum captured at the first pixel's write edge is
+  // ever selected, in the cycle that follows.
+  always_ff @(posedge clk) begin
+    pending <= write_data;
+  end
+
+  // MEMORY
+  mb_sram_1p1024x64 u_mem (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .men       (mem_enable),
+    .wen       (mem_write),
+    .ren       (mem_read),
+    .addr      (mem_address),
+    .din       (write_data),
+    .dout      (read_data),
+    .bist_mode (bist_mode),
+    .bist_bus  (bist_bus),
+    .bist_fail (bist_fail)
+  );
+
+  assign acc_data = read_data;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  logic [63:0]   shadow [1024];
+  logic [1023:0] shadow_known;
+  logic [63:0]   shadow_word;
+  logic [63:0]   expected_sum;
+
+  pair_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(pixel_valid && !pixel_slot, 2) |-> pixel_valid && pixel_slot);
+
+  pixel_spacing: assert property (@(posedge clk) disable iff (!rst_n) pixel_valid |=> !pixel_valid);
+
+  readout_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    acc_sel && (acc_read || acc_clear) |-> !(pixel_valid || read_first_next || reading_second || writing_first));
+
+  readout_kind: assert property (@(posedge clk) disable iff (!rst_n) acc_sel && acc_read |-> !acc_clear);
+
+  readout_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    acc_sel && acc_read |=> !(acc_sel && (acc_read || acc_clear)));
+
+  // The memory as the macro should hold it after every write edge. It survives a reset, as the macro does.
+  initial begin
+    shadow_known = '0;
+  end
+
+  always @(posedge clk) begin
+    if (bist_mode) begin
+      shadow_known <= '0;
+    end else if (mem_enable && mem_write) begin
+      shadow[mem_address] <= write_data;
+      shadow_known[mem_address] <= 1'b1;
+    end
+  end
+
+  assign shadow_word = shadow[mem_address];
+  assign expected_sum = {shadow_word[63:40] + 24'(add_weight), shadow_word[39:0] + 40'(add_value)};
+
+  // A pixel's write holds what the memory holds after every earlier write, plus its tap, whether its operand
+  // came from the read or from the forwarded sum.
+  forward_rule: assert property (@(posedge clk) disable iff (!rst_n)
+    !bist_mode && mem_enable && mem_write && shadow_known[mem_address] && (writing_first || writing_second)
+    |-> write_data == expected_sum);
+
+  clear_rule: assert property (@(posedge clk) disable iff (!rst_n)
+    !bist_mode && mem_enable && mem_write && !(writing_first || writing_second) |-> write_data == 64'd0);
+`endif
+
+endmodule

@@ -1,0 +1,109 @@
+// Rotating crossbar from the scatter lanes to the accumulator banks, registered per bank.
+module mb_xbar
+  import mb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   pixel_valid,
+  input  logic                   pixel_slot,
+  input  logic                   pixel_last,
+  input  logic [6:0]             quotient_x,
+  input  logic [1:0]             remainder_x,
+  input  logic [6:0]             quotient_y,
+  input  logic [1:0]             remainder_y,
+  input  logic [LANES-1:0][7:0]  lane_weight,
+  input  logic [LANES-1:0][21:0] lane_value,
+  output logic                   bank_pixel_valid,
+  output logic                   bank_pixel_slot,
+  output logic                   bank_pixel_last,
+  output logic [13:0]            bank_base,        // {qy[4:0], ry, qx[4:0], rx}
+  output logic [BANKS-1:0]       tap_valid,
+  output logic [BANKS-1:0][7:0]  tap_weight,
+  output logic [BANKS-1:0][21:0] tap_value
+);
+
+  logic [LANES-1:0][29:0] lane_tap;
+  logic [2:0][2:0][29:0]  row_tap;        // lane row, bank column
+  logic [BANKS-1:0][29:0] bank_tap;
+  logic [2:0]             column_inside;
+  logic [2:0]             row_inside;
+
+  // Lane tap index (0 to 2) that lands in bank column m for a base with this remainder.
+  function automatic logic [1:0] lane_index(input int unsigned bank_index, input logic [1:0] remainder);
+    case (remainder)
+      2'd0:    lane_index = 2'((bank_index + 1) % 3);
+      2'd1:    lane_index = 2'(bank_index);
+      default: lane_index = 2'((bank_index + 2) % 3);
+    endcase
+  endfunction
+
+  // The tap in bank column m is point 3 (q + adjust) + m, inside the grid for q + adjust in 0 to 31.
+  function automatic logic inside_grid(input int unsigned bank_index, input logic [6:0] quotient,
+                                       input logic [1:0] remainder);
+    logic [7:0] point;
+    point = {quotient[6], quotient};
+    if ((bank_index == 0) && (remainder == 2'd2)) begin
+      point = point + 8'd1;
+    end else if ((bank_index == 2) && (remainder == 2'd0)) begin
+      point = point - 8'd1;
+    end
+    inside_grid = (point[7:5] == 3'b000);
+  endfunction
+
+  // ROTATION
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_tap[l] = {lane_weight[l], lane_value[l]};
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      for (int m = 0; m < 3; m++) begin
+        row_tap[j][m] = lane_tap[3 * j + int'(lane_index(m, remainder_x))];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      for (int m = 0; m < 3; m++) begin
+        bank_tap[3 * n + m] = row_tap[lane_index(n, remainder_y)][m];
+      end
+    end
+  end
+
+  // GRID LIMITS
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      column_inside[m] = inside_grid(m, quotient_x, remainder_x);
+      row_inside[m] = inside_grid(m, quotient_y, remainder_y);
+    end
+  end
+
+  // BANK REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_pixel_valid <= 1'b0;
+      tap_valid <= '0;
+    end else begin
+      bank_pixel_valid <= pixel_valid;
+      for (int n = 0; n < 3; n++) begin
+        for (int m = 0; m < 3; m++) begin
+          tap_valid[3 * n + m] <= pixel_valid & column_inside[m] & row_inside[n];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_pixel_slot <= pixel_slot;
+    bank_pixel_last <= pixel_last;
+    bank_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
+    for (int b = 0; b < BANKS; b++) begin
+      tap_weight[b] <= bank_tap[b][29:22];
+      tap_value[b] <= bank_tap[b][21:0];
+    end
+  end
+
+endmodule
