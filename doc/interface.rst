@@ -142,9 +142,13 @@ changes only frames of its own number:
 * a read (command 2) is forwarded with command 10, and beats 2 and 3 carry the register's value as it stood when
   beat 1 (the address) arrived, so a read is never torn.
 
-Frames for other nodes, and frames with other commands, pass unchanged. A frame that a new ``ring_in_sof`` cuts short
-is dropped: a write in it takes no effect. Beats that arrive without a start of frame since the node became ready are
-passed unchanged. Reads of an unknown address return 0, and writes to an unknown or read-only address are ignored.
+Frames for other nodes, and frames with other commands, pass unchanged. A frame is served only if the node is ready
+when its first beat arrives; otherwise all its beats pass unchanged. A frame that a new ``ring_in_sof`` cuts short is
+dropped: a write in it takes no effect, and a read cut short captures nothing. Beats that arrive without a start of
+frame since the node became ready are passed unchanged. A write to an unknown or read-only address is still forwarded
+with command 9 and does nothing, and a read of an unknown address is answered with command 10 and the value 0. Write
+frames keep their data beats. ``ring_out_sof`` is high only with ``ring_out_valid``, and ``ring_out_data`` holds
+between beats.
 
 Registers
 ~~~~~~~~~
@@ -246,7 +250,9 @@ during the ring reset.
      - CTRL returns to its reset value and ``ring_out_valid`` falls. The core keeps its applied configuration and its
        burst, drops any configuration pending from the ring, and when the ring reset ends sends its applied
        configuration back into CTRL. A frame that starts before the 34th rising edge of ``ring_clk`` after
-       ``ring_rst_n`` rises is passed on unchanged; from that edge on, frames are served.
+       ``ring_rst_n`` rises is passed on unchanged; from that edge on, frames are served. This holds when
+       ``ring_rst_n`` meets the recovery time of its synchronizer; a release inside that window can move the first
+       served edge to the 35th.
    * - both, overlapping
      - If the core is in reset at any time between the start of the ring reset and the core's return of its
        configuration, the ring registers win: CTRL keeps the value that the ring holds (its reset value, or a value
@@ -254,7 +260,21 @@ during the ring reset.
 
 None of these outcomes depends on the number of transfers that came before. The bundles carry no reset and change
 only while their handshake is idle, and each side sees the other side's reset through a synchronizer that is two
-cycles shorter than the request's, so a request that a reset cuts short is never taken.
+stages shorter than the request's. A request that a reset cuts short is therefore either taken whole or not at all,
+never torn, and the rules above then bring CTRL, APPLIED and the core into agreement. The reset value of CTRL equals
+the core's reset configuration, so when both resets end close together and neither side sends anything, both sides
+still agree.
+
+The ring decides the overlap by order of events: the ring registers win if the ring sees the core reset before it
+takes the core's return. A core reset that starts within about 250 ns after ``ring_rst_n`` rises always ends with the
+reset values; one that starts more than about 470 ns after keeps the core's configuration; between the two either
+outcome occurs, and CTRL, APPLIED and the core always agree.
+
+While the ring sees the core in reset, STATUS, SHIFT_X, SCATTER_CYCLES, BIST_FLAGS, FRAME_COUNT and APPLIED read their
+reset values. The values captured by a read of SHIFT_X are cleared only by a ring reset. After every core reset that
+the ring sees end, the ring sends CTRL again, even if it is unchanged. A configuration written reaches an idle core
+about four ``ring_clk`` cycles after the frame's last beat, and PENDING follows through the status transfer up to
+about 16 cycles later.
 
 Memory BIST
 -----------
