@@ -96,7 +96,7 @@ module mb_ingest
       skid_write_index <= skid_write_index ^ skid_push;
       skid_read_index <= skid_read_index ^ skid_pop;
       skid_count <= skid_count_next;
-      pix_in_ready <= skid_count_next != 2'd2;
+      pix_in_ready <= (skid_count_next != 2'd2) && !bist_mode;
     end
   end
 
