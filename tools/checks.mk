@@ -1,0 +1,53 @@
+CHECK_THREADS ?= $(FLOW_THREADS)
+CELL_LIBERTY := $(firstword $(SLOW_LIBS))
+KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MEMORY_MODELS := tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv
+
+# COMMANDS
+# Poppy runs in four states, so every flop starts unknown. The scan bench takes cell models made from the
+# library's functions, whose flops take their new value only after every clock branch has risen; the reset
+# bench takes the kit's own models, whose unknown resets stay unknown, without their timing blocks.
+SCAN_SIMULATOR := poppy sim --top scan_shift_tb --seed 1 --threads $(CHECK_THREADS)
+RESET_SIMULATOR := poppy sim --top reset_x_tb -nospecify --seed 1 --threads $(CHECK_THREADS)
+
+# $(1) is the netlist, $(2) the log of the stitching stage with its chain lines, $(3) the work folder.
+scan_shift_command = python3 scripts/scan_shift.py --netlist $(1) --chains $(2) --liberty $(CELL_LIBERTY) \
+  --models tests/scan/sg13g2_slgcp_1.v $(MEMORY_MODELS) --bench tests/scan/scan_shift_tb.sv --work $(3) \
+  --simulator '$(SCAN_SIMULATOR)'
+
+# $(1) names the design, $(2) lists its files in order, $(3) is the work folder.
+reset_x_command = python3 scripts/reset_x_check.py --label $(1) --design $(2) \
+  --models $(KIT_CELL_MODELS) $(MEMORY_MODELS) --bench tests/reset_x/reset_x_tb.sv --work $(3) \
+  --simulator '$(RESET_SIMULATOR)'
+
+# SCAN SHIFT
+define run_scan_shift
+	rm -rf $(3) && mkdir -p $(3)
+	$(call scan_shift_command,$(1),$(2),$(3)) > $(3)/log.txt || { grep -v '^ok' $(3)/log.txt; exit 1; }
+	tail -1 $(3)/log.txt
+endef
+
+# A copy of the netlist with one fault ($(1): cut, skip or clock) must fail on exactly one chain, with a
+# line that matches $(4).
+define run_scan_fault
+	rm -rf $(@D)/$(1) && mkdir -p $(@D)/$(1)
+	python3 tests/cases/scan_chain_faults/make_netlist.py --fault $(1) --netlist $(2) --out $(@D)/$(1)/netlist.v
+	$(call scan_shift_command,$(@D)/$(1)/netlist.v,$(3),$(@D)/$(1)/run) > $(@D)/$(1)/log.txt; test $$? -eq 1
+	grep -E '$(4)' $(@D)/$(1)/log.txt
+	test "$$(grep -c '^FAILED chain' $(@D)/$(1)/log.txt)" -eq 1
+endef
+
+# RESET
+define run_reset_x
+	rm -rf $(3) && mkdir -p $(3)
+	$(call reset_x_command,$(1),$(2),$(3)) > $(3)/log.txt || { grep -v '^ok' $(3)/log.txt; exit 1; }
+	cat $(3)/log.txt
+endef
+
+# The RTL with the bench settings of $(1) must show an unknown control output in both modes.
+define run_reset_x_case
+	rm -rf $(2) && mkdir -p $(2)
+	$(call reset_x_command,rtl,$(RTL),$(2)) --settings $(1) > $(2)/log.txt; test $$? -eq 1
+	grep -E '^FAILED rtl func: [a-z_]+ unknown' $(2)/log.txt
+	grep -E '^FAILED rtl bist: [a-z_]+ unknown' $(2)/log.txt
+endef
