@@ -91,8 +91,11 @@ Ports
      - south
      - BIST finished, and any memory failed
 
-Every data output comes from a flop, and every data input goes to a flop first. Both streams follow the usual
-valid and ready rules: valid and data hold until a transfer, and ready may change at any time.
+Every data output comes from a flop, and every data input goes to a flop first. The ring ports are the one
+exception on the input side: a beat passes from ``ring_in_*`` to ``ring_out_*`` through a single register, with the
+node's substitution logic in front of it, so that it leaves one ``ring_clk`` cycle later. ``pix_out_ready`` reaches
+only the load enables of the output register and its spare entry. Both streams follow the usual valid and ready
+rules: valid and data hold until a transfer, and ready may change at any time.
 
 Pixel input
 -----------

@@ -148,22 +148,15 @@ module mb_ring_node
     .q     (config_acknowledge_seen)
   );
 
-  // INPUT REGISTERS
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      in_data <= 8'h00;
-      in_valid <= 1'b0;
-      in_sof <= 1'b0;
-    end else begin
-      in_data <= ring_in_data;
-      in_valid <= ring_in_valid;
-      in_sof <= ring_in_sof;
-    end
-  end
+  // INPUTS
+  // A beat passes through the node in one ring cycle, so the inputs feed the output registers directly.
+  assign in_data = ring_in_data;
+  assign in_valid = ring_in_valid;
+  assign in_sof = ring_in_sof;
 
   // WAIT AFTER RESET
-  // The count starts at the third edge after the ring_rst_n port rises and completes at the 34th.
-  // A first beat taken at that edge is served.
+  // The count starts at the third edge after the ring_rst_n port rises and completes at the 33rd,
+  // so a first beat taken at the 34th edge is served.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       wait_count <= '0;
@@ -172,7 +165,7 @@ module mb_ring_node
     end
   end
 
-  assign node_ready = (wait_count == WAIT_WIDTH'(RING_WAIT_CYCLES));
+  assign node_ready = (wait_count == WAIT_WIDTH'(RING_WAIT_CYCLES - 1));
 
   // FRAME TRACKING
   assign frame_start = in_valid & in_sof;
