@@ -234,7 +234,9 @@ frame, and again after each readout while ARM stays 1. ARM set to 0 lets the bur
 Resets
 ------
 
-Each reset is asynchronous in assertion and released on the second edge of its clock by its own synchronizer. Both
+Each reset is asynchronous in assertion and released on the second edge of its clock by its own synchronizer.
+``pix_in_ready`` rises on the third ``clk`` edge after ``rst_n`` rises (outside BIST mode), so a pixel offered from
+the release on is taken at the fourth edge. Both
 clocks must run while either reset is low. Each reset must stay low for at least 4 ``ring_clk`` cycles (320 ns),
 long enough for the other domain to see it through two synchronizer stages. While a domain is in reset, its ports
 take no transfer: ``pix_in_ready`` and ``pix_out_valid`` are low during the core reset, and ``ring_out_valid`` is low

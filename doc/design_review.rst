@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and a second time by reading the
+plan against the requirements. Each row below is a case that failed on the plan as it stood, with its severity
+(S serious, M minor), the fix that the specification now carries, and the test or run that shows it. No requirement
+was eased. Bench runs are named by their plusargs, as in ``tb/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - The outline figures were wrong (2,470 x 1,765 um is 49.6%, not 52%), and the height of four macro rows with
+       their spines was never checked.
+     - S
+     - Spines and the vertical channel take what the 52% outline leaves. The floorplan fits only if the core is at
+       least 3 x 784.48 + 100 um wide and the spines about 170 um high.
+     - The floorplan stage prints core size, spine heights and channel width; the floorplan check holds utilization.
+   * - Sizing the lanes to the nearest 32,000 cells gave three or four lanes and a core narrower than three macro
+       columns plus a channel.
+     - S
+     - Nine lanes are kept, as the throughput goal needs. The outline follows the netlist; utilization is never
+       changed to rescue an arrangement.
+     - Trial synthesis counts in ``runs/``.
+   * - The vertical channel at 80 um carried 90 to 100% of its tracks.
+     - S
+     - The channel takes all spare width, holds no logic, banks form their own addresses from the grid base, and BIST
+       sends a data background bit instead of data.
+     - Global-route congestion of the first placement (run record).
+   * - Column 1 and the channel mouth were planned at 113% and 222% of their space.
+     - S
+     - Registration spreads east along spine B, BIST sits mid spine B, the ring node beside the channel in spine A.
+     - Placement density picture of the first placement.
+   * - A toggle handshake breaks under a reset of one domain: the outcome depends on the number of earlier
+       transfers, and a reset between request and capture tears the bundle.
+     - S
+     - Level handshakes, bundles without reset, each side sees the other's reset, the core holds a pending
+       configuration and applies it at idle, and the reset outcomes of *Microburst-SRE interface*.
+     - ``test=reset_sweep`` (odd and even transfers, every cycle of a transfer), ``test=core_reset``,
+       ``test=ring_reset``, ``test=both_resets``.
+   * - With data and valid only, a ring node released from reset late decodes data beats as a header.
+     - S
+     - ``ring_in_sof`` and ``ring_out_sof`` mark beat 0, truncated frames are dropped, and the ring serves frames only
+       from the 34th ``ring_clk`` edge after the reset.
+     - ``test=ring_reset`` (release mid-frame, a frame at the first served edge and one edge earlier).
+   * - In BIST mode the unit clock gates are off, the kit's Liberty has no read arc from the BIST clock, and port B
+       of the two-port memories was untested.
+     - S
+     - BIST clock pins tied to the functional clock, ``bist_mode`` forces the gates on, both ports tested.
+     - ``test=bist`` and ``test=bist_fault`` on RTL and netlists.
+   * - Points in flight are lost when ``pix_out_ready`` falls behind a two-entry buffer, since words are cleared
+       when read.
+     - M
+     - The stall reaches the bank read issue.
+     - ``test=stalls``.
+   * - The latency start was undefined; counted from the frame-buffer request it is 11 cycles.
+     - M
+     - Acceptance is the frame-buffer read register.
+     - Assertion in the bank unit.
+   * - Ready ports were budgeted by the wrong partner.
+     - M
+     - 4.7 ns on both ready ports.
+     - The specification's port budgets and sign-off's sdc check.
+   * - A status update between the two data beats tears a ring read.
+     - M
+     - All 16 bits are latched at the address beat.
+     - ``test=ring_regs`` (FRAME_COUNT read while frames stream).
+   * - The scatter cycle count of a 16-frame burst overflows 16 bits.
+     - M
+     - The register holds the last frame's count.
+     - ``test=workload`` prints it.
+   * - Unit magnitude of a zero product and a fit with zero denominator were undefined.
+     - M
+     - Both are defined as zero.
+     - ``test=flat``.
+   * - A 16-bit input overflows the 20-bit sums.
+     - M
+     - Bits 15 and 14 are ignored.
+     - ``test=high_bits``.
+   * - The clock gate cell is dont_use.
+     - M
+     - Instantiated in its wrapper and allowed by name in synthesis.
+     - Synthesis log and the gate count in the netlist.
+   * - A registered ``bist_mode`` would change the BIST enable one cycle after reset.
+     - M
+     - Static pins drive the enables without a register.
+     - ``test=bist`` and the early sign-off run in the ``bist`` mode.
+   * - Budget figures were off (cell total, hold cells, derated SRAM read, wire lengths, scan-flop area, rails over
+       macros, TopMetal1 width).
+     - M
+     - Corrected in the plan.
+     - First placed timing report, the grid's drop analysis and the floorplan check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - A scene with a gradient locks registration to zero shift, because the jump between the ends of an untapered
+       projection does not move with the scene.
+     - S
+     - A Hann taper after mean removal.
+     - ``test=gradient`` and the model's gradient check (untapered locks to zero, tapered finds the move).
+   * - A ring reset during a configuration transfer can load a torn configuration into the core, and a request cut
+       by the reset can start a false transfer.
+     - S
+     - Bundles without reset that change only while the handshake is idle, level handshakes, and a request
+       synchronizer two stages longer than the one that carries the other side's reset.
+     - ``test=reset_sweep``.
+   * - With overlapping resets the two restore rules contradict each other and can lose a host write.
+     - S
+     - One rule: if the core is in reset at any time between the start of the ring reset and its return transfer,
+       the ring registers win.
+     - ``test=both_resets`` (both orders).
+   * - After a ring reset the ring can report a configuration that is no longer in force.
+     - S
+     - A ring reset drops the pending configuration before the core returns the applied one; APPLIED shows what is
+       in force.
+     - ``test=ring_reset`` (reset between capture and application).
+   * - The lane sizing rule selects four lanes, which breaks the floorplan, the throughput goal and the pair
+       schedule.
+     - S
+     - Nine lanes.
+     - ``test=workload`` (cycles per pixel) and the trial synthesis counts.
+   * - The host can read shift x and shift y from different frames.
+     - M
+     - A read of SHIFT_X captures SHIFT_Y and both peaks from the same status transfer.
+     - ``test=ring_regs``.
+
+Found in the model
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - Rounding residue normalized to full magnitude pulls registration towards zero shift: 5.1 sixteenths rms on
+       realistic tremor.
+     - S
+     - Products with ``|cr| + |ci| < 32`` normalize to zero, giving 1.2 sixteenths rms.
+     - The model's accuracy check, and every bench case through the committed shifts.
