@@ -71,7 +71,7 @@ First review
    * - A status update between the two data beats tears a ring read.
      - M
      - All 16 bits are latched at the address beat.
-     - ``test=ring_regs`` (FRAME_COUNT read while frames stream).
+     - ``test=ring_regs`` (FRAME_COUNT read 405 times while it counts) and ``test=tremor16``.
    * - The scatter cycle count of a 16-frame burst overflows 16 bits.
      - M
      - The register holds the last frame's count.
@@ -79,11 +79,11 @@ First review
    * - Unit magnitude of a zero product and a fit with zero denominator were undefined.
      - M
      - Both are defined as zero.
-     - ``test=flat``.
+     - ``test=cases`` on the flat case.
    * - A 16-bit input overflows the 20-bit sums.
      - M
      - Bits 15 and 14 are ignored.
-     - ``test=high_bits``.
+     - ``test=cases`` on the high-bits case.
    * - The clock gate cell is dont_use.
      - M
      - Instantiated in its wrapper and allowed by name in synthesis.
@@ -113,7 +113,8 @@ Second review
        projection does not move with the scene.
      - S
      - A Hann taper after mean removal.
-     - ``test=gradient`` and the model's gradient check (untapered locks to zero, tapered finds the move).
+     - ``test=stalls`` on the gradient case, and the model's gradient check (untapered locks to zero, tapered finds
+       the move).
    * - A ring reset during a configuration transfer can load a torn configuration into the core, and a request cut
        by the reset can start a false transfer.
      - S
@@ -138,7 +139,7 @@ Second review
    * - The host can read shift x and shift y from different frames.
      - M
      - A read of SHIFT_X captures SHIFT_Y and both peaks from the same status transfer.
-     - ``test=ring_regs``.
+     - ``test=tremor16`` (SHIFT_X read alone, the other results read after the next registration).
 
 Found in the model
 ------------------
