@@ -38,6 +38,7 @@ module microburst_tb;
   localparam int STATUS_LAG_RING_CYCLES = 24;
   localparam int BIST_MIN_CYCLES = 12800;
   localparam int BIST_MAX_CYCLES = 20000;
+  localparam int TAKEN_EDGE_AFTER_RESET = 4;
 
   // PORTS
   logic        clk;
@@ -307,8 +308,9 @@ module microburst_tb;
         if (bist_mode === 1'b1) begin
           if (pix_in_ready !== 1'b0) fail("pix_in_ready high in BIST mode");
           if (pix_out_valid !== 1'b0) fail("pix_out_valid high in BIST mode");
-        end else if (bist_fail !== 1'b0 && rst_n === 1'b1) begin
-          fail("bist_fail high outside BIST mode");
+        end else if (rst_n === 1'b1) begin
+          if (bist_fail !== 1'b0) fail("bist_fail high outside BIST mode");
+          if (bist_done !== 1'b0) fail("bist_done high outside BIST mode");
         end
       end
       if (rst_n !== 1'b1) begin
@@ -1186,6 +1188,9 @@ module microburst_tb;
     pix_in_valid = 1'b0;
     pix_in_sof = 1'b0;
     check(cycles_to_ready > 0, "pix_in_ready never rose within 4096 cycles after the core reset");
+    check(cycles_to_ready == TAKEN_EDGE_AFTER_RESET,
+          $sformatf("the start of frame offered from the core reset's release was taken on rising edge %0d, not %0d",
+                    cycles_to_ready, TAKEN_EDGE_AFTER_RESET));
     $display("core reset: the start of frame offered was taken on rising edge %0d after the release",
              cycles_to_ready);
   endtask
@@ -1363,6 +1368,38 @@ module microburst_tb;
     expect_register(STATUS, 16'h0101, 16'h0000, "BUSY and PENDING low after the readout");
     ring_give();
     check_frames_seen(1, "ring resets");
+    ring_resets_before_edge();
+  endtask
+
+  // Minimum-length ring resets after 0 to 11 idle ring cycles, so that they meet every step of the status
+  // transfer. Each falls 10 to 18 ns before a rising ring edge, which then samples the core's status request
+  // before the core has seen the reset. The core's configuration must come back into CTRL every time.
+  localparam int EDGE_RESETS = 12;
+
+  function automatic real next_ring_edge(input real time_ns);
+    real since_start = time_ns - 7.77;
+    return 7.77 + RING_PERIOD_NS * $ceil(since_start / RING_PERIOD_NS);
+  endfunction
+
+  task automatic ring_resets_before_edge();
+    logic [15:0] in_force = length_value(1'b0, 11);
+    real         lead_ns;
+    string       what;
+    phase = "ring resets just before a ring edge";
+    ring_take();
+    configure(in_force, "before ring resets just before a ring edge");
+    for (int attempt = 0; attempt < EDGE_RESETS; attempt++) begin
+      ring_cycles(attempt);
+      lead_ns = 10.0 + $urandom_range(80) / 10.0;
+      what = $sformatf("ring reset %0.1f ns before a ring edge, %0d idle ring cycles after the last read", lead_ns,
+                       attempt);
+      wait_ns(next_ring_edge($realtime / 1ns + lead_ns + 1.0) - lead_ns - $realtime / 1ns);
+      ring_reset_pulse(RESET_MIN_NS);
+      ring_settle(STATUS_LAG_RING_CYCLES, what);
+      expect_register(CTRL, CTRL_BITS, in_force, {what, ", CTRL takes back the applied configuration"});
+      expect_register(APPLIED, CTRL_BITS, in_force, what);
+    end
+    ring_give();
   endtask
 
   // The ring reset starts first and the core reset falls inside it: the ring's reset value wins.
