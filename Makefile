@@ -1,0 +1,196 @@
+TOP := microburst
+BUILD := build/flow
+RTL ?= rtl/mb_pkg.sv $(filter-out rtl/mb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SETTINGS := flow/settings.tcl
+LAYOUT_CONSTRAINTS := constraints/layout.sdc constraints/mission.sdc
+STITCHED_CONSTRAINTS := $(LAYOUT_CONSTRAINTS) constraints/scan.sdc
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place ci-flow eqcheck picture early counts FORCE
+FORCE:
+
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/floorplan.odb
+place: $(BUILD)/place/placed.odb $(BUILD)/place_check/passed
+ci-flow: $(BUILD)/flow_check/passed $(BUILD)/floorplan_check/passed $(BUILD)/floorplan_case/passed
+eqcheck: $(BUILD)/eqcheck/passed
+picture: $(BUILD)/place/placed.png
+counts: $(BUILD)/counts/cell_usage.txt
+
+early: $(BUILD)/place/placed.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/placed.def --out build/signoff/early
+
+# STAMPS
+# A stage's stamp holds the hashes of its inputs and the command that runs it, and is rewritten only when
+# these change, so a stage runs again when the content of an input changes and never for a date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth.stamp: $(RTL) tools/synth.tcl $(LAYOUT_CONSTRAINTS) FORCE
+	$(call stamp,$(SYNTHESIS) $(TOP) $(RTL))
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.stamp
+	$(run_synthesis)
+
+$(BUILD)/counts.stamp: $(RTL) tools/synth.tcl $(LAYOUT_CONSTRAINTS) FORCE
+	$(call stamp,$(SYNTHESIS) $(TOP) $(RTL))
+$(BUILD)/counts/cell_usage.txt: $(BUILD)/counts.stamp
+	$(run_unit_counts)
+
+# FLOORPLAN, SCAN FLOPS, POWER GRID
+$(BUILD)/floorplan.stamp: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(LAYOUT_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/synth/$(TOP).v)
+	grep '^floorplan:' $(@D)/log.txt
+
+$(BUILD)/scan_swap.stamp: $(BUILD)/floorplan/floorplan.odb flow/scan_swap.tcl $(SETTINGS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/scan_swap/scan_swap.odb: $(BUILD)/scan_swap.stamp
+	$(call run_layout,flow/scan_swap.tcl,$(BUILD)/floorplan/floorplan.odb)
+
+$(BUILD)/power_grid.stamp: $(BUILD)/scan_swap/scan_swap.odb flow/power_grid.tcl $(SETTINGS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/power_grid/power_grid.odb: $(BUILD)/power_grid.stamp
+	$(call run_layout,flow/power_grid.tcl,$(BUILD)/scan_swap/scan_swap.odb)
+	grep '^power grid:' $(@D)/log.txt
+
+# PLACEMENT AND SCAN CHAINS
+$(BUILD)/global_place.stamp: $(BUILD)/power_grid/power_grid.odb flow/global_place.tcl $(SETTINGS) \
+  $(LAYOUT_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/global_place/global_place.odb: $(BUILD)/global_place.stamp
+	$(call run_layout,flow/global_place.tcl,$(BUILD)/power_grid/power_grid.odb)
+
+$(BUILD)/scan_stitch.stamp: $(BUILD)/global_place/global_place.odb flow/scan_stitch.tcl $(SETTINGS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/scan_stitch/scan_stitch.odb: $(BUILD)/scan_stitch.stamp
+	$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/global_place/global_place.odb)
+	grep '^scan chain' $(@D)/log.txt
+
+$(BUILD)/place.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/detail_place.tcl $(SETTINGS) \
+  $(STITCHED_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/place/placed.odb: $(BUILD)/place.stamp
+	$(call run_layout,flow/detail_place.tcl,$(BUILD)/scan_stitch/scan_stitch.odb)
+	grep -E '^(worst slack|tns)' $(@D)/log.txt
+
+$(BUILD)/picture.stamp: $(BUILD)/place/placed.odb flow/picture.tcl $(SETTINGS) FORCE
+	$(call stamp,$(PICTURE))
+$(BUILD)/place/placed.png: $(BUILD)/picture.stamp
+	$(call run_picture,$(BUILD)/place/placed.def)
+
+# CHECKS
+# The flow's own check of constraints, endpoints, macros and supplies after global placement.
+$(BUILD)/flow_check.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/ci_checks.tcl $(SETTINGS) \
+  $(STITCHED_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/flow_check/passed: $(BUILD)/flow_check.stamp
+	rm -f $@
+	$(call run_layout,flow/ci_checks.tcl,$(BUILD)/scan_stitch/scan_stitch.odb)
+	grep '^flow check' $(@D)/log.txt
+	touch $@
+
+# Floorplan and scan targets, on the layout after global placement and after detailed placement.
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --netlist $(BUILD)/synth/$(TOP).v --settings $(SETTINGS)
+$(BUILD)/floorplan_check.stamp: $(BUILD)/scan_stitch/scan_stitch.odb scripts/check_floorplan.py $(SETTINGS) FORCE
+	$(call stamp,$(FLOORPLAN_CHECK))
+$(BUILD)/floorplan_check/passed: $(BUILD)/floorplan_check.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(FLOORPLAN_CHECK) --def $(BUILD)/scan_stitch/scan_stitch.def > $(@D)/log.txt || { grep -v '^ok' $(@D)/log.txt; exit 1; }
+	tail -1 $(@D)/log.txt && touch $@
+
+$(BUILD)/place_check.stamp: $(BUILD)/place/placed.odb scripts/check_floorplan.py $(SETTINGS) FORCE
+	$(call stamp,$(FLOORPLAN_CHECK))
+$(BUILD)/place_check/passed: $(BUILD)/place_check.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(FLOORPLAN_CHECK) --def $(BUILD)/place/placed.def > $(@D)/log.txt || { grep -v '^ok' $(@D)/log.txt; exit 1; }
+	tail -1 $(@D)/log.txt && touch $@
+
+# The same check on a layout with a cell and a wire in the keep-out must find both.
+FLOORPLAN_CASE := tests/cases/floorplan_keepout
+$(BUILD)/floorplan_case.stamp: scripts/check_floorplan.py $(SETTINGS) $(wildcard $(FLOORPLAN_CASE)/*) FORCE
+	$(call stamp,$(FLOORPLAN_CASE))
+$(BUILD)/floorplan_case/passed: $(BUILD)/floorplan_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/layout.def --netlist $(FLOORPLAN_CASE)/netlist.v \
+	  --settings $(SETTINGS) > $(@D)/log.txt; test $$? -eq 1
+	grep -q '^FAILED no instance in the keep-out' $(@D)/log.txt
+	grep -q '^FAILED no Metal1 to Metal5 shape in the keep-out' $(@D)/log.txt
+	@echo "floorplan check fails on $(FLOORPLAN_CASE) as it must" && touch $@
+
+# EQUIVALENCE
+$(BUILD)/eqcheck.stamp: $(BUILD)/scan_stitch/scan_stitch.odb $(BUILD)/synth/$(TOP).v $(RTL) \
+  tools/drop_scan_outputs.py tools/flow.mk FORCE
+	$(call stamp,$(REFERENCE) $(EQUIVALENCE))
+$(BUILD)/eqcheck/passed: $(BUILD)/eqcheck.stamp
+	$(call run_equivalence,$(BUILD)/scan_stitch/$(TOP).v,$(BUILD)/synth/stages)
+	touch $@
+
+# OWN SIMULATIONS
+include tools/checks.mk
+
+.PHONY: scan-shift reset-x
+scan-shift: $(BUILD)/scan_shift/passed $(BUILD)/scan_shift_case/passed
+reset-x: $(BUILD)/reset_x/passed $(BUILD)/reset_x_case/passed
+
+# Every chain of the netlist after detailed placement, against the chain lines of the stitching stage.
+SCAN_NETLIST := $(BUILD)/place/$(TOP).v
+SCAN_CHAINS := $(BUILD)/scan_stitch/log.txt
+SCAN_SHIFT_INPUTS := scripts/scan_shift.py tests/scan/scan_shift_tb.sv tests/scan/sg13g2_slgcp_1.v tools/checks.mk
+$(BUILD)/scan_shift.stamp: $(BUILD)/place/placed.odb $(SCAN_SHIFT_INPUTS) FORCE
+	$(call stamp,$(SCAN_SIMULATOR))
+$(BUILD)/scan_shift/passed: $(BUILD)/scan_shift.stamp
+	$(call run_scan_shift,$(SCAN_NETLIST),$(SCAN_CHAINS),$(@D))
+	touch $@
+
+# The same check on copies of that netlist with a link cut, a flop left out and a flop on the wrong clock.
+SCAN_SHIFT_CASE := tests/cases/scan_chain_faults
+$(BUILD)/scan_shift_case.stamp: $(BUILD)/place/placed.odb $(SCAN_SHIFT_INPUTS) $(SCAN_SHIFT_CASE)/make_netlist.py FORCE
+	$(call stamp,$(SCAN_SIMULATOR))
+$(BUILD)/scan_shift_case/passed: $(BUILD)/scan_shift_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_scan_fault,cut,$(SCAN_NETLIST),$(SCAN_CHAINS),^FAILED chain [0-7] on [a-z_]+: broken)
+	$(call run_scan_fault,skip,$(SCAN_NETLIST),$(SCAN_CHAINS),^FAILED chain [0-7] on [a-z_]+: pattern out after)
+	$(call run_scan_fault,clock,$(SCAN_NETLIST),$(SCAN_CHAINS),^FAILED chain 7 on ring_clk: broken)
+	@echo "scan shift check fails on every fault of $(SCAN_SHIFT_CASE) as it must" && touch $@
+
+# Four-state runs of the RTL and of the synthesized netlist, in functional and in BIST mode.
+RESET_X_INPUTS := scripts/reset_x_check.py tests/reset_x/reset_x_tb.sv tools/checks.mk $(MEMORY_MODELS)
+$(BUILD)/reset_x.stamp: $(RTL) $(BUILD)/synth/$(TOP).v $(RESET_X_INPUTS) FORCE
+	$(call stamp,$(RESET_SIMULATOR))
+$(BUILD)/reset_x/passed: $(BUILD)/reset_x.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_reset_x,rtl,$(RTL),$(@D)/rtl)
+	$(call run_reset_x,netlist,$(BUILD)/synth/$(TOP).v,$(@D)/netlist)
+	touch $@
+
+# The same check with the core reset left high must find unknown control outputs.
+RESET_X_CASE := tests/cases/reset_x_core_reset_high
+$(BUILD)/reset_x_case.stamp: $(RTL) $(RESET_X_INPUTS) $(RESET_X_CASE)/settings.txt FORCE
+	$(call stamp,$(RESET_SIMULATOR))
+$(BUILD)/reset_x_case/passed: $(BUILD)/reset_x_case.stamp
+	$(call run_reset_x_case,$(RESET_X_CASE)/settings.txt,$(@D))
+	@echo "reset check fails on $(RESET_X_CASE) as it must" && touch $@
+
+# MODEL
+.PHONY: model-check
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+# SIGN-OFF IN CI
+# Each run of the sign-off command gets its own folder, since a run empties it first.
+SIGNOFF_OUT := build/signoff
+.PHONY: ci function-check early-ci
+function-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+early-ci: $(BUILD)/scan_stitch/scan_stitch.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
+
+ci: model-check function-check ci-flow eqcheck early-ci

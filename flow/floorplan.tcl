@@ -1,0 +1,204 @@
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $::env(FLOW_NETLIST)
+link_design microburst
+read_sdc constraints/layout.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set db [ord::get_db]
+
+# CELL AREA
+# Flops are counted at the size of the scan flops that replace them after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    lappend macros $inst
+    continue
+  }
+  set name [$master getName]
+  if {[dict exists $scan_flops $name]} {
+    set master [$db findMaster [dict get $scan_flops $name]]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# OUTLINE
+# The keep-out takes a share of the core, so the area left for cells and macros is the core less that share.
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set site_master [$lib findSite $site]
+  }
+}
+set row_height [expr {[$site_master getHeight] / double($dbu)}]
+set site_width [expr {[$site_master getWidth] / double($dbu)}]
+set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
+set core_area [expr {($cell_area / $utilization + $macro_area) / (1.0 - $keepout_share)}]
+set height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set width [expr {round($core_area / $height / $site_width) * $site_width}]
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+
+# The kit's routing pitches, 0.48 um across and 0.42 um along the cell rows, on every signal layer.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# MACRO ARRANGEMENT
+# Four rows of three columns; each pin edge faces a spine. Column 1 takes the frame buffer in row 2 and
+# the two-port memories in row 3, where the projection memory faces a channel above the frame buffer.
+set bank_master [$db findMaster $bank_macro]
+set two_port_master [$db findMaster $two_port_macro]
+set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
+set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
+set two_port_height [expr {[$two_port_master getHeight] / double($dbu)}]
+set channel [expr {$width - 3 * $macro_width}]
+set spine [expr {floor(($height - 4 * $macro_height) / 2 / 0.005) * 0.005}]
+set projection_channel [expr {$macro_height - 2 * $two_port_height}]
+set row_y [list 0.0 [expr {$macro_height + $spine}] [expr {2 * $macro_height + $spine}] \
+  [expr {3 * $macro_height + 2 * $spine}]]
+set column_x [list 0.0 [expr {$macro_width + $channel}] [expr {2 * $macro_width + $channel}]]
+
+set arrangement {
+  {g_bank[0] 1 1 MX 0}
+  {g_bank[1] 1 2 MX 0}
+  {g_bank[2] 1 3 MX 0}
+  {u_fbmem 2 1 R0 0}
+  {g_bank[3] 2 2 R0 0}
+  {g_bank[4] 2 3 R0 0}
+  {u_projmem 3 1 R0 projection}
+  {u_fftmem 3 1 MX top}
+  {g_bank[5] 3 2 MX 0}
+  {g_bank[6] 3 3 MX 0}
+  {g_bank[7] 4 1 R0 0}
+  {g_bank[8] 4 2 R0 0}
+}
+set placed {}
+foreach entry $arrangement {
+  lassign $entry pattern row column orient offset
+  set found [lmap inst $macros {
+    if {[string first $pattern [string map {\\ {}} [$inst getName]]] < 0} continue
+    $inst getName
+  }]
+  if {[llength $found] != 1} {
+    error "macro $pattern: [llength $found] instances match"
+  }
+  set name [lindex $found 0]
+  set x [lindex $column_x [expr {$column - 1}]]
+  set y [lindex $row_y [expr {$row - 1}]]
+  if {$offset eq "projection"} {
+    set y [expr {$y + $projection_channel}]
+  } elseif {$offset eq "top"} {
+    set y [expr {$y + $macro_height - $two_port_height}]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  lappend placed $name
+}
+if {[llength $placed] != [llength $macros]} {
+  error "[llength $macros] macros in the netlist, [llength $placed] placed by the arrangement"
+}
+
+# MEMORY REGISTERS
+# The registers of each memory wrapper (read data, BIST request and compare) stay in a strip along the
+# macro's pin edge, because less than 1 ns is left after the read data and wires to a register across
+# the die would take it.
+foreach inst $macros {
+  set wrapper [string range [$inst getName] 0 end-[string length ".u_macro"]]
+  set box [$inst getBBox]
+  set depth [expr {round($memory_strip * $dbu)}]
+  if {[$inst getOrient] eq "R0"} {
+    set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+  } else {
+    set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+  }
+  set region [odb::dbRegion_create $block "$wrapper.strip"]
+  odb::dbBox_create $region {*}$strip
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region "$wrapper.registers"]
+  foreach cell [$block getInsts] {
+    if {[string first "$wrapper." [$cell getName]] == 0 && $cell ne $inst} {
+      $group addInst $cell
+    }
+  }
+}
+
+# KEEP-OUT
+# Fuse bank in the northeast corner: no cells and no wires on Metal1 to Metal5.
+set keepout_x [expr {$width - round($width * $keepout_width_share / $site_width) * $site_width}]
+set keepout_y [expr {$height - round($height * $keepout_height_share / 0.005) * 0.005}]
+set keepout [lmap value [list $keepout_x $keepout_y $width $height] {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$keepout
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout
+}
+
+# VERTICAL CHANNEL
+# It carries the wires between the spines and from the south pins, so the placer keeps logic out of
+# it and only repeaters go there.
+set channel_x0 [expr {round($macro_width * $dbu)}]
+set channel_x1 [expr {round(($macro_width + $channel) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $channel_x0 0 $channel_x1 [expr {round($macro_height * $dbu)}]]
+$blockage setSoft
+set blockage [odb::dbBlockage_create $block $channel_x0 [expr {round([lindex $row_y 1] * $dbu)}] \
+  $channel_x1 [expr {round(([lindex $row_y 2] + $macro_height) * $dbu)}]]
+$blockage setSoft
+
+# ROWS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > [lindex $keepout 0] && [$box yMax] > [lindex $keepout 1]} {
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set sites [expr {([lindex $keepout 0] - [$box xMin]) / round($site_width * $dbu)}]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site_master [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites \
+        [expr {round($site_width * $dbu)}]
+    }
+  }
+}
+
+# PINS
+# Pixels enter west and leave east at spine A; the ring, test, clock and reset ports sit on the south
+# edge at the vertical channel, the only path north between the macros.
+set spine_a_y0 [expr {$macro_height + $pin_inset}]
+set spine_a_y1 [expr {$macro_height + $spine - $pin_inset}]
+set south_x0 [expr {$macro_width + $pin_inset}]
+set south_x1 [expr {$macro_width + $channel - $pin_inset}]
+set west [lmap port [get_ports pix_in_*] {get_name $port}]
+set east [lmap port [get_ports pix_out_*] {get_name $port}]
+set south [lmap port [get_ports *] {
+  set name [get_name $port]
+  if {$name in $west || $name in $east} continue
+  set name
+}]
+set_io_pin_constraint -pin_names $west -region left:$spine_a_y0-$spine_a_y1
+set_io_pin_constraint -pin_names $east -region right:$spine_a_y0-$spine_a_y1
+set_io_pin_constraint -pin_names $south -region bottom:$south_x0-$south_x1
+place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_south
+
+# SIZES
+set free_area [expr {$width * $height - $macro_area - ($width - $keepout_x) * ($height - $keepout_y)}]
+set spine_b_keepout [expr {$keepout_y - [lindex $row_y 2] - $macro_height}]
+set fits [expr {$channel >= $least_channel && $spine >= $least_spine}]
+puts [format "floorplan: cell area %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $width $height [expr {100 * $cell_area / $free_area}]]
+puts [format "floorplan: spine A %.2f um, spine B %.2f um (%.2f um under the keep-out), projection channel %.2f um" \
+  $spine $spine $spine_b_keepout $projection_channel]
+puts [format "floorplan: vertical channel %.2f um" $channel]
+puts [format "floorplan: fit test (channel at least %.0f um, spines at least %.0f um): %s" \
+  $least_channel $least_spine [expr {$fits ? "holds" : "FAILS, the arrangement needs a redesign"}]]
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

@@ -1,0 +1,54 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The sign-off reads layouts with the flow platform's copy of the kit's technology and cell LEF, whose
+# via rules are named unlike the kit's own, so the layout is made with the same two files.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lefs [list \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef]
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib]
+set site CoreSite
+set bank_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
+set two_port_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# FLOORPLAN
+set utilization 0.52                ;# cell area, flops at scan size, over core less macros and keep-out
+set aspect_ratio 1.4                ;# width over height, long side east-west
+set keepout_width_share 0.2         ;# fuse bank in the northeast corner
+set keepout_height_share 0.25
+set macro_halo 4.0                  ;# rows stop this far from a macro
+set memory_strip 20.0               ;# depth of the strip for a memory's own registers
+set least_channel 100.0             ;# fit test of the arrangement
+set least_spine 170.0
+
+# PINS
+set pin_layer_edge Metal3           ;# west and east edges
+set pin_layer_south Metal2
+set pin_inset 10.0                  ;# from the ends of a spine or channel
+
+# POWER GRID
+set rail_width 0.44
+set strap_width 6.4                 ;# Metal5, centred on a rail of its own net
+set strap_pitch 37.8                ;# five row pairs between straps of one net
+set top_strap_width 10.0
+set top_strap_pitch 60.0
+
+# PLACEMENT AND ROUTING
+set top_signal_layer Metal5
+set bottom_signal_layer Metal2
+set place_density 0.65                ;# no region above 65% local density
+
+# SCAN
+set scan_chains 8
+set core_chains 7                   ;# chains 0 to 6 on clk, chain 7 on ring_clk
+set scan_flops {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
