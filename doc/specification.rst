@@ -209,3 +209,146 @@ ROI pixel (it leaves the frame-buffer read register into the scatter) to the fir
 cycle, the window of frame ``n`` ends 10,345 cycles before the ROI of frame ``n + 1`` starts to overwrite the frame
 buffer, so registration and scatter of frame ``n`` fit with room to spare. When they do not, the ingest holds
 ``pix_in_ready`` low rather than overwrite an unread word.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` drives everything but the ring node, through four clock gates (registration, scatter, banks,
+readout) built on the kit's gating cell, whose test enable is ``scan_en``. ``ring_clk`` drives the ring node. The two
+clocks are asynchronous; every crossing ends on a two-flop synchronizer or on a held bundle qualified by one, and
+the constraints bound each crossing to one core period. Each reset has its own synchronizer, bypassed by
+``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - held
+   * - ``func``
+     - 9.434 ns
+     - 80 ns
+     - ``test_mode`` 0, ``scan_en`` 0, ``bist_mode`` 0
+   * - ``bist``
+     - 9.434 ns
+     - 80 ns
+     - ``bist_mode`` 1, ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Scan has eight chains, 0 to 6 on ``clk`` and 7 on ``ring_clk``, so no chain crosses a domain. Flops are swapped for
+scan flops after the floorplan and stitched by location after global placement; a flop whose output feeds only one
+flop of its domain is stitched just ahead of it, so every synchronizer stays together and no chain ends on a first
+stage.
+
+Floorplan
+---------
+
+The floorplan script derives every size below from the synthesized netlist, so the outline follows the
+RTL and not the reverse. Each run prints the results; the figures here are those of run R2, the first
+placement of the complete RTL with nine lanes.
+
+The macros stand in four rows of three columns with their pin edges facing two horizontal spines. Pixels enter on
+the west edge and leave on the east edge; ring, clock, reset and test ports sit on the south edge, at the mouth of
+the vertical channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (from south)
+     - orientation
+     - column 1 (west)
+     - column 2
+     - column 3 (east)
+   * - 4
+     - R0, pins down to spine B
+     - bank 7
+     - bank 8
+     - keep-out and spare cells
+   * - 3
+     - MX, pins up to spine B
+     - transform memory over projection memory
+     - bank 5
+     - bank 6
+   * - 2
+     - R0, pins down to spine A
+     - frame buffer
+     - bank 3
+     - bank 4
+   * - 1
+     - MX, pins up to spine A
+     - bank 0
+     - bank 1
+     - bank 2
+
+Spine A holds the ingest, the scatter with its lanes and crossbar, the bank units of banks 0 to 4, the readout
+at its east end and the ring node beside the channel. Spine B holds the transform, cross-power and peak units,
+the bank units of banks 5 to 8 and the BIST controller. Each bank unit lies along its macro's pin edge, because
+less than 1 ns is left after the read data.
+
+Outline
+~~~~~~~
+
+Utilization is the cell area A of the synthesized netlist, every flop counted at the area of the scan flop
+that replaces it, over the core less the macros M and the keep-out K. M is ten 1024x64 macros of
+784.48 x 336.46 um and two 256x32 macros of 702.83 x 136.97 um, 2,831,995 um2. K is a fifth of the width
+by a quarter of the height, 5% of the core. Die and core coincide, so at 52%:
+
+.. math::
+
+   W H = \frac{A / 0.52 + M}{0.95}, \qquad W = 1.4\,H
+
+H is rounded to a whole number of rows (3.78 um) and W then to a whole number of sites (0.48 um), so the
+core area and the utilization stay as derived while the aspect ratio moves by less than 0.1%. With
+A = 679,934 um2 (36,318 cells, 6,339 flops) the core is 2,468.64 x 1,765.26 um at 51.99%.
+
+Spines and channels
+~~~~~~~~~~~~~~~~~~~
+
+Four rows of macros stand on the south and north edges and back to back in the middle, so the two spines
+share what the rows leave of the height, and the vertical channel takes what three columns leave of the
+width:
+
+.. math::
+
+   s = \frac{H - 4 \times 336.46}{2} = 209.71\ \mu m, \qquad c = W - 3 \times 784.48 = 115.20\ \mu m
+
+The arrangement fits when c is at least 100 um and s at least about 170 um, which holds. Column 1 holds
+the two 256x32 macros back to back in row 3; the projection memory faces a channel of
+336.46 - 2 x 136.97 = 62.52 um above the frame buffer. The keep-out reaches down to 0.75 H, so spine B
+keeps 104.85 um under it. The channel carries a soft placement blockage beside rows 1 to 3, so the placer
+leaves it to repeaters.
+
+The registers of each memory wrapper (read data, BIST request and compare) are held to a strip 20 um deep
+along the macro's pin edge, 16 um of rows beyond the 4 um halo. A wrapper has about 88 flops, 5,400 um2,
+about half of its strip. After global placement each read data register, and the gate before it, is set
+under the data pin that it reads, so the wire from the macro's read data, which arrives 7.3 to 7.6 ns after the
+clock at the slow corner, stays within the 0.9 ns that is left.
+
+Power grid
+~~~~~~~~~~
+
+Every rail must carry its share east and west on Metal5, which needs straps over at least 11% of the
+height for each net, and the block takes about 17%. A Metal5 strap 10 um wide would lie over rails of
+both nets (the rails of one net are 7.56 um apart), and a rail under a strap of the other net has no path
+to TopMetal1. So each Metal5 strap is 6.4 um wide, centred on a rail of its own net, and the straps of a
+net repeat every 37.8 um (five row pairs): 6.4 / 37.8 = 16.9% of the height for each net, 34% of Metal5
+in all. The via stack of the other net's rail, 3.78 um from the strap's centre, keeps 0.43 um from its
+edge, more than the 0.24 um that Metal5 needs.
+
+TopMetal1 spreads the feed north and south: straps 10 um wide every 60 um for each net, alternating
+every 30 um, 16.7% of the width for each net and 33% of TopMetal1 in all, inside the kit's density window
+of 25 to 70%. Adjacent straps stand 20 um apart, far above TopMetal1's spacing of 1.64 um; the kit has no
+wide-metal spacing rule for TopMetal1, and the block uses no TopMetal2, so TM2.bR does not apply inside
+it. The rails reach TopMetal1 through stacks of two cuts at each crossing of their own net, which leave
+Metal2 to Metal4 under the straps open to signals. Metal5 crosses the memories' Metal4 supply stripes and
+is joined to them there. The block's supply pins are the TopMetal1 straps.
+
+Each net is fed at four TopMetal1 points: on its westmost strap at a quarter and three quarters of the
+height, and on its eastmost strap at a quarter and a half of the height, below the keep-out. For this
+outline these are VDD at x = 15 and 2,415 um and VSS at x = 45 and 2,445 um, at y = 441.31, 1,323.94
+(west) and 441.31, 882.63 um (east).
