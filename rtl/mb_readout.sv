@@ -51,7 +51,8 @@ module mb_readout
   logic                finished;
 
   logic [8:0]          bank_tag [4];
-  logic [255:0]        spine_data;
+  logic [63:0]         spine_selected;
+  logic [63:0]         spine_word;
   logic [63:0]         selected;
   logic                word_valid;
   logic [63:0]         word;
@@ -179,8 +180,9 @@ module mb_readout
   end
 
   // READ DATA
-  // Banks 5 to 8 lie across the die, so their words are registered once before the select. The other banks
-  // hold their word until their next read, at least three cycles later, so all nine are selected a cycle late.
+  // Banks 5 to 8 lie across the die, so their word is selected among them and registered on their side, and only
+  // 64 wires cross the channel. Every bank holds its word until its next read, at least three cycles later, so
+  // the other banks are selected a cycle late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_tag[0] <= 9'd0;
@@ -197,17 +199,21 @@ module mb_readout
     end
   end
 
+  always_comb begin
+    spine_selected = 64'd0;
+    for (int i = SPINE_BANK0; i < 9; i++) begin
+      spine_selected = spine_selected | (acc_data[64*i +: 64] & {64{bank_tag[2][i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    spine_data <= acc_data[64*SPINE_BANK0 +: 256];
+    spine_word <= spine_selected;
   end
 
   always_comb begin
-    selected = 64'd0;
+    selected = spine_word & {64{bank_tag[3][8:SPINE_BANK0] != 4'd0}};
     for (int i = 0; i < SPINE_BANK0; i++) begin
       selected = selected | (acc_data[64*i +: 64] & {64{bank_tag[3][i]}});
-    end
-    for (int i = SPINE_BANK0; i < 9; i++) begin
-      selected = selected | (spine_data[64*(i-SPINE_BANK0) +: 64] & {64{bank_tag[3][i]}});
     end
   end
 
