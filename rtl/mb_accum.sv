@@ -37,10 +37,10 @@ module mb_accum
   logic [LANES-1:0][7:0]  lane_weight;
   logic [LANES-1:0][21:0] lane_value;
 
-  logic                   bank_pixel_valid;
-  logic                   bank_pixel_slot;
-  logic                   bank_pixel_last;
-  logic [13:0]            bank_base;
+  logic [1:0]             bank_pixel_valid;   // copies for banks 0 to 4 and for banks 5 to 8
+  logic [1:0]             bank_pixel_slot;
+  logic [1:0]             bank_pixel_last;
+  logic [1:0][13:0]       bank_base;
   logic [BANKS-1:0]       tap_valid;
   logic [BANKS-1:0][7:0]  tap_weight;
   logic [BANKS-1:0][21:0] tap_value;
@@ -104,10 +104,10 @@ module mb_accum
     ) u_bank (
       .clk           (clk_bank),
       .rst_n         (rst_n),
-      .pixel_valid   (bank_pixel_valid),
-      .pixel_slot    (bank_pixel_slot),
-      .pixel_last    (bank_pixel_last),
-      .base          (bank_base),
+      .pixel_valid   (bank_pixel_valid[i / 5]),
+      .pixel_slot    (bank_pixel_slot[i / 5]),
+      .pixel_last    (bank_pixel_last[i / 5]),
+      .base          (bank_base[i / 5]),
       .tap_valid     (tap_valid[i]),
       .tap_weight    (tap_weight[i]),
       .tap_value     (tap_value[i]),

@@ -51,6 +51,8 @@ module mb_readout
   logic                finished;
 
   logic [8:0]          bank_tag [4];
+  logic [63:0]         near_selected;
+  logic [63:0]         near_word;
   logic [63:0]         spine_selected;
   logic [63:0]         spine_word;
   logic [63:0]         selected;
@@ -180,9 +182,9 @@ module mb_readout
   end
 
   // READ DATA
-  // Banks 5 to 8 lie across the die, so their word is selected among them and registered on their side, and only
-  // 64 wires cross the channel. Every bank holds its word until its next read, at least three cycles later, so
-  // the other banks are selected a cycle late.
+  // Every bank holds its word until its next read, at least three cycles later, so the word can be selected
+  // in the cycle where it appears. Banks 0 to 4 and banks 5 to 8 lie on either side of the channel, so each
+  // group is selected and registered on its own side, and only one 64-bit word crosses.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_tag[0] <= 9'd0;
@@ -200,6 +202,13 @@ module mb_readout
   end
 
   always_comb begin
+    near_selected = 64'd0;
+    for (int i = 0; i < SPINE_BANK0; i++) begin
+      near_selected = near_selected | (acc_data[64*i +: 64] & {64{bank_tag[2][i]}});
+    end
+  end
+
+  always_comb begin
     spine_selected = 64'd0;
     for (int i = SPINE_BANK0; i < 9; i++) begin
       spine_selected = spine_selected | (acc_data[64*i +: 64] & {64{bank_tag[2][i]}});
@@ -207,15 +216,11 @@ module mb_readout
   end
 
   always_ff @(posedge clk) begin
+    near_word <= near_selected;
     spine_word <= spine_selected;
   end
 
-  always_comb begin
-    selected = spine_word & {64{bank_tag[3][8:SPINE_BANK0] != 4'd0}};
-    for (int i = 0; i < SPINE_BANK0; i++) begin
-      selected = selected | (acc_data[64*i +: 64] & {64{bank_tag[3][i]}});
-    end
-  end
+  assign selected = (bank_tag[3][8:SPINE_BANK0] != 4'd0) ? spine_word : near_word;
 
   always_ff @(posedge clk) begin
     word <= selected;

@@ -13,10 +13,10 @@ module mb_xbar
   input  logic [1:0]             remainder_y,
   input  logic [LANES-1:0][7:0]  lane_weight,
   input  logic [LANES-1:0][21:0] lane_value,
-  output logic                   bank_pixel_valid,
-  output logic                   bank_pixel_slot,
-  output logic                   bank_pixel_last,
-  output logic [13:0]            bank_base,        // {qy[4:0], ry, qx[4:0], rx}
+  output logic [1:0]             bank_pixel_valid, // a copy for banks 0 to 4 and one for banks 5 to 8
+  output logic [1:0]             bank_pixel_slot,
+  output logic [1:0]             bank_pixel_last,
+  output logic [1:0][13:0]       bank_base,        // {qy[4:0], ry, qx[4:0], rx}
   output logic [BANKS-1:0]       tap_valid,
   output logic [BANKS-1:0][7:0]  tap_weight,
   output logic [BANKS-1:0][21:0] tap_value
@@ -82,12 +82,15 @@ module mb_xbar
   end
 
   // BANK REGISTERS
+  // Banks 0 to 4 and banks 5 to 8 lie on either side of the channel, and each group gets its own copy of the
+  // pixel controls and base. With one copy, synthesis merges the address and pair logic of all nine banks
+  // into one cone whose outputs cross the channel.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_pixel_valid <= 1'b0;
+      bank_pixel_valid <= '0;
       tap_valid <= '0;
     end else begin
-      bank_pixel_valid <= pixel_valid;
+      bank_pixel_valid <= {2{pixel_valid}};
       for (int n = 0; n < 3; n++) begin
         for (int m = 0; m < 3; m++) begin
           tap_valid[3 * n + m] <= pixel_valid & column_inside[m] & row_inside[n];
@@ -97,9 +100,11 @@ module mb_xbar
   end
 
   always_ff @(posedge clk) begin
-    bank_pixel_slot <= pixel_slot;
-    bank_pixel_last <= pixel_last;
-    bank_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
+    for (int group = 0; group < 2; group++) begin
+      bank_pixel_slot[group] <= pixel_slot;
+      bank_pixel_last[group] <= pixel_last;
+      bank_base[group] <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
+    end
     for (int b = 0; b < BANKS; b++) begin
       tap_weight[b] <= bank_tap[b][29:22];
       tap_value[b] <= bank_tap[b][21:0];
