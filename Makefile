@@ -60,7 +60,7 @@ $(BUILD)/power_grid/power_grid.odb: $(BUILD)/power_grid.stamp
 	grep '^power grid:' $(@D)/log.txt
 
 # PLACEMENT AND SCAN CHAINS
-$(BUILD)/global_place.stamp: $(BUILD)/power_grid/power_grid.odb flow/global_place.tcl $(SETTINGS) \
+$(BUILD)/global_place.stamp: $(BUILD)/power_grid/power_grid.odb flow/global_place.tcl flow/spines.tcl $(SETTINGS) \
   $(LAYOUT_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/global_place/global_place.odb: $(BUILD)/global_place.stamp
@@ -72,7 +72,7 @@ $(BUILD)/scan_stitch/scan_stitch.odb: $(BUILD)/scan_stitch.stamp
 	$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/global_place/global_place.odb)
 	grep '^scan chain' $(@D)/log.txt
 
-$(BUILD)/place.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/detail_place.tcl $(SETTINGS) \
+$(BUILD)/place.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/detail_place.tcl flow/spines.tcl $(SETTINGS) \
   $(STITCHED_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/place/placed.odb: $(BUILD)/place.stamp
@@ -86,7 +86,7 @@ $(BUILD)/place/placed.png: $(BUILD)/picture.stamp
 
 # CHECKS
 # The flow's own check of constraints, endpoints, macros and supplies after global placement.
-$(BUILD)/flow_check.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/ci_checks.tcl $(SETTINGS) \
+$(BUILD)/flow_check.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/ci_checks.tcl flow/spines.tcl $(SETTINGS) \
   $(STITCHED_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/flow_check/passed: $(BUILD)/flow_check.stamp

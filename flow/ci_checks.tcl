@@ -81,6 +81,26 @@ foreach net {VDD VSS} {
   }
 }
 
+# CROSSINGS OF THE VERTICAL CHANNEL
+source flow/spines.tcl
+set crossings [spine_report $block "flow check"]
+# A miss listed in signoff/pending under channel_crossings is reported as open and does not stop the flow.
+set crossing_listed 0
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  set crossing_listed [regexp -line {^channel_crossings\s} [read $pending]]
+  close $pending
+}
+if {$crossings > $crossing_limit} {
+  if {$crossing_listed} {
+    puts "flow check: open, $crossings signal nets with pins in both spines, more than the channel's $crossing_limit (listed in signoff/pending)"
+  } else {
+    lappend faults "$crossings signal nets with pins in both spines, more than the channel's $crossing_limit"
+  }
+} elseif {$crossing_listed} {
+  lappend faults "channel_crossings is listed in signoff/pending, but $crossings nets are within $crossing_limit"
+}
+
 if {[llength $faults]} {
   puts "flow check: [llength $faults] faults"
   foreach fault [lrange $faults 0 49] { puts "  $fault" }

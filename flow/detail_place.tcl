@@ -24,6 +24,8 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+source flow/spines.tcl
+spine_report [ord::get_db_block] "detailed placement"
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -7,13 +7,21 @@ read_sdc constraints/layout.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer
 
+# UNIT FENCES
+# Each unit's cells are held to the spine that the floorplan assigns it, so that only the planned wires
+# cross the vertical channel; the flattened logic follows the cells that it connects.
+source flow/spines.tcl
+set block [ord::get_db_block]
+spine_fence $block [spine_assign $block]
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing weights the nets, but the buffers of its trial repairs are not kept: they would join no fence and
+# land between the spines. Repair after stitching buffers the placed nets.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # MEMORY READ PATHS
 # Each memory's read data register, and the gates before it, go under the data pin that they read, as
 # the bit slices of the memory's unit; detailed placement then keeps them beside the macro.
-set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set depth [expr {round(($macro_halo + ($memory_strip - $macro_halo) / 2) * $dbu)}]
 foreach macro [$block getInsts] {
@@ -43,6 +51,8 @@ foreach macro [$block getInsts] {
   }
 }
 
+spine_report $block "global placement"
+spine_unfence $block
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

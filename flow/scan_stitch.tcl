@@ -83,7 +83,8 @@ foreach inst $flops {
 
 # ORDER BY LOCATION
 # Segments are ordered along east-west bands that alternate in direction, then cut into chains of
-# equal length; chains 0 to 6 take the core clock's flops and chain 7 the ring clock's.
+# equal length; chains 0 to 6 take the core clock's flops and chain 7 the ring clock's. The sort is
+# stable, so the band, sorted last, is the first key and a chain crosses between the spines only once.
 set band [expr {round(40.0 * [$block getDefUnits])}]
 proc place_key {segment band} {
   lassign [[lindex $segment 0] getLocation] x y
@@ -96,7 +97,7 @@ foreach clock {clk ring_clk} {
     if {[dict get $domain [lindex $segment 0]] ne $clock} continue
     lappend keyed [list {*}[place_key $segment $band] $segment]
   }
-  dict set ordered $clock [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+  dict set ordered $clock [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 set chains {}
 set core_flops [llength [concat {*}[dict get $ordered clk]]]

@@ -52,3 +52,34 @@ set scan_flops {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
+
+# UNITS IN THE SPINES
+# The Floorplan section of the specification assigns each unit to a spine: A (rows 1 and 2), B (rows 3
+# and 4 with the strip west of the keep-out), or P, the projection channel. The first pattern that fits a
+# cell's name decides. Two units differ from it: with the ring node and the divider in spine A, its cells
+# filled 92% of its rows and the legalizer moved cells by up to 1.5 mm, so both go to spine B with the
+# readout's selection among banks 5 to 8 and its word register; the quotient crosses back. The
+# projection logic fills its channel beyond 70%, so its reduction stages go to spine B.
+set spine_units {
+  {^u_readout\.(spine_word|word|u_divider\.)} B
+  {^u_readout\.} A
+  {^u_accum\.g_bank\[[5-8]\]\.} B
+  {^u_accum\.} A
+  {^u_ingest\.} A
+  {^u_seq\.} A
+  {^u_ring\.} B
+  {^u_rst_} A
+  {^u_cg_reg\.} B
+  {^u_cg_} A
+  {^u_register\.} B
+  {^u_bist\.} B
+  {^u_project\.(total|smallest|largest|read_index|taper_|product|prep_|block_shift|count)} B
+  {^u_project\.} P
+}
+set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
+set spine_vote_passes 20
+set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
+# The vertical channel is the only path between the spines, on Metal2 and Metal4 at 0.48 um. At the
+# outline of 108.00 um it has 2 x 225 = 450 tracks. The budget of 300 wires for a 100 um channel used 72%
+# of its tracks and left the rest to the clock trunk, the south pins and detours: 0.72 x 450 = 324 nets.
+set crossing_limit 324

@@ -122,8 +122,9 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def shape_boxes(layout, layer, width, points):
-    """Boxes on each layer of a routed segment or via of the DEF."""
+def shape_boxes(layout, layer, width, points, special=False):
+    """Boxes on each layer of a routed segment or via of the DEF. A special wire ends flush with its
+    points; a signal wire extends half its width beyond them."""
     coordinates = re.findall(r'\( (\S+) (\S+)(?: \S+)? \)', points)
     boxes = []
     x, y = None, None
@@ -135,7 +136,10 @@ def shape_boxes(layout, layer, width, points):
     half = width // 2 if isinstance(width, int) else 0
     if len(boxes) >= 2:
         (x1, y1), (x2, y2) = boxes[0], boxes[-1]
-        result.append((layer, (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)))
+        along_x = 0 if special and y1 == y2 else half
+        along_y = 0 if special and x1 == x2 else half
+        result.append((layer, (min(x1, x2) - along_x, min(y1, y2) - along_y, max(x1, x2) + along_x,
+                               max(y1, y2) + along_y)))
     via = re.search(r'\)\s+(\S+)\s*$', points)
     if via and boxes:
         x, y = boxes[-1]
@@ -213,7 +217,7 @@ def main():
     intruding = collections.Counter()
     for layer, width_or_kind, points in layout['shapes']:
         width_value = width_or_kind if isinstance(width_or_kind, int) else 200
-        for shape_layer, box in shape_boxes(layout, layer, width_value, points):
+        for shape_layer, box in shape_boxes(layout, layer, width_value, points, isinstance(width_or_kind, int)):
             if shape_layer in SIGNAL_LAYERS and overlaps(box, keepout):
                 intruding[shape_layer] += 1
     check(not intruding, 'no Metal1 to Metal5 shape in the keep-out%s' % (': %s' % dict(intruding) if intruding else ''))
@@ -275,7 +279,7 @@ def main():
     scan_flops = {name for name, master in masters.items() if master in SCAN_TWINS.values()}
 
     def reached(net, pin_name):
-        """Pins of that name, and output ports, behind a net through buffers and inverter pairs."""
+        """Pins of that name, and output ports, behind a net through buffers, delay cells and inverter pairs."""
         found_pins, ports, queue, seen = [], [], [net], set()
         while queue:
             current = queue.pop()
@@ -287,7 +291,7 @@ def main():
                 master = masters.get(component, '')
                 if component in scan_flops and pin == pin_name:
                     found_pins.append(component)
-                elif re.match(r'sg13g2_(buf|inv)_', master):
+                elif re.match(r'sg13g2_(buf|inv|dlygate4sd[0-9])_', master):
                     output = next((p for p, d in directions[master].items() if d == 'OUTPUT'), None)
                     if (component, output) in net_of:
                         queue.append(net_of[(component, output)])
