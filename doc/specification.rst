@@ -285,10 +285,17 @@ the vertical channel.
      - bank 1
      - bank 2
 
-Spine A holds the ingest, the scatter with its lanes and crossbar, the bank units of banks 0 to 4, the readout
-at its east end and the ring node beside the channel. Spine B holds the transform, cross-power and peak units,
-the bank units of banks 5 to 8 and the BIST controller. Each bank unit lies along its macro's pin edge, because
-less than 1 ns is left after the read data.
+Spine A holds the ingest, the scatter with its lanes and crossbar, the bank units of banks 0 to 4, the
+sequencer and the readout's read issue, selection of banks 0 to 4 and output stage. Spine B holds the transform,
+cross-power and peak units, the bank units of banks 5 to 8, the readout's selection of banks 5 to 8 and its
+divider, the ring node and the BIST controller. The projection logic sits in its channel, its reduction in spine
+B. Global placement fences each unit into its spine; the divider and the ring node went to spine B because spine A
+reached 92% with them (run R4). Each bank unit lies along its macro's pin edge, because less than 1 ns is left
+after the read data.
+
+The vertical channel is the only north-south path between the spines, since the bank macros block Metal2 and
+Metal4 and Metal5 runs east-west. Its 115 um hold about 450 tracks on Metal2 and Metal4; the flow counts the nets
+with pins in both spines and holds them to 72% of that, 324.
 
 Outline
 ~~~~~~~

@@ -37,3 +37,23 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - 679,900 with scan flops (floorplan figure)
      - ``r02_first_placement.rst``
+   * - R3 clock tree and global route on R2
+     - 96d3be7
+     - global route (overflow)
+     - +0.19 after the tree
+     - 0.00
+     - +0.10 fast, +0.18 slow
+     - 419,690
+     - not run
+     - 815,100 with tree and hold cells
+     - ``r03_channel_congestion.rst``
+   * - R4 unit fences, crossbar copies, readout select
+     - 17bbf15
+     - global route (overflow)
+     - +0.04
+     - 0.00
+     - not run
+     - 54,466 (1,866 with no adjustment)
+     - not run
+     - 680,300 with scan flops (floorplan figure)
+     - ``r03_channel_congestion.rst``
