@@ -57,3 +57,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - 680,300 with scan flops (floorplan figure)
      - ``r03_channel_congestion.rst``
+   * - R5 clock tree, spares and decap on R4
+     - 17bbf15
+     - global route (overflow)
+     - +0.10 after the tree
+     - 0.00
+     - +0.10 fast, +0.20 slow
+     - 4,952 at adjustment 0.05
+     - not run
+     - 784,300 with tree, hold cells, spares and decap
+     - ``r05_tree_on_fenced_placement.rst``

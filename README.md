@@ -8,37 +8,43 @@ the image out. It is one flat block, `microburst`, in IHP SG13G2 at 106 MHz, wit
 
 ![Placed layout](doc/placed.png)
 
-*Placed layout (run R2): nine bank macros, frame buffer, projection and transform memories in four rows around two
+*Placed layout (run R4): nine bank macros, frame buffer, projection and transform memories in four rows around two
 horizontal spines and one vertical channel; the fuse-bank keep-out in the northeast corner.*
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row names another run.
+Layout figures come from commit 17bbf15 (run R4), bench figures from commit 0fe6ba4. Runs are described in
+`runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 9.434 ns (106 MHz) | WNS +0.51 ns after detailed placement, ideal clocks | R2 |
+| core clock, slow corner with OCV | 9.434 ns (106 MHz) | WNS +0.04 ns, TNS 0 after detailed placement, ideal clocks | R4 |
 | scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | bench `test=workload` |
-| scatter latency | at most 10 cycles | 9 (asserted in the RTL) | bench, every run |
+| scatter latency | at most 10 cycles | 9 (asserted in the RTL) | every bench run |
 | registration time | fits before the next ROI | 3,514 cycles (1,056 for frame 0) | unit measurement |
-| cell count | about 32,000 (estimate) | 36,318 cells, 6,339 registers | R1 |
-| macros | twelve, 2,831,000 um2 at least | twelve, 2,831,995 um2 | R2 |
-| utilization | 52% at the start | 51.99% | R2 floorplan |
-| scan | eight chains | eight: 7 x 866 to 871 on clk, 247 on ring_clk | R2, scan shift check |
+| cell count | about 32,000 (estimate) | 36,377 cells, 6,231 registers | R4 synthesis |
+| macros | twelve, at least 2,831,000 um2 | twelve, 2,831,995 um2 | R4 |
+| utilization | 52% at the start | 52.0% | R4 floorplan |
+| scan | eight chains | seven on clk, one of 247 flops on ring_clk | R4, scan shift check |
+| channel crossings | within the channel's tracks | 467 nets against 324 (listed miss) | R4 |
+| global route | no overflow | 4,952 overflow after the tree at adjustment 0.05 | R5 |
 | bench | every run passes | 12 of 12 | `signoff --only bench` |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| mutants | 26 of 30 general, 14 of 20 control | 25 of 30 (listed miss), 16 of 20 | `signoff --only mutants` |
-| timing with extracted parasitics, IR, DRC, LVS | sign-off | not run yet | |
+| mutants | 26 of 30 general, 14 of 20 control | 24 of 30 (listed miss), 16 of 20 | `signoff --only mutants` |
+| clock tree, hold, spare cells, decap | sign-off; spares 2%, decap 4% | clk skew 201 ps; setup +0.10 ns and hold +0.10 ns in every mode and corner (estimated wires); spares 2.20%, decap 4.50% | R5 |
+| timing with parasitics, IR, antennas, DRC, LVS | sign-off | not reached | |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its cases, the full RTL at nine lanes, the
 self-checking bench, constraints for the three modes, the flow through detailed placement on the designed
-floorplan with eight scan chains, and the project's own scan shift and four-state reset checks.
+floorplan with eight scan chains and unit fences, the early sign-off run of the constraints, equivalence of the
+placed netlist with the RTL, and the project's own scan shift, four-state reset and floorplan checks.
 
-Open: the mutant score of the general draw (25 of 30, the five survivors cannot reach a port; see `tb/pending`),
-and everything from the clock tree on: routing, fill, GDS, hand-off views and the full sign-off. The design is
-not signed off. RTL freeze is not declared yet.
+Open, each listed in `signoff/pending`: the vertical channel between the spines carries more nets than it has
+tracks, so global routing overflows (`runs/r03_channel_congestion.rst`); and the mutant score of the general draw
+(24 of 30; the six survivors cannot reach a port). Routing, fill, GDS, hand-off views and the full sign-off are
+not reached. The design is not signed off. RTL freeze is not declared.
 
 ## Building
 
