@@ -14,7 +14,7 @@ module mb_divider (
 
   // STAGE REGISTERS
   // Bits holds the dividend bits still to be shifted in at the top and the quotient bits formed so far below.
-  logic        stage_valid [STAGES-1];
+  logic [STAGES-2:0] stage_valid;
   logic [23:0] stage_remainder [STAGES-1];
   logic [23:0] stage_weight [STAGES-1];
   logic [15:0] stage_bits [STAGES-1];

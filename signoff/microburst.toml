@@ -45,3 +45,34 @@ from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 sources.VDD = [["TopMetal1", 15.00, 441.31], ["TopMetal1", 15.00, 1323.94], ["TopMetal1", 2415.00, 441.31], ["TopMetal1", 2415.00, 882.63]]
 sources.VSS = [["TopMetal1", 45.00, 441.31], ["TopMetal1", 45.00, 1323.94], ["TopMetal1", 2445.00, 441.31], ["TopMetal1", 2445.00, 882.63]]
+
+# The specification ignores bits 15 and 14 of every input pixel.
+[[allow]]
+what = "unread_input"
+names = ["pix_in_data[14]", "pix_in_data[15]"]
+reason = "the specification ignores bits 15 and 14 of every input pixel"
+
+# CLOCK-DOMAIN CROSSINGS
+# Level handshakes between the ring node and the core. The request synchronizers have four stages so that
+# the other side's reset, seen through two, always arrives first.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_core.config_acknowledge", "u_ring.u_core.status_request", "u_ring.u_node.config_request", "u_ring.u_node.status_acknowledge"]
+reason = "request and acknowledge levels of the configuration and status handshakes"
+
+# Each side sees the other side's synchronized reset through a two-stage synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_core.stage[1]", "u_rst_ring.stage[1]"]
+modes = ["func", "bist"]
+reason = "each domain's reset is seen by the other through a synchronizer, to realign its handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_core.status_*"]
+reason = "status bundle, held by the core while its request is high and taken by the ring after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.config_arm", "u_ring.u_node.config_burst_len"]
+reason = "configuration bundle, held by the ring while its request is high and taken by the core after the synchronized request"
