@@ -67,3 +67,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - 784,300 with tree, hold cells, spares and decap
      - ``r05_tree_on_fenced_placement.rst``
+   * - R6 logic checks on the placed netlist of R4
+     - a52eead
+     - sign-off logic and gate simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r06_logic_checks.rst``
