@@ -13,7 +13,7 @@ horizontal spines and one vertical channel; the fuse-bank keep-out in the northe
 
 ## Targets and results
 
-Layout figures come from commit 17bbf15 (run R4), bench figures from commit 0fe6ba4. Runs are described in
+Layout figures come from commit 17bbf15 (run R4; the netlist of commit a52eead is the same), bench and logic figures from commit a52eead. Runs are described in
 `runs/`.
 
 | target | specification | measured | run |
@@ -25,7 +25,7 @@ Layout figures come from commit 17bbf15 (run R4), bench figures from commit 0fe6
 | cell count | about 32,000 (estimate) | 36,377 cells, 6,231 registers | R4 synthesis |
 | macros | twelve, at least 2,831,000 um2 | twelve, 2,831,995 um2 | R4 |
 | utilization | 52% at the start | 52.0% | R4 floorplan |
-| scan | eight chains | seven on clk, one of 247 flops on ring_clk | R4, scan shift check |
+| scan | eight chains | seven of 853 to 856 flops on clk, one of 247 on ring_clk; all eight shift | R4, `make scan-shift` |
 | channel crossings | within the channel's tracks | 467 nets against 324 (listed miss) | R4 |
 | global route | no overflow | 4,952 overflow after the tree at adjustment 0.05 | R5 |
 | bench | every run passes | 12 of 12 | `signoff --only bench` |
