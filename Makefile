@@ -194,3 +194,6 @@ early-ci: $(BUILD)/scan_stitch/scan_stitch.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
 ci: model-check function-check ci-flow eqcheck early-ci
+
+# BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
+include flow/backend.mk

@@ -1,0 +1,89 @@
+BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl flow/scenes.tcl
+MODE_CONSTRAINTS := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/mission.sdc \
+  constraints/scan.sdc constraints/layout.sdc
+
+.PHONY: clock-tree spares route fill eco gds views
+
+clock-tree: $(BUILD)/clock_tree/clock_tree.odb
+spares: $(BUILD)/spares_decap/spares_decap.odb
+route: $(BUILD)/route/route.odb
+fill: $(BUILD)/fill/final.odb
+eco: $(BUILD)/eco/eco.odb
+
+# CLOCK TREE, REPAIR AT BOTH CORNERS
+$(BUILD)/clock_tree.stamp: $(BUILD)/place/placed.odb flow/clock_tree.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/clock_tree/clock_tree.odb: $(BUILD)/clock_tree.stamp
+	$(call run_layout,flow/clock_tree.tcl,$(BUILD)/place/placed.odb)
+	grep '^clock tree' $(@D)/log.txt
+
+# SPARE CELLS AND DECAP
+$(BUILD)/spares_decap.stamp: $(BUILD)/clock_tree/clock_tree.odb flow/spares_decap.tcl $(BACKEND_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/spares_decap/spares_decap.odb: $(BUILD)/spares_decap.stamp
+	$(call run_layout,flow/spares_decap.tcl,$(BUILD)/clock_tree/clock_tree.odb)
+	grep -E '^(spares|decap)' $(@D)/log.txt
+
+# GLOBAL AND DETAILED ROUTE
+$(BUILD)/route.stamp: $(BUILD)/spares_decap/spares_decap.odb flow/route.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/route/route.odb: $(BUILD)/route.stamp
+	$(call run_layout,flow/route.tcl,$(BUILD)/spares_decap/spares_decap.odb)
+	grep -E '^(global route|detailed route)' $(@D)/log.txt
+
+# ECO ON THE ROUTED DATABASE
+$(BUILD)/eco.stamp: $(BUILD)/route/route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
+	$(call run_layout,flow/eco.tcl,$(BUILD)/route/route.odb)
+	grep '^eco' $(@D)/log.txt
+
+# FILLER CELLS, METAL FILL, FINAL DATABASE AND NETLIST
+$(BUILD)/fill.stamp: $(BUILD)/eco/eco.odb flow/fill.tcl flow/fill_rules.json $(BACKEND_SETTINGS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/fill/final.odb: $(BUILD)/fill.stamp
+	$(call run_layout,flow/fill.tcl,$(BUILD)/eco/eco.odb)
+	grep '^fill' $(@D)/log.txt
+
+# GDS
+# The kit's cell and memory layouts replace their LEF views; pin names are labelled on the pin datatype too.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+STREAM_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+STREAM := klayout -zz -r flow/stream.py -rd top=$(TOP) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+  -rd "lef_files=$(STREAM_LEFS)" -rd "cell_gds_files=$(STREAM_LAYOUTS)"
+
+$(BUILD)/gds.stamp: $(BUILD)/fill/final.odb flow/stream.py FORCE
+	$(call stamp,$(STREAM))
+$(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.stamp
+	mkdir -p $(@D)
+	$(STREAM) -rd def_file=$(BUILD)/fill/final.def -rd gds_file=$@ > $(@D)/log.txt 2>&1 || { tail $(@D)/log.txt; exit 1; }
+	grep '^stream' $(@D)/log.txt
+
+# HAND-OFF VIEWS
+# Timing views come from the functional constraints without the ports' driving cells, one corner a session.
+VIEW_CORNERS := slow typ fast
+$(BUILD)/views/func_views.sdc: constraints/func.sdc constraints/mission.sdc constraints/scan.sdc
+	mkdir -p $(@D)
+	{ sed -e '/^source constraints\/mission.sdc/{r constraints/mission.sdc' -e 'd}' constraints/func.sdc; \
+	  cat constraints/scan.sdc; } | grep -v '^set_driving_cell' > $@
+
+define view_rules
+$$(BUILD)/views_$(1).stamp: $$(BUILD)/fill/final.odb flow/views.tcl $$(BACKEND_SETTINGS) $$(BUILD)/views/func_views.sdc \
+  $(2) FORCE
+	$$(call stamp,$$(LAYOUT))
+$$(BUILD)/views/$(1)/$(3): export FLOW_VIEW := $(1)
+$$(BUILD)/views/$(1)/$(3): export FLOW_SDC := $$(BUILD)/views/func_views.sdc
+$$(BUILD)/views/$(1)/$(3): export FLOW_SPEF := $$(BUILD)/views/slow/$$(TOP)_slow.spef
+$$(BUILD)/views/$(1)/$(3): $$(BUILD)/views_$(1).stamp
+	$$(call run_layout,flow/views.tcl,$$(BUILD)/fill/final.odb)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),,$(TOP)_$(corner).lib)))
+$(eval $(call view_rules,lef,,$(TOP).lef))
+$(eval $(call view_rules,sdc,$(MODE_CONSTRAINTS) $(BUILD)/views/slow/$(TOP)_slow.lib,func.sdc))
+
+views: $(BUILD)/gds/$(TOP).gds $(BUILD)/views/lef/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/$(TOP)_$(corner).lib) \
+  $(BUILD)/views/sdc/func.sdc $(BUILD)/fill/final.odb
+gds: $(BUILD)/gds/$(TOP).gds

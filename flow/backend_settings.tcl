@@ -1,0 +1,50 @@
+# THREADS
+# The layout stages after placement may take eight threads of the machine.
+set layout_threads 8
+
+# CORNERS
+# Hold is timed at the fast corner; the memories' fast view is characterized at -55 C.
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib]
+set modes {func bist shift}
+set rc_rules $platform/rcx_patterns.rules
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# A leaf drives seven registers at most, one under the library's fanout limit of eight, which binds clock
+# nets too: the eighth pin is kept for a spare flop or a flop added by a change.
+set clock_cluster_size 7
+set clock_cluster_diameter 80.0     ;# um
+set clock_buffer_distance 200.0     ;# um at most between two cells of the tree
+set clock_max_skew 0.30             ;# ns over each clock
+set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, for 150 ps at typical
+
+# REPAIR
+set setup_margin 0.15               ;# ns kept for the routed wires
+set hold_margin 0.10                ;# ns; the memories' input hold needs it
+
+# SPARE CELLS AND DECAP
+set spare_mix {
+  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2
+  sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_dfrbpq_1
+}
+set spare_share 0.022               ;# of all instances, with room for later repair cells
+set spare_reach 150.0               ;# um from every flop to a group
+set decap_cell sg13g2_decap_8
+set decap_share 0.045               ;# of the standard-cell area, with room for later repair cells
+
+# ROUTING
+# The vertical channel joins the spines on Metal2 and Metal4 alone, so Metal2 keeps most of its tracks.
+# A cut of 0.65 there, which speeds the router on other blocks, left the channel half the tracks it needed.
+set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set antenna_margin 30               ;# percent below the rule's ratio
+set route_time_limit 5400           ;# s of detailed routing before it stops with what is left
+set least_global_route_slack -0.2   ;# ns, setup and hold, before detailed routing
+
+# FILL
+# Decap cells are not used as filler: they break the Metal1 spacing rule of the kit's deck.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,89 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/scenes.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $layout_threads
+
+load_corners
+read_db $::env(FLOW_IN)
+read_sdc constraints/layout.sdc
+read_sdc constraints/scan.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $bottom_signal_layer-$top_signal_layer
+estimate_parasitics -placement
+
+# CLOCK TREE PLAN
+# clk enters at its south pin under the vertical channel, and its trunk climbs the channel to both
+# spines. It feeds the free registers, the frame buffer, the two-port memories and the four unit clock
+# gates; behind each gate a branch of its own (banks with their nine memories, readout, registration,
+# scatter) is balanced against the free registers. ring_clk feeds the ring node alone.
+# Every clock net drives at most eight pins, the library's fanout limit, and a leaf seven, so that one
+# pin is left for a spare flop. Skew stays bounded, so that the tree spends none of it on timing, and
+# the gates are not copied, so that the gated branches stay as the netlist has them.
+set block [ord::get_db_block]
+foreach clock {clk ring_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  puts "clock tree: $clock drives [llength [$net getITerms]] pins before the tree"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  puts "clock tree: gate [$inst getName] drives [llength [$gated getITerms]] pins before the tree"
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+
+# TREE CHECK
+# Every net of a clock network keeps to the fanout limit, and each clock ends in buffers of its own.
+set widest 0
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  incr nets
+  set widest [expr {max($widest, [llength [$net getITerms]] + [llength [$net getBTerms]] - 1)}]
+}
+set buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_buffers} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      incr buffers
+    }
+  }
+}
+puts "clock tree: $buffers buffers, $nets driven clock nets, widest drives $widest pins"
+foreach clock {clk ring_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  puts "clock tree: $clock port drives [llength [$net getITerms]] pins after the tree"
+}
+
+# PORT BUDGETS AND REPAIR
+# The port budgets count from the mean arrival of the built tree, so every mode's constraints are read
+# again now that it stands.
+set ::clock_tree_built 1
+load_modes
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_scenes "clock tree, before repair"
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_scenes "clock tree"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $out/endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $out/paths.txt
+
+write_db $out/clock_tree.odb
+write_def $out/clock_tree.def
+write_verilog $out/microburst.v

@@ -1,0 +1,101 @@
+source flow/settings.tcl
+source flow/backend_settings.tcl
+source flow/scenes.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $layout_threads
+
+load_corners
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+load_modes
+source $platform/setRC.tcl
+set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+extract_parasitics -ext_model_file $rc_rules -for_timing
+report_scenes "eco, before"
+
+# Ends that still miss setup or hold in some scene
+proc failing_ends {} {
+  set count 0
+  foreach side {max min} {
+    incr count [llength [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max 0]]
+  }
+  return $count
+}
+set failing [failing_ends]
+puts "eco: $failing failing ends before the change"
+
+set block [ord::get_db_block]
+if {$failing > 0} {
+  # CELL CHANGES
+  # Repair sizes cells and adds buffers on the routed database. Cells it leaves as they were are locked
+  # through legalization, so that only new and resized cells move.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $hold_margin
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # The wires of every net at a new, resized or moved cell are taken up and routed again.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  global_connect
+  puts "eco: [llength $changed] new or changed cells, [dict size $nets] nets routed again"
+
+  detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+    -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+  # Rerouted long nets can break the antenna rules again.
+  set antennas [check_antennas]
+  if {$antennas > 0} {
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+      -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+  }
+  puts "eco: [check_antennas] nets over the antenna rules"
+}
+check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches.
+write_db $out/eco.odb
+write_def $out/eco.def
+write_verilog $out/microburst.v
+
+if {$failing > 0} {
+  extract_parasitics -ext_model_file $rc_rules -for_timing
+}
+puts "eco: [failing_ends] failing ends after the change"
+report_scenes "eco"
+report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $out/endpoints.txt
