@@ -1,35 +1,55 @@
 R5: clock tree, spare cells and decap on the fenced placement
 =============================================================
 
-The back-end stages ran on the placement of R4 (commit 17bbf15): the clock tree with repair at the slow and fast
-corners in all three modes, then spare cells and decap, then global routing with the layer adjustments lowered to
-0.05 on every layer to see the remaining demand. The tree and repair gave::
+The back-end stages ran on the placement of R4 (commit 17bbf15), with the stage scripts as committed in
+``flow/backend.mk``: the clock tree with repair at the slow and fast corners in all three modes, spare cells and
+decap, then global routing. The tree and repair gave::
 
-    [INFO CTS-0901]  Latency 3440.3 - 3641.4 ps, skew 201.1 ps, largest slew at a register 189.6 ps   (clk)
-    [INFO CTS-0901]  Latency 1800.3 - 1839.4 ps, skew 39.1 ps, largest slew at a register 190.0 ps    (ring_clk)
-    clock tree: 1411 buffers, 1417 driven clock nets, widest drives 8 pins
-    clock tree: func_slow   setup worst    0.102 tns     0.000 failing     0 at u_project.total[25]
-    clock tree: func_fast   hold  worst      0.1 tns     0.000 failing     0
-    clock tree: bist_slow   setup worst    0.102 tns     0.000 failing     0
-    clock tree: shift_slow  hold  worst    0.204 tns     0.000 failing     0
-    spares: 105 groups of 10, 1050 spare cells of 47661 instances (2.20%)
-    spares: worst flop to group distance 105.3 um
-    decap: 2779 sg13g2_decap_8, 35296 um2 of 784274 um2 of standard cells (4.50%)
+    clk:       latency 3.64 to 3.85 ns, skew 208 ps, largest slew at a register 142 ps
+    ring_clk:  skew 11 ps
+    1,644 clock buffers; no clock net drives more than 7 pins
+    repair: 407 setup buffers, 2,027 resized cells, 1,537 hold buffers (hold margin 0.1 ns)
+    spares: 105 groups of 10 = 1,050 spare cells, 2.21% of 47,433 instances, worst flop to group 120.2 um
+    decap: 2,765 sg13g2_decap_8, 4.50% of 780,177 um2 of standard cells
 
-The BIST mode now times clean: before its constraints held ``test_mode`` low, the raw ring reset reached the
-core's synchronizer through the reset bypass with 32 ns of input delay, at -26.7 ns.
+.. list-table::
+   :header-rows: 1
 
-Global routing still stopped with overflow (GRT-0116), 4,952 in total, now mostly at the pin edges of the bank
-macros that face spine A::
+   * - scene
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - before repair
+   * - func and bist, slow
+     - +0.220
+     - +0.215
+     - setup -0.27, hold -0.76 (733 ends)
+   * - func and bist, fast
+     - +3.21
+     - +0.100
+     - hold -0.33 (844 ends)
+   * - shift, slow and fast
+     - +15 and +20
+     - +0.215 and +0.100
+     -
 
-    Metal3          391521        198734           50.76%             2 /  0 / 552
-    Metal4          386426        131177           33.95%             0 /  2 / 2017
-    Metal5          757482        165888           21.90%             2 /  0 / 1456
+TNS is 0 in every scene after repair. These figures rest on estimated wires, not extracted parasitics. The BIST
+mode times clean since its constraints hold ``test_mode`` low; before, the raw ring reset reached the core's
+synchronizer through the reset bypass with 32 ns of input delay, at -26.7 ns.
+
+Global routing stopped with overflow (GRT-0116), 21,081 at 37% total use, in two places: spine A east of the
+channel, where 925 nets must cross an edge with 617 horizontal tracks, and the vertical channel, where about 500
+nets leave spine A through about 370 tracks. With the layer adjustments lowered to 0.05 on every layer (an earlier
+revision of the tree script, in a scratch run) the
+overflow was 4,952, mostly at the pin edges of the bank macros that face spine A::
+
     [INFO GRT-9011] Tightest area (1670.4, 302.4) (1699.2, 331.2) um: 204% of what detailed routing can fill
     [WARNING GRT-1285] 924 nets must cross the edge of the area from (1087.2, 324.0) to (2468.2, 547.2) um,
       but at these settings the router counts 765 tracks across it
 
-Spine A takes the pin edges of five macros (banks 0, 1, 2, 3, 4 and the frame buffer face it), each with about 350
-pins, and its rows are 70% full, above the plan's 65%. The spines' density follows from the 52% outline and this
-arrangement, so the fix belongs to the floorplan, together with the channel (R3). Detailed routing, fill and the
-GDS were not run. These figures rest on estimated wires, not extracted parasitics.
+A detailed route forced through a global route at zero adjustment, outside the flow, went from 65,000 to 381,000,
+373,000 and 208,000 violations in 13 minutes, almost all in the channel and at its mouth, and was stopped as not
+converging.
+
+Spine A takes the pin edges of six macros (banks 0 to 4 and the frame buffer), each with about 350 pins, and its
+rows are 70% full, above the plan's 65%. The spines' density follows from the 52% outline and this arrangement, so
+the fix belongs to the floorplan, together with the channel (R3). Fill, GDS, views, DRC and LVS were not reached.

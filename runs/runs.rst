@@ -60,12 +60,12 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
    * - R5 clock tree, spares and decap on R4
      - 17bbf15
      - global route (overflow)
-     - +0.10 after the tree
+     - +0.22 after the tree
      - 0.00
-     - +0.10 fast, +0.20 slow
-     - 4,952 at adjustment 0.05
+     - +0.10 fast, +0.215 slow
+     - 21,081 (4,952 at adjustment 0.05)
      - not run
-     - 784,300 with tree, hold cells, spares and decap
+     - 780,200 with tree, hold cells, spares and decap
      - ``r05_tree_on_fenced_placement.rst``
    * - R6 logic checks on the placed netlist of R4
      - a52eead

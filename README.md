@@ -27,13 +27,13 @@ Layout figures come from commit 17bbf15 (run R4; the netlist of commit a52eead i
 | utilization | 52% at the start | 52.0% | R4 floorplan |
 | scan | eight chains | seven of 853 to 856 flops on clk, one of 247 on ring_clk; all eight shift | R4, `make scan-shift` |
 | channel crossings | within the channel's tracks | 467 nets against 324 (listed miss) | R4 |
-| global route | no overflow | 4,952 overflow after the tree at adjustment 0.05 | R5 |
+| global route | no overflow | 21,081 overflow after the tree (4,952 at adjustment 0.05) | R5 |
 | bench | every run passes | 12 of 12 | `signoff --only bench` |
 | gate simulation, BIST on the netlist | every run on both netlists | 24 of 24 on the synthesized and placed netlists, four starts each | R6 |
 | equivalence, RTL comparison, structure, crossings | sign-off | pass | R6 |
 | coverage | 90% lines and branches | passes | `signoff --only coverage` |
 | mutants | 26 of 30 general, 14 of 20 control | 24 of 30 (listed miss), 16 of 20 | `signoff --only mutants` |
-| clock tree, hold, spare cells, decap | sign-off; spares 2%, decap 4% | clk skew 201 ps; setup +0.10 ns and hold +0.10 ns in every mode and corner (estimated wires); spares 2.20%, decap 4.50% | R5 |
+| clock tree, hold, spare cells, decap | sign-off; spares 2% within 150 um, decap 4% | clk skew 208 ps; setup +0.22 ns and hold +0.10 ns in every mode and corner (estimated wires); spares 2.21%, worst 120 um; decap 4.50% | R5 |
 | timing with parasitics, IR, antennas, DRC, LVS | sign-off | not reached | |
 
 ## Closed and open
