@@ -54,7 +54,8 @@ not reached. The design is not signed off. RTL freeze is not declared.
 sign-off command on the lock, the design description and the bench with mutants and coverage, the flow through
 global placement with its own checks, the equivalence of that netlist with the RTL, the early sign-off run on the
 placed layout, and the floorplan and scan check. `make place` runs the flow through detailed placement,
-`make picture` draws it, `make scan-shift` and `make reset-x` run the project's own simulations.
+`make picture` draws it, `make scan-shift` and `make reset-x` run the project's own simulations. `make clock-tree`,
+`make spares` and `make route` continue the flow; routing stops at global route while it overflows.
 
 The project needs the machine's `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`,
 OpenROAD, Verilator and Python 3. The synthesis, layout, simulation and equivalence tools, their versions and the
