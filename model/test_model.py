@@ -19,7 +19,7 @@ SPEC_WEIGHTS = {
 }
 
 
-# HELPERS
+# SMALL ROUTINES
 def dft64(re, im, inverse):
     sign = 1 if inverse else -1
     return [sum(complex(re[n], im[n]) * cmath.exp(sign * 2j * math.pi * k * n / 64) for n in range(64)) / 64
