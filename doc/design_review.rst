@@ -33,11 +33,13 @@ First review
      - S
      - The channel takes all spare width, holds no logic, banks form their own addresses from the grid base, and BIST
        sends a data background bit instead of data.
-     - Global-route congestion of the first placement (run record).
+     - The flow check's count of nets across the channel and the global routes of runs R3 to R5. The fix did not
+       hold: 467 nets cross against about 450 tracks, and the miss is listed as open.
    * - Column 1 and the channel mouth were planned at 113% and 222% of their space.
      - S
      - Registration spreads east along spine B, BIST sits mid spine B, the ring node beside the channel in spine A.
-     - Placement density picture of the first placement.
+     - The flow check's density of each spine (run R4): spine A is at 70%, above the planned 65%, with the ring
+       node and the divider moved to spine B.
    * - A toggle handshake breaks under a reset of one domain: the outcome depends on the number of earlier
        transfers, and a reset between request and capture tears the bundle.
      - S
