@@ -76,6 +76,14 @@ set spine_units {
   {^u_project\.(total|smallest|largest|read_index|taper_|product|prep_|block_shift|count)} B
   {^u_project\.} P
 }
+# Gates that feed only the data pins of these registers stand with them (pattern, levels of gates). The
+# select ahead of the readout's word and the projection's carry chains read both sides of the channel.
+set spine_register_inputs {
+  {^u_readout\.word\[} 2
+  {^u_seq\.scatter_shift_} 2
+  {^u_readout\.bank_tag\[} 2
+  {^u_project\.} 60
+}
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie

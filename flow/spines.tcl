@@ -130,6 +130,54 @@ proc spine_vote {inst label cell_nets members} {
   return [lindex [lsort -stride 2 -index 1 -real -decreasing $score] 0]
 }
 
+# Register inputs: the gates that feed only the data pins of registers named in spine_register_inputs, all
+# of one region, take that region. A cone that reads both spines, such as a select or a carry chain, was
+# otherwise cut many times, since moving one of its gates alone leaves no fewer nets split.
+proc spine_follow_registers {block label free label_name} {
+  upvar $label_name result
+  set result $label
+  set taken {}
+  foreach {pattern depth} $::spine_register_inputs {
+    set cone {}
+    set front {}
+    foreach inst [$block getInsts] {
+      if {![regexp $pattern [string map {\\ {}} [$inst getName]]] || ![dict exists $label $inst]} continue
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+      dict set cone $inst [dict get $label $inst]
+      lappend front [list [$data getNet] [dict get $label $inst]]
+    }
+    for {set level 0} {$level < $depth && [llength $front]} {incr level} {
+      set next {}
+      foreach item $front {
+        lassign $item net region
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set gate [$iterm getInst]
+          if {[dict exists $result $gate] || [[$gate getMaster] isBlock] || [$gate findITerm CLK] ne "NULL"} continue
+          # Every reader of the gate's output lies in the cone, in the same region
+          set inside 1
+          foreach reader [$net getITerms] {
+            if {[$reader isOutputSignal]} continue
+            set other [$reader getInst]
+            if {![dict exists $cone $other] || [dict get $cone $other] ne $region} { set inside 0 }
+          }
+          if {!$inside || [llength [$net getBTerms]]} continue
+          dict set cone $gate $region
+          dict set result $gate $region
+          dict set taken $gate 1
+          foreach input [$gate getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [list [$input getNet] $region] }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  puts "spines: [dict size $taken] gates follow the registers that they feed"
+  return [lmap inst $free { if {[dict exists $taken $inst]} continue; set inst }]
+}
+
 proc spine_assign {block} {
   set label {}
   set free {}
@@ -144,6 +192,7 @@ proc spine_assign {block} {
   foreach bterm [$block getBTerms] {
     dict set label $bterm A
   }
+  set free [spine_follow_registers $block $label $free label]
 
   # Members of each voting net, and the nets of each free cell
   set members {}
