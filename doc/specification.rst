@@ -289,8 +289,9 @@ Spine A holds the ingest, the scatter with its lanes and crossbar, the bank unit
 sequencer and the readout's read issue, selection of banks 0 to 4 and output stage. Spine B holds the transform,
 cross-power and peak units, the bank units of banks 5 to 8, the readout's selection of banks 5 to 8 and its
 divider, the ring node and the BIST controller. The projection logic sits in its channel, its reduction in spine
-B. Global placement fences each unit into its spine; the divider and the ring node went to spine B because spine A
-reached 92% with them (run R4). Each bank unit lies along its macro's pin edge, because less than 1 ns is left
+B. Global placement fences each unit into its spine, and a gate that feeds only the data pins of registers in one
+region follows them, so no logic cone is split across the channel; the divider and the ring node went to spine B
+because spine A reached 92% with them (runs R4 and R7). Each bank unit lies along its macro's pin edge, because less than 1 ns is left
 after the read data.
 
 The vertical channel is the only north-south path between the spines, since the bank macros block Metal2 and

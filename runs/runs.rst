@@ -77,3 +77,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 
      - 
      - ``r06_logic_checks.rst``
+   * - R7 logic cones follow their registers
+     - see the record
+     - global route (overflow)
+     - +0.83 placed, +0.47 after the tree
+     - 0.00
+     - met after the tree
+     - 17,285 (1,635 with no adjustment)
+     - not run
+     - 
+     - ``r07_register_cones.rst``

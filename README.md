@@ -8,17 +8,17 @@ the image out. It is one flat block, `microburst`, in IHP SG13G2 at 106 MHz, wit
 
 ![Placed layout](doc/placed.png)
 
-*Placed layout (run R4): nine bank macros, frame buffer, projection and transform memories in four rows around two
+*Placed layout (run R7): nine bank macros, frame buffer, projection and transform memories in four rows around two
 horizontal spines and one vertical channel; the fuse-bank keep-out in the northeast corner.*
 
 ## Targets and results
 
-Layout figures come from commit 17bbf15 (run R4; the netlist of commit a52eead is the same), bench and logic figures from commit a52eead. Runs are described in
+Layout figures come from the commit that added run R7 (R4 and R5 from 17bbf15), bench and logic figures from commit a52eead. Runs are described in
 `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner with OCV | 9.434 ns (106 MHz) | WNS +0.04 ns, TNS 0 after detailed placement, ideal clocks | R4 |
+| core clock, slow corner with OCV | 9.434 ns (106 MHz) | WNS +0.83 ns, TNS 0 after detailed placement, ideal clocks; +0.47 ns after the clock tree | R7 |
 | scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | bench `test=workload` |
 | scatter latency | at most 10 cycles | 9 (asserted in the RTL) | every bench run |
 | registration time | fits before the next ROI | 3,514 cycles (1,056 for frame 0) | unit measurement |
@@ -26,8 +26,8 @@ Layout figures come from commit 17bbf15 (run R4; the netlist of commit a52eead i
 | macros | twelve, at least 2,831,000 um2 | twelve, 2,831,995 um2 | R4 |
 | utilization | 52% at the start | 52.0% | R4 floorplan |
 | scan | eight chains | seven of 853 to 856 flops on clk, one of 247 on ring_clk; all eight shift | R4, `make scan-shift` |
-| channel crossings | within the channel's tracks | 467 nets against 324 (listed miss) | R4 |
-| global route | no overflow | 21,081 overflow after the tree (4,952 at adjustment 0.05) | R5 |
+| channel crossings | within the channel's tracks | 404 nets against 324 (listed miss) | R7 |
+| global route | no overflow | 17,285 overflow after the tree (1,635 with no adjustment) | R7 |
 | bench | every run passes | 12 of 12 | `signoff --only bench` |
 | gate simulation, BIST on the netlist | every run on both netlists | 24 of 24 on the synthesized and placed netlists, four starts each | R6 |
 | equivalence, RTL comparison, structure, crossings | sign-off | pass | R6 |
