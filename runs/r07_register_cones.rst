@@ -9,7 +9,7 @@ subtraction and shift (``sample - mean``, then the block shift) ran its carry ch
 through the channel, five large buffers each way. The readout's final select between the two words stayed in
 spine A, so both 64-bit words and the result crossed.
 
-Fix (commit below this record): a gate that feeds only the data pins of listed registers, all in one region, now
+Fix, commit efb804d: a gate that feeds only the data pins of listed registers, all in one region, now
 goes to that region (``spine_register_inputs`` in the flow settings: every projection register, the readout word,
 the scatter shift copies and the readout's bank tags).
 

@@ -78,7 +78,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 
      - ``r06_logic_checks.rst``
    * - R7 logic cones follow their registers
-     - see the record
+     - efb804d
      - global route (overflow)
      - +0.83 placed, +0.47 after the tree
      - 0.00

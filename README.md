@@ -13,7 +13,7 @@ horizontal spines and one vertical channel; the fuse-bank keep-out in the northe
 
 ## Targets and results
 
-Layout figures come from the commit that added run R7 (R4 and R5 from 17bbf15), bench and logic figures from commit a52eead. Runs are described in
+Layout figures come from commit efb804d (run R7; R4 and R5 from 17bbf15), bench and logic figures from commit a52eead. Runs are described in
 `runs/`.
 
 | target | specification | measured | run |
