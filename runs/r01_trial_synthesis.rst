@@ -21,7 +21,10 @@ Cells by unit, with every module kept::
     BIST controller                  193     plan 1,800
     total (hierarchical)          36,829
 
-The count is 13% over the estimate of about 32,000 cells. The lane count stays at nine: fewer lanes would need
+Only nine lanes were synthesized. The bank schedule pairs the pixels of two consecutive two-cycle slots, which
+holds only when every footprint is scattered in one slot, so the RTL is built for nine lanes and the bench asserts
+it; fewer lanes would need several passes per pixel and a new schedule, reviewed again, before they could be
+counted. The count is 13% over the estimate of about 32,000 cells. The lane count stays at nine: fewer lanes would need
 several passes per pixel, miss the throughput goal of two cycles per ROI pixel, and leave too little cell area for
 the planned floorplan. The excess sits mostly in the divider (3,360 cells for a 40-bit by 24-bit quotient in eight
 stages), the projection's taper multiplier and the memory wrappers' read registers and BIST compare. Nothing was
