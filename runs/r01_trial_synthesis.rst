@@ -22,7 +22,7 @@ Cells by unit, with every module kept::
     total (hierarchical)          36,829
 
 Only nine lanes were synthesized. The bank schedule pairs the pixels of two consecutive two-cycle slots, which
-holds only when every footprint is scattered in one slot, so the RTL is built for nine lanes and the bench asserts
+holds only when every footprint is scattered in one slot, so the RTL is built for nine lanes and asserts
 it; fewer lanes would need several passes per pixel and a new schedule, reviewed again, before they could be
 counted. The count is 13% over the estimate of about 32,000 cells. The lane count stays at nine: fewer lanes would need
 several passes per pixel, miss the throughput goal of two cycles per ROI pixel, and leave too little cell area for
