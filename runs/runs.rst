@@ -87,3 +87,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - 
      - ``r07_register_cones.rst``
+   * - R8 detailed route trial on R7, no adjustment
+     - efb804d
+     - detailed route, stopped
+     - +0.10 at global route
+     - 0.00
+     - +0.08 fast at global route
+     - 1,588
+     - 21,156 after 10 iterations
+     - 780,300 with tree, hold cells, spares and decap
+     - ``r08_detailed_route_trial.rst``

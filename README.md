@@ -28,6 +28,7 @@ Layout figures come from commit efb804d (run R7; R4 and R5 from 17bbf15), bench 
 | scan | eight chains | seven of 853 to 856 flops on clk, one of 247 on ring_clk; all eight shift | R4, `make scan-shift` |
 | channel crossings | within the channel's tracks | 404 nets against 324 (listed miss) | R7 |
 | global route | no overflow | 17,285 overflow after the tree (1,635 with no adjustment) | R7 |
+| detailed route | no violation | trial with no adjustment: timing met at global route, 21,156 violations after 10 iterations, stopped (mostly Metal5 against the grid in spine A) | R8 |
 | bench | every run passes | 12 of 12 | `signoff --only bench` |
 | gate simulation, BIST on the netlist | every run on both netlists | 24 of 24 on the synthesized and placed netlists, four starts each | R6 |
 | equivalence, RTL comparison, structure, crossings | sign-off | pass | R6 |
@@ -44,7 +45,8 @@ floorplan with eight scan chains and unit fences, the early sign-off run of the 
 placed netlist with the RTL, and the project's own scan shift, four-state reset and floorplan checks.
 
 Open, each listed in `signoff/pending`: the vertical channel between the spines carries more nets than it has
-tracks, so global routing overflows (`runs/r03_channel_congestion.rst`); and the mutant score of the general draw
+tracks, and spine A is too full for its pin edges and the Metal5 straps, so routing does not close
+(`runs/r03_channel_congestion.rst` to `runs/r08_detailed_route_trial.rst`); and the mutant score of the general draw
 (24 of 30; the six survivors cannot reach a port). Routing, fill, GDS, hand-off views and the full sign-off are
 not reached. The design is not signed off. RTL freeze is not declared.
 
