@@ -86,3 +86,7 @@ max = 2.0
 [[goal]]
 figure = "macro_area_um2"
 min = 2831000
+
+[[goal]]
+figure = "die_area_um2"
+max = 4347615
