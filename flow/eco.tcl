@@ -91,47 +91,6 @@ if {$antennas > 0} {
   puts "eco: [check_antennas] nets over the antenna rules"
 }
 
-# PINS ON SUPPLY STACKS
-# The pin placer knows nothing of the grid, so a south pin can land on the stack that joins the edge rail
-# to a TopMetal1 strap (test_mode on VSS in run R12). Such a rail stack goes, its vias and patches told
-# from the straps and their arrays by their size; the rail keeps its stack at the next strap.
-set margin [expr {round(0.3 * [$block getDefUnits])}]
-set stack_height [expr {round(2.0 * [$block getDefUnits])}]
-set stack_width [expr {round($top_strap_width * [$block getDefUnits])}]
-set stacks 0
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] ne "SIGNAL"} continue
-  foreach bpin [$bterm getBPins] {
-    foreach pin [$bpin getBoxes] {
-      set layer [[$pin getTechLayer] getName]
-      foreach net {VDD VSS} {
-        foreach swire [[$block findNet $net] getSWires] {
-          set parts [lmap box [$swire getWires] {
-            if {[$box getDY] > $stack_height || [$box getDX] > $stack_width} continue
-            set box
-          }]
-          set centres {}
-          foreach box $parts {
-            if {![$box isVia]} continue
-            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-            if {[[$via getTopLayer] getName] ne $layer && [[$via getBottomLayer] getName] ne $layer} continue
-            if {[$box xMin] > [$pin xMax] + $margin || [$box xMax] < [$pin xMin] - $margin} continue
-            if {[$box yMin] > [$pin yMax] + $margin || [$box yMax] < [$pin yMin] - $margin} continue
-            dict set centres [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]] 1
-          }
-          foreach box $parts {
-            if {[dict exists $centres [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]]} {
-              odb::dbSBox_destroy $box
-            }
-          }
-          incr stacks [dict size $centres]
-        }
-      }
-    }
-  }
-}
-puts "eco: $stacks supply stacks taken off signal pins"
-
 # MARKERS LEFT BY THE ROUTE
 # A route that ended with markers goes on from its wires, unless a route of the change above has already.
 set route_markers [llength [regexp -all -inline -line {^violation type} \

@@ -192,7 +192,15 @@ set south [lmap port [get_ports *] {
 set_io_pin_constraint -pin_names $west -region left:$spine_a_y0-$spine_a_y1
 set_io_pin_constraint -pin_names $east -region right:$spine_a_y0-$spine_a_y1
 set_io_pin_constraint -pin_names $south -region bottom:$south_x0-$south_x1
-place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_south
+
+# The edge rail climbs to TopMetal1 through a via stack at the centre of every TopMetal1 strap, which the
+# grid stage builds later. A south pin there would meet the stack's Metal2, so those stretches stay closed.
+set exclusions {}
+for {set centre [expr {$top_strap_pitch / 4}]} {$centre < $width} {set centre [expr {$centre + $top_strap_pitch / 2}]} {
+  if {$centre < $south_x0 - $stack_clearance || $centre > $south_x1 + $stack_clearance} continue
+  lappend exclusions -exclude [format "bottom:%.2f-%.2f" [expr {$centre - $stack_clearance}] [expr {$centre + $stack_clearance}]]
+}
+place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_south {*}$exclusions
 
 # SIZES
 set free_area [expr {$width * $height - $macro_area - ($width - $keepout_x) * ($height - $keepout_y)}]

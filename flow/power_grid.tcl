@@ -154,5 +154,38 @@ foreach net {VDD VSS} {
   puts "power grid: feed points of $net: [join [lmap point $points {format {["TopMetal1", %.2f, %.2f]} {*}$point}] {, }]"
 }
 
+# PINS CLEAR OF THE GRID
+# The floorplan keeps pins off the stacks' places; a pin that still meets a supply shape on its own layer
+# stops the flow here, before the router would have to cut the grid.
+set clearance [expr {round(0.3 * $dbu)}]
+set touching {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach pin [$bpin getBoxes] {
+      set layer [[$pin getTechLayer] getName]
+      foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+          foreach box [$swire getWires] {
+            if {[$box isVia]} {
+              set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+              if {[[$via getTopLayer] getName] ne $layer && [[$via getBottomLayer] getName] ne $layer} continue
+            } elseif {[[$box getTechLayer] getName] ne $layer} {
+              continue
+            }
+            if {[$box xMin] > [$pin xMax] + $clearance || [$box xMax] < [$pin xMin] - $clearance} continue
+            if {[$box yMin] > [$pin yMax] + $clearance || [$box yMax] < [$pin yMin] - $clearance} continue
+            lappend touching "[$bterm getName] on $net"
+          }
+        }
+      }
+    }
+  }
+}
+if {[llength $touching] > 0} {
+  error "power grid: [llength $touching] signal pins meet supply shapes: [join [lsort -unique $touching] {, }]"
+}
+puts "power grid: no signal pin meets a supply shape"
+
 write_db $out/power_grid.odb
 write_def $out/power_grid.def

@@ -31,6 +31,7 @@ set mouth_depth 40.0                ;# um of spine A below the vertical channel 
 set pin_layer_edge Metal3           ;# west and east edges
 set pin_layer_south Metal2
 set pin_inset 10.0                  ;# from the ends of a spine or channel
+set stack_clearance 1.0             ;# um from a strap centre: half the stack's 0.7 um, spacing and half a pin
 
 # POWER GRID
 set rail_width 0.44
