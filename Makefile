@@ -213,8 +213,9 @@ FINAL_DEF := $(BUILD)/fill/final.def
 FINAL_NETLIST := $(BUILD)/fill/$(TOP).v
 FINAL_SPEF := --spef slow=$(BUILD)/views/slow/$(TOP)_slow.spef --spef fast=$(BUILD)/views/fast/$(TOP)_fast.spef
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
-OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds layout-cases \
-  $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed $(BUILD)/reset_x/passed $(BUILD)/reset_x_case/passed
+OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract layout-cases \
+  $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed $(BUILD)/reset_x/passed $(BUILD)/reset_x_case/passed \
+  $(BUILD)/abstract_case/passed
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
 signoff: views
@@ -237,6 +238,35 @@ final-clocks: views
 
 final-gds: views
 	$(LAYOUT_CHECK) gds --gds $(BUILD)/gds/$(TOP).gds --def $(FINAL_DEF)
+
+# The abstract read back: the keep-out open below TopMetal1, OVERLAP the outline less the keep-out,
+# TopMetal2 outside the landing bands and the supply pins on TopMetal1.
+ABSTRACT_CHECK := python3 scripts/check_abstract.py
+final-abstract: views
+	$(ABSTRACT_CHECK) --lef $(BUILD)/views/lef/$(TOP).lef --rules flow/fill_rules.json
+
+# The same check passes a small good abstract, fails each faulty copy of it and cannot run on a polygon.
+ABSTRACT_CASE_RULES := tests/cases/abstract_good/fill_rules.json
+$(BUILD)/abstract_case.stamp: scripts/check_abstract.py $(wildcard tests/cases/abstract_*/*) FORCE
+	$(call stamp,$(ABSTRACT_CHECK))
+$(BUILD)/abstract_case/passed: $(BUILD)/abstract_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_abstract_case,good,0,^abstract check: passed)
+	$(call run_abstract_case,metal2_corner,1,^FAILED no obstruction or pin shape below TopMetal1 over the keep-out: Metal2)
+	$(call run_abstract_case,pin_corner,1,^FAILED no obstruction or pin shape below TopMetal1 over the keep-out: Metal3)
+	$(call run_abstract_case,overlap_rectangle,1,^FAILED OVERLAP is the outline less one north-east rectangle)
+	$(call run_abstract_case,topmetal2_band,1,^FAILED TopMetal2 obstruction is the outline less)
+	$(call run_abstract_case,supply_metal5,1,^FAILED supply pins .* on TopMetal1 alone: Metal5)
+	$(call run_abstract_case,supply_east,1,^FAILED every supply pin has a TopMetal1 shape in the east landing band)
+	$(call run_abstract_case,unparsed,2,^abstract check: could not run: Unparsed)
+	@echo "abstract check passes the good case and fails each faulty one as it must" && touch $@
+
+# $(1) names the case, $(2) is the exit status that it must give and $(3) a line that its log must hold.
+define run_abstract_case
+	$(ABSTRACT_CHECK) --lef tests/cases/abstract_$(1)/microburst.lef --rules $(ABSTRACT_CASE_RULES) \
+	  > $(@D)/$(1).log; test $$? -eq $(2)
+	grep '$(3)' $(@D)/$(1).log
+endef
 
 layout-cases: views
 	$(PYTHON_EXE) scripts/check_layout_cases.py --out $(BUILD)/layout_cases --netlist $(FINAL_NETLIST) $(FINAL_SPEF) --jobs 2

@@ -71,7 +71,8 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.stamp
 	grep '^fill' $(@D)/fill.log
 
 # HAND-OFF VIEWS
-# Timing views come from the functional constraints without the ports' driving cells, one corner a session.
+# Timing views come from the functional constraints without the ports' driving cells, one corner a session,
+# each with its corner's wire capacitance.
 VIEW_CORNERS := slow typ fast
 $(BUILD)/views/func_views.sdc: constraints/func.sdc constraints/mission.sdc constraints/scan.sdc
 	mkdir -p $(@D)
@@ -89,8 +90,18 @@ $$(BUILD)/views/$(1)/$(3): $$(BUILD)/views_$(1).stamp
 	$$(call run_layout,flow/views.tcl,$$(BUILD)/fill/final.odb)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),,$(TOP)_$(corner).lib)))
-$(eval $(call view_rules,lef,,$(TOP).lef))
+$(eval $(call view_rules,lef,,$(TOP)_occupied.lef))
 $(eval $(call view_rules,sdc,$(MODE_CONSTRAINTS) $(BUILD)/views/slow/$(TOP)_slow.lib,func.sdc))
+
+# The abstract's obstructions are rewritten: the keep-out stays open below TopMetal1, no pin lies under an
+# obstruction, and TopMetal2 is blocked where the GDS holds its fill, outside the landing bands.
+ABSTRACT := python3 flow/abstract_lef.py --rules flow/fill_rules.json
+$(BUILD)/abstract.stamp: $(BUILD)/views/lef/$(TOP)_occupied.lef flow/abstract_lef.py flow/fill_rules.json FORCE
+	$(call stamp,$(ABSTRACT))
+$(BUILD)/views/lef/$(TOP).lef: $(BUILD)/abstract.stamp
+	$(ABSTRACT) --abstract $(@D)/$(TOP)_occupied.lef --shapes $(@D)/$(TOP)_shapes.json --out $@ > $(@D)/abstract.log \
+	  || { cat $(@D)/abstract.log; exit 1; }
+	grep '^abstract: keep-out' $(@D)/abstract.log
 
 views: $(BUILD)/gds/$(TOP).gds $(BUILD)/views/lef/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/$(TOP)_$(corner).lib) \
   $(BUILD)/views/sdc/func.sdc $(BUILD)/fill/final.odb
