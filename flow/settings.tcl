@@ -91,7 +91,9 @@ set crossbar_reach 250.0            ;# um on each side of the vertical channel, 
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
-# The vertical channel is the only path between the spines, on Metal2 and Metal4 at 0.48 um. At the
-# outline of 108.00 um it has 2 x 225 = 450 tracks. The budget of 300 wires for a 100 um channel used 72%
-# of its tracks and left the rest to the clock trunk, the south pins and detours: 0.72 x 450 = 324 nets.
-set crossing_limit 324
+# The vertical channel is the only path between the spines: 238 tracks on each of Metal2 and Metal4 over
+# its 114.72 um. At its busiest track row, routed in run R12, the grid's via stacks took 12, the clock 11,
+# signal wires that this count misses 18, and 31 stayed free, the least margin at which the channel has been
+# seen to route. A metal-only ECO through the four spare groups at its ends keeps 40 more, one net across
+# per spare cell: 476 - 12 - 11 - 18 - 31 - 40 = 364 nets.
+set crossing_limit 364
