@@ -518,6 +518,116 @@ module microburst_tb;
     $display("%s: %0d points compared, %0d mismatches", what, image_index, image_mismatches);
   endtask
 
+  // READOUT ACCESSES
+  // The readout is taken to start at the last read of bank 0, address 0 before the first output point, because
+  // the scatter has finished by then and the end of a frame never reaches that word. Accesses before it are not
+  // judged, and a readout is judged only once its image is complete.
+  localparam int BANK_COUNT = 9;
+  localparam int GRID_SIDE = 96;
+
+  bit    readout_found = 1'b0;
+  bit    readout_judged = 1'b0;
+  int    readout_point = 0;
+  string readout_fault = "";
+  int    clear_due_bank = -1;
+  int    clear_due_address = 0;
+
+  function automatic int point_bank(input int point);
+    return 3 * ((point / GRID_SIDE) % 3) + (point % GRID_SIDE) % 3;
+  endfunction
+
+  function automatic int point_address(input int point);
+    return 32 * ((point / GRID_SIDE) / 3) + (point % GRID_SIDE) / 3;
+  endfunction
+
+  task automatic readout_restart();
+    readout_point = 0;
+    readout_fault = "";
+    clear_due_bank = -1;
+  endtask
+
+  task automatic readout_note(input string what);
+    if (readout_fault == "") begin
+      readout_fault = $sformatf("%s: %s (cycle %0d, %0d points read before)", case_name, what, core_cycle,
+                                readout_point);
+    end
+  endtask
+
+  task automatic readout_cycle(ref mb_memory_log::access_t accesses [$]);
+    int reads = 0;
+    bit cleared = 1'b0;
+    foreach (accesses[i]) begin
+      if (accesses[i].memory == 0 && !accesses[i].write && accesses[i].address == 0 && image_index == 0) begin
+        readout_found = 1'b1;
+        readout_restart();
+      end
+    end
+    if (!readout_found) return;
+    foreach (accesses[i]) begin
+      if (accesses[i].memory >= BANK_COUNT) continue;
+      if (accesses[i].write) begin
+        if (accesses[i].memory != clear_due_bank || accesses[i].address != clear_due_address || cleared) begin
+          readout_note($sformatf("bank %0d written at address %0d, where only clearing bank %0d, address %0d is due",
+                                 accesses[i].memory, accesses[i].address, clear_due_bank, clear_due_address));
+        end else if (!accesses[i].zero) begin
+          readout_note($sformatf("bank %0d, address %0d written with a nonzero word after its read",
+                                 accesses[i].memory, accesses[i].address));
+        end
+        cleared = 1'b1;
+      end
+    end
+    if (clear_due_bank >= 0 && !cleared) begin
+      readout_note($sformatf("bank %0d, address %0d not cleared in the cycle after its read", clear_due_bank,
+                             clear_due_address));
+    end
+    clear_due_bank = -1;
+    foreach (accesses[i]) begin
+      if (accesses[i].memory >= BANK_COUNT || accesses[i].write) continue;
+      reads++;
+      if (reads > 1) begin
+        readout_note($sformatf("bank %0d read at address %0d in the cycle of another bank read", accesses[i].memory,
+                               accesses[i].address));
+      end else if (readout_point >= GRID_POINTS) begin
+        readout_note($sformatf("bank %0d read at address %0d after the last point", accesses[i].memory,
+                               accesses[i].address));
+      end else if (accesses[i].memory != point_bank(readout_point)
+                   || accesses[i].address != point_address(readout_point)) begin
+        readout_note($sformatf("bank %0d read at address %0d, expected bank %0d, address %0d for point %0d",
+                               accesses[i].memory, accesses[i].address, point_bank(readout_point),
+                               point_address(readout_point), readout_point));
+      end
+      clear_due_bank = accesses[i].memory;
+      clear_due_address = accesses[i].address;
+      readout_point++;
+    end
+  endtask
+
+  initial begin
+    mb_memory_log::access_t accesses [$];
+    mb_memory_log::recording = 1'b1;
+    forever begin
+      @(core_sample);
+      accesses = mb_memory_log::accesses;
+      mb_memory_log::accesses.delete();
+      if (!image_armed) begin
+        readout_found = 1'b0;
+        readout_judged = 1'b0;
+        continue;
+      end
+      readout_cycle(accesses);
+      if (image_index == GRID_POINTS && !readout_judged) begin
+        readout_judged = 1'b1;
+        check(readout_found, $sformatf("%s: no read of bank 0 at address 0 started the readout", case_name));
+        if (readout_found) begin
+          check(readout_fault == "", {"readout access ", readout_fault});
+          check(readout_point == GRID_POINTS, $sformatf("%s: the readout read %0d points, not %0d", case_name,
+                                                        readout_point, GRID_POINTS));
+          $display("%s: readout accesses checked, %0d points read and cleared", case_name, readout_point);
+        end
+      end
+    end
+  end
+
   // RING NODE CHECKER
   // A reference of the node from the interface document. Each beat offered is expected on ring_out
   // RING_LATENCY ring cycles later, in order: frames of node 5 are served once 34 rising edges have passed since
@@ -1810,30 +1920,6 @@ module microburst_tb;
   endtask
 
   // BIST
-  // The BIST_FLAGS bit of the memory that a fault plusarg names, from the instance names of the hierarchy.
-  function automatic int memory_flag(input string text);
-    string plain = "";
-    int    flag = -1;
-    for (int i = 0; i < text.len(); i++) begin
-      if ((text[i] >= "a" && text[i] <= "z") || (text[i] >= "0" && text[i] <= "9")) plain = {plain, text.substr(i, i)};
-    end
-    for (int i = 0; i + 5 < plain.len(); i++) begin
-      if (plain.substr(i, i + 4) == "gbank" && plain[i + 5] >= "0" && plain[i + 5] <= "8") begin
-        flag = int'(plain[i + 5]) - int'("0");
-      end
-    end
-    for (int i = 0; i + 6 <= plain.len(); i++) begin
-      if (plain.substr(i, i + 5) == "ufbmem") flag = 9;
-    end
-    for (int i = 0; i + 8 <= plain.len(); i++) begin
-      if (plain.substr(i, i + 7) == "uprojmem") flag = 10;
-    end
-    for (int i = 0; i + 7 <= plain.len(); i++) begin
-      if (plain.substr(i, i + 6) == "ufftmem") flag = 11;
-    end
-    return flag;
-  endfunction
-
   task automatic test_bist();
     string       fault_text;
     int          flag;
@@ -1841,7 +1927,7 @@ module microburst_tb;
     longint      released;
     longint      done_cycle = -1;
     if ($value$plusargs("sram_fault=%s", fault_text)) begin
-      flag = memory_flag(fault_text);
+      flag = mb_memory_log::memory_number(fault_text);
       if (flag < 0) begin
         fail($sformatf("+sram_fault=%s names no memory the bench knows", fault_text));
         return;
@@ -1849,7 +1935,7 @@ module microburst_tb;
       want_flags[flag] = 1'b1;
     end
     if ($value$plusargs("sram_fault_port_b=%s", fault_text)) begin
-      flag = memory_flag(fault_text);
+      flag = mb_memory_log::memory_number(fault_text);
       if (flag != 10 && flag != 11) begin
         fail($sformatf("+sram_fault_port_b=%s names no two-port memory", fault_text));
         return;
@@ -1899,6 +1985,25 @@ module microburst_tb;
       end
     end
     pix_in_valid = 1'b0;
+    check_bist_accesses();
+  endtask
+
+  // March C- reads and writes every word five times, on each port of a memory.
+  localparam int SINGLE_PORT_MEMORIES = 10;
+
+  task automatic check_bist_accesses();
+    int words;
+    int want;
+    for (int memory = 0; memory < mb_memory_log::MEMORIES; memory++) begin
+      for (int port = 0; port < 2; port++) begin
+        words = memory < SINGLE_PORT_MEMORIES ? 1024 : 256;
+        want = (memory < SINGLE_PORT_MEMORIES && port == 1) ? 0 : 5 * words;
+        check(mb_memory_log::reads[memory][port] == want && mb_memory_log::writes[memory][port] == want,
+              $sformatf("BIST accesses of memory %0d port %s: %0d reads and %0d writes, expected %0d of each", memory,
+                        port ? "B" : "A", mb_memory_log::reads[memory][port], mb_memory_log::writes[memory][port],
+                        want));
+      end
+    end
   endtask
 
   // WATCHDOG

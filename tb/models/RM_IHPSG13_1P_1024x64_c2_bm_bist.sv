@@ -1,3 +1,65 @@
+// ACCESS LOG
+// Every memory model reports its accesses here, so that the bench can check their order and number without a
+// reference into the design. This file is compiled ahead of the other model and of the bench.
+package mb_memory_log;
+
+  localparam int MEMORIES = 12;   // banks 0 to 8, frame buffer, projection memory, transform memory
+
+  typedef struct packed {
+    logic [3:0] memory;
+    logic       port_b;
+    logic       write;
+    logic       zero;           // a write of an all-zero word
+    logic [9:0] address;
+  } access_t;
+
+  bit      recording = 1'b0;
+  access_t accesses [$];
+  int      reads [MEMORIES][2] = '{default: '{default: 0}};
+  int      writes [MEMORIES][2] = '{default: '{default: 0}};
+
+  // The memory that an instance path names, numbered as the bits of BIST_FLAGS, else -1. Only lower-case
+  // letters and digits are compared, so that g_bank[3] and a netlist's g_bank_3_ both name bank 3.
+  function automatic int memory_number(input string path);
+    string plain = "";
+    int    number = -1;
+    for (int i = 0; i < path.len(); i++) begin
+      if ((path[i] >= "a" && path[i] <= "z") || (path[i] >= "0" && path[i] <= "9")) begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    for (int i = 0; i + 5 < plain.len(); i++) begin
+      if (plain.substr(i, i + 4) == "gbank" && plain[i + 5] >= "0" && plain[i + 5] <= "8") begin
+        number = int'(plain[i + 5]) - int'("0");
+      end
+    end
+    for (int i = 0; i + 6 <= plain.len(); i++) begin
+      if (plain.substr(i, i + 5) == "ufbmem") number = 9;
+    end
+    for (int i = 0; i + 8 <= plain.len(); i++) begin
+      if (plain.substr(i, i + 7) == "uprojmem") number = 10;
+    end
+    for (int i = 0; i + 7 <= plain.len(); i++) begin
+      if (plain.substr(i, i + 6) == "ufftmem") number = 11;
+    end
+    return number;
+  endfunction
+
+  function automatic void note(input int memory, input bit port_b, input bit write, input bit zero,
+                               input int address);
+    if (memory < 0) return;
+    if (write) begin
+      writes[memory][port_b]++;
+    end else begin
+      reads[memory][port_b]++;
+    end
+    if (recording) begin
+      accesses.push_back('{memory: 4'(memory), port_b: port_b, write: write, zero: zero, address: 10'(address)});
+    end
+  endfunction
+
+endpackage
+
 module RM_IHPSG13_1P_1024x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -91,14 +153,22 @@ module RM_IHPSG13_1P_1024x64_c2_bm_bist (
 
   // ACCESS
   // A write with REN high also returns the written word, as in the kit's model.
+  int memory_index;
+
+  initial begin
+    memory_index = mb_memory_log::memory_number($sformatf("%m"));
+  end
+
   always @(posedge clock) begin
     if (enable && write) begin
       memory[address] <= with_fault(merged, address);
       if (read) begin
         read_data <= with_fault(merged, address);
       end
+      mb_memory_log::note(memory_index, 1'b0, 1'b1, merged == '0, address);
     end else if (enable && read) begin
       read_data <= with_fault(memory[address], address);
+      mb_memory_log::note(memory_index, 1'b0, 1'b0, 1'b0, address);
     end
   end
 

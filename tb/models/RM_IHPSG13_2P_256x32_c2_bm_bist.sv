@@ -132,14 +132,22 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   endfunction
 
   // PORT A
+  int memory_index;
+
+  initial begin
+    memory_index = mb_memory_log::memory_number($sformatf("%m"));
+  end
+
   always @(posedge clock_a) begin
     if (enable_a && write_a) begin
       memory[address_a] <= with_fault(merged_a, address_a, fault_in_cell);
       if (read_a) begin
         read_data_a <= with_fault(merged_a, address_a, fault_in_cell);
       end
+      mb_memory_log::note(memory_index, 1'b0, 1'b1, merged_a == '0, address_a);
     end else if (enable_a && read_a) begin
       read_data_a <= with_fault(memory[address_a], address_a, fault_in_cell);
+      mb_memory_log::note(memory_index, 1'b0, 1'b0, 1'b0, address_a);
     end
   end
 
@@ -152,8 +160,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       if (read_b) begin
         read_data_b <= with_fault(merged_b, address_b, fault_in_cell || fault_on_b);
       end
+      mb_memory_log::note(memory_index, 1'b1, 1'b1, merged_b == '0, address_b);
     end else if (enable_b && read_b) begin
       read_data_b <= with_fault(memory[address_b], address_b, fault_in_cell || fault_on_b);
+      mb_memory_log::note(memory_index, 1'b1, 1'b0, 1'b0, address_b);
     end
   end
 
