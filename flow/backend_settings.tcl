@@ -12,15 +12,26 @@ set modes {func bist shift}
 set rc_rules $platform/rcx_patterns.rules
 
 # CLOCK TREE
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# No buf_2 in the tree: on extracted wires its delay into a long branch ran furthest from the builder's
+# estimate (run R13).
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # A leaf drives seven registers at most, one under the library's fanout limit of eight, which binds clock
 # nets too: the eighth pin is kept for a spare flop or a flop added by a change.
 set clock_cluster_size 7
 set clock_cluster_diameter 80.0     ;# um
-set clock_buffer_distance 200.0     ;# um at most between two cells of the tree
-set clock_max_skew 0.30             ;# ns over each clock
+# At 500 um a branch of the kit's clock wire (2.5 ohm and 0.145 fF a micron) behind a buf_16 keeps its slew
+# near 0.1 ns, and the tree needs 13 levels where it needed 26 at 200 um (run R13).
+set clock_buffer_distance 500.0     ;# um at most between two cells of the tree
+# The builder's own aim, under the specification's 0.29 ns, since its skew reads about 0.1 ns low against
+# extracted wires (run R13).
+set clock_max_skew 0.25             ;# ns over each clock
 set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, for 150 ps at typical
+
+# The ECO's skew step aims 0.09 ns inside the specification's 0.29 ns: its own extraction read 0.04 ns under
+# sign-off's, and the repair after it delays the latest branches a little (run R13).
+set clock_skew_aim 0.20             ;# ns over clk
+set clock_delay_buffer sg13g2_buf_2 ;# for a memory clock pin that arrives early
 
 # REPAIR
 set setup_margin 0.15               ;# ns kept for the routed wires

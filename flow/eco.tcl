@@ -31,7 +31,37 @@ proc failing_ends {} {
 set failing [failing_ends]
 puts "eco: $failing failing ends before the change"
 
-if {$failing > 0} {
+# Latest rising arrival at every register and memory clock pin of clk, in the first scene (slow)
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks clk] -clock_pins] {
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return [lsort -real -index 1 $arrivals]
+}
+
+# CLOCK SKEW
+# The tree builder balances clk on its own wire estimate, and on extracted wires its earliest pins, mostly
+# memory clock pins, fall furthest from the rest. The early pins of each leaf net, those that arrive more
+# than the aim before the latest pin, get a buffer in front of them, so that only leaf wires are routed
+# again. Pins that arrive late are left alone: speeding them up means new wires on the upper branches of
+# the tree, which reroute longer (run R13). The aim lies below the specification's bound by what this
+# extraction reads under sign-off's.
+set arrivals [clock_arrivals]
+set early_limit [expr {[lindex $arrivals end 1] - $clock_skew_aim}]
+puts [format "eco: clk arrives %.3f to %.3f ns, early below %.3f" [lindex $arrivals 0 1] [lindex $arrivals end 1] \
+  $early_limit]
+
+set early_pins {}
+foreach arrival $arrivals {
+  lassign $arrival pin time
+  if {$time >= $early_limit} break
+  dict lappend early_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set skew_changes [dict size $early_pins]
+puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [dict size $early_pins] nets"
+
+if {$failing > 0 || $skew_changes > 0} {
   # CELL CHANGES
   # Repair sizes cells and adds buffers on the routed database. Cells it leaves as they were are locked
   # through legalization, so that only new and resized cells move.
@@ -40,8 +70,13 @@ if {$failing > 0} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $hold_margin
+  dict for {net pins} $early_pins {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
+  }
+  if {[failing_ends] > 0} {
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $hold_margin
+  }
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -97,7 +132,7 @@ set route_markers [llength [regexp -all -inline -line {^violation type} \
   [read [set report [open [file join [file dirname $::env(FLOW_IN)] drc.rpt]]]]]]
 close $report
 puts "eco: $route_markers markers left by the route"
-if {$failing == 0 && $antennas == 0 && $route_markers > 0} {
+if {$failing == 0 && $skew_changes == 0 && $antennas == 0 && $route_markers > 0} {
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
 }
@@ -113,9 +148,11 @@ write_db $out/eco.odb
 write_def $out/eco.def
 write_verilog $out/microburst.v
 
-if {$failing > 0 || $antennas > 0} {
+if {$failing > 0 || $skew_changes > 0 || $antennas > 0} {
   extract_parasitics -ext_model_file $rc_rules -for_timing
 }
+set arrivals [clock_arrivals]
+puts [format "eco: clk arrives %.3f to %.3f ns after the change" [lindex $arrivals 0 1] [lindex $arrivals end 1]]
 puts "eco: [failing_ends] failing ends after the change"
 report_scenes "eco"
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt

@@ -15,8 +15,8 @@ import xml.etree.ElementTree
 SPARE_SHARE = 0.02           # of the placed instances but filler cells
 SPARE_REACH = 150.0          # um from a flop's centre to the bounding box of a group
 DECAP_SHARE = 0.04           # of the standard-cell area
-CLOCK_MAX_SKEW = 0.30        # ns for each clock, slow corner
-CLOCK_MAX_INSERTION = {'clk': 4.717, 'ring_clk': 4.717}   # ns, slow corner, half the core period
+CLOCK_MAX_SKEW = 0.29        # ns for each clock, slow corner
+CLOCK_MAX_INSERTION = {'clk': 2.95, 'ring_clk': 2.95}     # ns, slow corner
 KEEPOUT_SHARES = (0.2, 0.25)  # of the die width and height, northeast corner
 KEEPOUT_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
 FORBIDDEN_LAYER = 'TopMetal2'
