@@ -1,9 +1,9 @@
-R13: budget of the vertical channel from the routed layout
-==========================================================
+Budget of the vertical channel, measured on the routed layout of R12
+=====================================================================
 
 The flow check holds the nets with pins in both spines to ``crossing_limit``. Its 324 came from the plan: 72% of
 450 tracks on Metal2 and Metal4 in a channel of 108 um. The channel of the outline is 114.72 um wide, and R12
-routes it with no marker, but the share of its tracks left for a metal-only ECO was never measured. R13 measures
+routes it with no marker, but the share of its tracks left for a metal-only ECO was never measured. This record measures
 the routed channel of R12 and derives the budget again. No layout was rebuilt.
 
 Measurement
