@@ -8,7 +8,7 @@ clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 spares: $(BUILD)/spares_decap/spares_decap.odb
 route: $(BUILD)/route/route.odb
 fill: $(BUILD)/fill/final.odb
-eco: $(BUILD)/eco/eco.odb
+eco: $(BUILD)/eco_second/eco.odb
 
 # CLOCK TREE, REPAIR AT BOTH CORNERS
 $(BUILD)/clock_tree.stamp: $(BUILD)/place/placed.odb flow/clock_tree.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
@@ -32,17 +32,23 @@ $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 	grep -E '^(global route|detailed route)' $(@D)/log.txt
 
 # ECO ON THE ROUTED DATABASE
+# Two rounds of the same script, the second on the first one's routed result.
 $(BUILD)/eco.stamp: $(BUILD)/route/route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
 	$(call run_layout,flow/eco.tcl,$(BUILD)/route/route.odb)
 	grep '^eco' $(@D)/log.txt
+$(BUILD)/eco_second.stamp: $(BUILD)/eco/eco.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/eco_second/eco.odb: $(BUILD)/eco_second.stamp
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco/eco.odb)
+	grep '^eco' $(@D)/log.txt
 
 # FILLER CELLS, METAL FILL, FINAL DATABASE AND NETLIST
-$(BUILD)/fill.stamp: $(BUILD)/eco/eco.odb flow/fill.tcl $(BACKEND_SETTINGS) FORCE
+$(BUILD)/fill.stamp: $(BUILD)/eco_second/eco.odb flow/fill.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/fill/final.odb: $(BUILD)/fill.stamp
-	$(call run_layout,flow/fill.tcl,$(BUILD)/eco/eco.odb)
+	$(call run_layout,flow/fill.tcl,$(BUILD)/eco_second/eco.odb)
 	grep '^fill' $(@D)/log.txt
 
 # GDS

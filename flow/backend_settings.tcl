@@ -31,6 +31,7 @@ set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, f
 # The ECO's skew step aims 0.09 ns inside the specification's 0.29 ns: its own extraction read 0.04 ns under
 # sign-off's, and the repair after it delays the latest branches a little (run R13).
 set clock_skew_aim 0.20             ;# ns over clk
+set clock_skew_tolerance 0.03       ;# ns over the aim that the ECO leaves
 set clock_delay_buffer sg13g2_buf_2 ;# for a memory clock pin that arrives early
 
 # REPAIR

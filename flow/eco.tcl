@@ -4,6 +4,7 @@ source flow/scenes.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $layout_threads
 set eco_route_time_limit 1200       ;# s for each detailed route of the change
+set eco_slew_margin 15              ;# percent, over the 12% more wire capacitance of sign-off's slow corner
 
 load_corners
 read_db $::env(FLOW_IN)
@@ -28,8 +29,11 @@ proc failing_ends {} {
   }
   return $count
 }
-set failing [failing_ends]
-puts "eco: $failing failing ends before the change"
+
+# Slew and capacitance limits that some pin breaks
+proc limit_pins {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 
 # Latest rising arrival at every register and memory clock pin of clk, in the first scene (slow)
 proc clock_arrivals {} {
@@ -40,28 +44,35 @@ proc clock_arrivals {} {
   return [lsort -real -index 1 $arrivals]
 }
 
+# The stage runs twice, each time on the routed database that the run before left: the second run takes
+# what the first one's new wires brought, such as a hold cell that drives a memory pin over a longer wire
+# than its estimate.
+set failing [failing_ends]
+set limits [limit_pins]
+puts "eco: $failing failing ends, $limits pins over a slew or capacitance limit"
+
 # CLOCK SKEW
 # The tree builder balances clk on its own wire estimate, and on extracted wires its earliest pins, mostly
 # memory clock pins, fall furthest from the rest. The early pins of each leaf net, those that arrive more
 # than the aim before the latest pin, get a buffer in front of them, so that only leaf wires are routed
 # again. Pins that arrive late are left alone: speeding them up means new wires on the upper branches of
 # the tree, which reroute longer (run R13). The aim lies below the specification's bound by what this
-# extraction reads under sign-off's.
+# extraction reads under sign-off's. A skew within the tolerance above the aim is left as it is, since each
+# change moves the latest pin a little later too.
 set arrivals [clock_arrivals]
+set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
 set early_limit [expr {[lindex $arrivals end 1] - $clock_skew_aim}]
-puts [format "eco: clk arrives %.3f to %.3f ns, early below %.3f" [lindex $arrivals 0 1] [lindex $arrivals end 1] \
-  $early_limit]
-
+puts [format "eco: clk arrives %.3f to %.3f ns, skew %.3f" [lindex $arrivals 0 1] [lindex $arrivals end 1] $skew]
 set early_pins {}
 foreach arrival $arrivals {
   lassign $arrival pin time
-  if {$time >= $early_limit} break
+  if {$time >= $early_limit || $skew <= $clock_skew_aim + $clock_skew_tolerance} break
   dict lappend early_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
-set skew_changes [dict size $early_pins]
 puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [dict size $early_pins] nets"
 
-if {$failing > 0 || $skew_changes > 0} {
+set changes [expr {$failing > 0 || $limits > 0 || [dict size $early_pins] > 0}]
+if {$changes} {
   # CELL CHANGES
   # Repair sizes cells and adds buffers on the routed database. Cells it leaves as they were are locked
   # through legalization, so that only new and resized cells move.
@@ -76,6 +87,10 @@ if {$failing > 0 || $skew_changes > 0} {
   if {[failing_ends] > 0} {
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $hold_margin
+  }
+  if {[limit_pins] > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    if {[failing_ends] > 0} { repair_timing -hold -hold_margin $hold_margin }
   }
   set changed {}
   set locked {}
@@ -132,7 +147,7 @@ set route_markers [llength [regexp -all -inline -line {^violation type} \
   [read [set report [open [file join [file dirname $::env(FLOW_IN)] drc.rpt]]]]]]
 close $report
 puts "eco: $route_markers markers left by the route"
-if {$failing == 0 && $skew_changes == 0 && $antennas == 0 && $route_markers > 0} {
+if {!$changes && $antennas == 0 && $route_markers > 0} {
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
 }
@@ -148,11 +163,12 @@ write_db $out/eco.odb
 write_def $out/eco.def
 write_verilog $out/microburst.v
 
-if {$failing > 0 || $skew_changes > 0 || $antennas > 0} {
+if {$changes || $antennas > 0} {
   extract_parasitics -ext_model_file $rc_rules -for_timing
 }
 set arrivals [clock_arrivals]
 puts [format "eco: clk arrives %.3f to %.3f ns after the change" [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+puts "eco: [limit_pins] pins over a slew or capacitance limit after the change"
 puts "eco: [failing_ends] failing ends after the change"
 report_scenes "eco"
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
