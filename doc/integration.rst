@@ -29,8 +29,24 @@ Clocks and resets
 -----------------
 
 ``clk`` (106 MHz) and ``ring_clk`` (12.5 MHz) are independent and may come from unrelated sources. Their insertion
-delay inside the block is held under half the core period (4.7 ns at the slow corner), and its value per corner is in
-the timing views, so the chip's clock tree can balance the block against its other loads. Both must run while
+delay inside the block is held to 2.95 ns and their skew to 0.29 ns at the slow corner (specification, Clock tree).
+The values per corner are in the timing views, so the chip's clock tree can balance the block against its other
+loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, latest register or memory clock pin
+     - slow
+     - fast
+   * - ``clk`` insertion delay
+     - 2.45 ns
+     - 0.97 ns
+   * - ``ring_clk`` insertion delay
+     - 1.23 ns
+     - 0.52 ns
+
+These figures are from run R13 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
 either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles. Resets may be asserted
 asynchronously; each is released inside the block by its own synchronizer. In scan, ``test_mode`` bypasses both
 synchronizers, so the tester drives the resets directly.
@@ -50,3 +66,92 @@ Test
 on ``bist_done``, ``bist_fail`` and the BIST_FLAGS register. Scan uses ``test_mode`` = 1 and ``scan_en`` = 1 at
 25 MHz on eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, so the two clocks must be pulsed
 separately or with a tester that keeps them apart.
+
+Views
+-----
+
+Every view is written from the routed and filled layout. The LEF abstract is one macro of the full outline,
+2,468.16 x 1,761.48 um, with the block's pins and the obstructions below. The keep-out runs from x = 1,974.24 um and
+y = 1,321.11 um to the northeast corner, so the OVERLAP obstruction is an L of two rectangles. The chip's placer
+can put the fuse bank into the corner, because nothing of the block below TopMetal1 is shown there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - obstruction
+   * - OVERLAP
+     - the outline less the keep-out
+   * - Metal1 to Metal5
+     - the block's extent less the keep-out and the signal pins
+   * - TopMetal1
+     - the block's extent less the VDD and VSS straps, which are the supply pins
+   * - TopMetal2
+     - the outline less the keep-out and the two landing bands, where the GDS holds TopMetal2 fill
+
+The block's extent reaches up to 0.63 um past the south and north edges, where the rails and straps end, and the
+obstructions cover it. The supply pins are the TopMetal1 straps over the full height. The chip's TopMetal2 lands on
+them in the landing bands, 65 um wide along the west edge and 73.16 um along the east edge, which hold no
+TopMetal2 of the block. Over the keep-out the chip may route on TopMetal2. No pin lies under an obstruction of its
+own layer, so the signal pins are reached from outside the edge and the straps from TopMetal2.
+
+Each corner's Liberty view is written in a session of its own, from the functional constraints without the
+ports' driving cells. Its parasitics come from the kit's extraction rules, which are nominal, with the wire
+capacitance scaled to the corner at which timing is signed off. Each corner's SPEF carries that scale in its
+``*C_UNIT`` line, which a reader must honour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - standard cells
+     - memories
+     - wire capacitance
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+     - nominal + 12%
+   * - typ
+     - 1.20 V, 25 C
+     - 1.20 V, 25 C
+     - nominal
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C
+     - nominal - 12%
+
+The arcs count from the edge at the ``clk`` or ``ring_clk`` pin and include the block's clock tree, whose insertion
+delay is given on the clock pins. The constraints' 5% derates are in the arcs and the clock uncertainty is not, so
+the chip adds its own uncertainty but should not derate the block's arcs again. The port budgets (Interfaces) count
+from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R12 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - ``clk`` insertion delay, earliest to latest register
+     - 3.53 to 4.14 ns
+     - 1.41 to 1.61 ns
+   * - pixel input setup, worst bit
+     - -0.31 ns
+     - -0.12 ns
+   * - pixel input hold, worst bit
+     - 2.97 ns
+     - 1.14 ns
+   * - clock to ``pix_in_ready`` and ``pix_out_data`` at 20 fF
+     - 5.48 and 4.91 ns
+     - 2.07 and 1.99 ns
+   * - least margin against the pixel budgets: setup, output, hold
+     - 1.77, 3.08, 0.56 ns
+     - 3.58, 4.17, 0.27 ns
+
+Setup and hold are read at ideal edges. A margin is the slack that the arcs leave under a budget before any clock
+uncertainty, counted from the middle of the insertion range for setup and outputs and from its start for hold.
+The ring ports keep more than 38 ns against their budgets at every corner.
+
+No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
+memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
+estimates: the least hold slack inside the block at fast, 0.06 ns at a bank's data input, and the setup slack of
+the paths into and out of the memories at slow, 0.76 and 0.69 ns.

@@ -289,6 +289,40 @@ every memory (both ports of the two-port memories), in about 13,000 cycles, then
 word read back wrong, ``bist_fail``. BIST_FLAGS tells which memory failed. The pixel ports take no transfer in BIST
 mode.
 
+Memory accesses
+---------------
+
+The accesses at the pins of the twelve memory macros are specified as far as a testbench's memory models can see
+them, which they do in RTL and netlist runs alike.
+
+The readout reads each grid point from the bank word that holds it (*Microburst-SRE specification*, Accumulation),
+in raster order, and writes zero to the same word in the next cycle. It reads at most one bank word a cycle, and
+from its first read to its last clearing write no other bank access is made. Every readout therefore reads and
+clears each of the 1,024 words of every bank exactly once, however long ``pix_out_ready`` is held low.
+
+In BIST mode every memory runs March C- once on each of its ports, which makes five reads and five writes of every
+word. A single-port memory is not accessed while port B of the two-port memories is tested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - port
+     - reads in BIST
+     - writes in BIST
+   * - banks 0 to 8, frame buffer
+     - A
+     - 5,120
+     - 5,120
+   * - projection memory, transform memory
+     - A
+     - 1,280
+     - 1,280
+   * - projection memory, transform memory
+     - B
+     - 1,280
+     - 1,280
+
 Where requests meet
 -------------------
 

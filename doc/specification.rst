@@ -245,6 +245,37 @@ scan flops after the floorplan and stitched by location after global placement; 
 flop of its domain is stitched just ahead of it, so every synchronizer stays together and no chain ends on a first
 stage.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the south edge at the mouth of the vertical channel, and its tree is built after
+placement with buffers no more than 500 um apart. It reaches the free registers, the memories and the four
+clock gates, and behind each gate a tree of its own is balanced against the rest. The builder balances on
+its own wire estimate, so the ECO stage measures the arrivals on extracted wires and puts a buffer in front
+of the pins that arrive early.
+
+The bounds on the tree come from the tightest budget that it shares, the bank read. The macro's clock to
+output of up to 7.6 ns, 7.98 ns with the 5% derate, the read register's setup of up to 0.34 ns and the setup
+uncertainty leave 9.434 - 0.28 - 7.98 - 0.34 = 0.83 ns. The select gate and wire in front of the register
+take 0.24 ns (run R12), so 0.59 ns is left for the clock. The clock costs a path its skew and the 5% OCV on the branches that
+launch and capture do not share, 0.05 of each branch's delay below their common point, so at most 0.1 of the
+insertion delay. We give each half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound, each clock, slow corner, extracted wires
+     - value
+   * - skew over the register and memory clock pins
+     - 0.29 ns
+   * - insertion delay, latest clock pin
+     - 2.95 ns
+
+Hold sets no tighter bound. It is repaired at the fast corner, where the tree's delays are about 0.42 of
+the slow corner's, and the memories' input hold of up to 1.05 ns already asks about 0.7 ns of delay on the
+write path, which has several nanoseconds to spare. ``ring_clk`` has no memory and an 80 ns period, and is
+held to the same bounds.
+
 Floorplan
 ---------
 
@@ -296,8 +327,35 @@ channel, 250 um to each side, between the lanes and the taps of both spines (run
 along its macro's pin edge, because less than 1 ns is left after the read data.
 
 The vertical channel is the only north-south path between the spines, since the bank macros block Metal2 and
-Metal4 and Metal5 runs east-west. Its 114.72 um hold about 450 tracks on Metal2 and Metal4; the flow counts the nets
-with pins in both spines and holds them to 72% of that, 324.
+Metal4 and Metal5 runs east-west. Its 114.72 um hold 238 tracks on each of Metal2 and Metal4 at 0.48 um, with the
+spacing kept to both macro edges. The flow check counts the nets with pins in both spines. Their budget is derived
+from the routed channel of run R12 at its busiest track row (563.22 um, beside the frame buffer), which every
+north-south wire must cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - use of the 476 tracks at that row
+     - tracks
+   * - via stacks of the grid under the TopMetal1 straps
+     - 12
+   * - clock tree
+     - 11
+   * - signal wires that the count does not see (into the projection channel, repeater branches, jogs)
+     - 18
+   * - left free, the least margin at which the channel has been seen to route
+     - 31
+   * - reserve for a metal-only ECO
+     - 40
+   * - nets with pins in both spines
+     - 364
+
+The 18 tracks are the 422 signal tracks of that row less the 404 nets that the flow check counts on the same
+design. The ECO reserve assumes that a change across the channel takes its cells from the four spare groups that
+stand within 75 um of the channel's ends, two in spine A's mouth and two at the north end, because the crossing
+buses enter the channel there. Each of their 40 cells adds at most one net across, its output or one input brought
+from the far side. The next groups stand 97 um or more away, inside the spines. Each group more or less in the
+reserve moves the budget by 10 nets.
 
 Outline
 ~~~~~~~
