@@ -14,6 +14,32 @@ and of Metal1 to Metal5: the chip's fuse bank for sensor calibration goes there,
 on TopMetal1 and above. The block's GDS has Activ fill there, which the block's density needs; the fuse bank's own
 layout must replace it.
 
+The pins sit on the edges as follows (run R13; the pin placer keeps the order from run to run only as long as the
+netlist and floorplan stay):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - stretch of the edge
+   * - west
+     - ``pix_in_data[15:0]``, ``pix_in_valid``, ``pix_in_sof``, ``pix_in_ready`` (19)
+     - Metal3
+     - y = 346.5 to 533.8 um, beside spine A
+   * - east
+     - ``pix_out_data[15:0]``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_ready`` (19)
+     - Metal3
+     - y = 518.7 to 533.8 um, beside spine A
+   * - south
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring data and framing (19), ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_mode``, ``bist_done``, ``bist_fail`` (45)
+     - Metal2
+     - x = 796.3 to 888.5 um, under the vertical channel
+
+The LEF abstract gives each pin's exact place.
+
 Supplies
 --------
 
@@ -66,6 +92,29 @@ Test
 on ``bist_done``, ``bist_fail`` and the BIST_FLAGS register. Scan uses ``test_mode`` = 1 and ``scan_en`` = 1 at
 25 MHz on eight chains, chains 0 to 6 on ``clk`` and chain 7 on ``ring_clk``, so the two clocks must be pulsed
 separately or with a tester that keeps them apart.
+
+BIST runs March C- over every memory in about 13,000 ``clk`` cycles after the reset ends. The scan chains hold
+856, 855, 855, 855, 855, 855 and 853 flops on ``clk`` (chains 0 to 6) and 247 on ``ring_clk`` (chain 7), so a load
+takes 856 shift cycles, 34 us at 25 MHz.
+
+Power
+-----
+
+At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 116.6 mW at the
+typical corner, 78 mW of it in the memories (run R13, from the bench's activity and the kit's SRAM models, so an
+estimate). Its static drop at that power is 0.35% of each rail with the supply ideal at the four feed points of each
+net. The specification allows the block 2% at 1.25 times that power, so the chip must budget its own drop up to
+the feed points on top of the block's.
+
+What was not checked
+--------------------
+
+- The abstract was read back, but no chip-level route has reached its pins, and the landing bands were not placed
+  against a real chip grid.
+- Timing is signed off on the block alone; flat timing with the chip's clock tree was not run.
+- Drop is static only; no dynamic or electromigration analysis of the grid under the chip's bumps was made.
+- The fuse bank's own rules at the keep-out's edges (spacing to the block's TopMetal1 straps, its density inside
+  the corner) are the chip's to check.
 
 Views
 -----

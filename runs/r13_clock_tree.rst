@@ -111,3 +111,24 @@ The flow now builds the tree at 500 um without buf_2 and an aim of 0.25 ns, and 
 0.20 ns (commit 8f2acd5). The ECO's own extraction reads the skew about 0.04 ns under the own check, so the
 aim leaves 0.03 ns against the specification's 0.29 ns. Not tried: a trunk built by hand up the channel, and
 moving late registers to earlier leaves.
+
+The first layout built this way failed sign-off's electrical check: 12 memory data pins of banks 1 and 3 were
+over their slew limit at the slow corner (0.91 ns against 0.595 ns), each behind a hold cell that the ECO had
+added to meet the hold of a memory whose clock pin the skew step had delayed. The cell drove 0.110 pF of routed
+wire, three times its estimate::
+
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst u_accum.g_bank[3].u_bank.u_mem.u_macro/A_DIN[18]
+      0.9118 ns (at most 0.5952)
+
+The ECO stage now repairs slew and capacitance as well as timing, with a 15% margin for sign-off's larger wire
+capacitance at the slow corner, and runs twice, the second time on the first run's routed result, where such
+wires can be seen (commit 618b5fa). On that layout the second run found nothing to change, and sign-off's
+layout, timing, power and logic checks passed, 19 groups, with the electrical check clean::
+
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  ir           2 of 2 items passed
+    figures: ... power_mw=116.57 ... setup_slack_ns=0.53994 hold_slack_ns=0.065074 ...
+
+The own clock check on that layout: skew 0.263 ns, insertion delay 2.452 ns for clk, and 0.058 ns and 1.233 ns
+for ring_clk, at the slow corner. DRC, LVS and the function groups were left to the full run.

@@ -147,3 +147,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC: TM2.c only (listed)
      - 784,300 with fill cells excluded
      - ``r12_signoff.rst``
+   * - R13 pins clear of the rail stacks, tree at 500 um, skew step in the ECO
+     - 618b5fa
+     - filled GDS; sign-off's layout, timing, power and logic checks (19 groups) pass
+     - +0.540
+     - 0.00
+     - +0.065 fast
+     - 22
+     - 0 router markers
+     - 792,800 with tree, hold cells, spares and decap
+     - ``r13_clock_tree.rst``
