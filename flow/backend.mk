@@ -61,8 +61,8 @@ STREAM_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 STREAM := klayout -zz -r flow/stream.py -rd top=$(TOP) -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
   -rd "lef_files=$(STREAM_LEFS)" -rd "cell_gds_files=$(STREAM_LAYOUTS)"
 
-# Activ and metal fill are drawn into the streamed GDS, tile by tile, up to each layer's density target
-# and further where the kit's global or window density would stay below its minimum.
+# Activ, Metal1 to Metal5 and TopMetal2 fill are drawn into the streamed GDS, tile by tile, up to each layer's
+# density target and further where the kit's global or window density would stay below its minimum.
 GDS_FILL := klayout -zz -r flow/fill_gds.py -rd top=$(TOP) -rd rules=flow/fill_rules.json
 
 $(BUILD)/gds.stamp: $(BUILD)/fill/final.odb flow/stream.py flow/fill_gds.py flow/fill_rules.json FORCE

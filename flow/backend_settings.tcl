@@ -60,5 +60,5 @@ set route_time_limit 3600           ;# s of detailed routing before it stops wit
 set least_global_route_slack -0.2   ;# ns, setup and hold, before detailed routing
 
 # FILL
-# Decap cells are not used as filler: they break the Metal1 spacing rule of the kit's deck.
+# The fill stage puts decap cells in the free sites that no routed Metal1 crosses, and fillers in the rest.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

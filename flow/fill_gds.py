@@ -19,11 +19,12 @@ for name in settings["kit_rule_files"]:
         kit_rules.update(json.load(stream)["drc_rules"])
 
 # DIE AND BLOCKAGES FROM THE DEF
-# Layer blockages hold a layer's fill out of their rectangles, such as Metal1 to Metal5 out of the
-# keep-out.
+# Layer blockages hold a layer's fill out of their rectangles. A hard placement blockage is the keep-out,
+# which holds the fill of every layer out.
 def_units = 1000
 die = None
 layer_blockages = {}
+keepouts = []
 statement = ""
 in_blockages = False
 with open(def_file) as stream:
@@ -41,9 +42,12 @@ with open(def_file) as stream:
             statement += " " + line.strip()
             if statement.endswith(";"):
                 words = statement.split()
-                if len(words) > 2 and words[1] == "LAYER" and "RECT" in words:
+                if "RECT" in words:
                     numbers = [int(value) for value in re.findall(r"-?\d+", statement.split("RECT", 1)[1])]
-                    layer_blockages.setdefault(words[2], []).append(tuple(numbers[:4]))
+                    if len(words) > 2 and words[1] == "LAYER":
+                        layer_blockages.setdefault(words[2], []).append(tuple(numbers[:4]))
+                    elif words[1] == "PLACEMENT" and "+" not in words:
+                        keepouts.append(tuple(numbers[:4]))
                 statement = ""
 if die is None:
     sys.exit(f"fill: no DIEAREA in {def_file}")
@@ -154,11 +158,23 @@ def tile_pieces(layer, tile, fill_region):
     blocked = shapes.sized(space_to_other) + avoided_boxes.sized(space_to_other)
     for box in layer["blockages"]:
         blocked.insert(box)
-    if "space_to_cells" in layer:
-        margin = to_dbu(layer["space_to_cells"])
-        for instance in design.each_overlapping_inst(search.enlarged(margin, margin)):
+
+    # Fill of a device layer stays off every cell and keeps the kit's space to each of the cell's device
+    # layers, and to those of a macro along its outline.
+    if "space_to_cell_layers" in layer:
+        reach = to_dbu(max(space for number, space in layer["space_to_cell_layers"]))
+        near = search.enlarged(reach, reach)
+        for instance in design.each_overlapping_inst(near):
             if instance.cell_index in device_cells:
-                blocked.insert(instance.bbox().enlarged(margin, margin))
+                blocked.insert(instance.bbox())
+        for number, space in layer["space_to_cell_layers"]:
+            for index in layer_indexes(number):
+                cell_shapes = design.begin_shapes_rec_touching(index, near)
+                cell_shapes.unselect_cells(macro_cells)
+                blocked += pya.Region(cell_shapes).sized(to_dbu(space))
+        for macro in macros:
+            if macro.bbox().overlaps(near):
+                blocked += layer["macro_margins"][macro.cell_index].transformed(macro.cplx_trans)
     allowed = pya.Region(tile & fill_region) - blocked
 
     size = to_dbu(layer["largest_width"])
@@ -171,7 +187,8 @@ def tile_pieces(layer, tile, fill_region):
     # with a neck or a notch below the least width or the fill space is cut there, by a box on the
     # manufacturing grid, and trimmed once more. What still has one is dropped, as is any piece off the grid.
     least_width = to_dbu(layer["least_width"])
-    pieces = (allowed & grid).sized(-(least_width // 2)).sized(least_width // 2).merged()
+    trim = (least_width - 1) // 2
+    pieces = (allowed & grid).sized(-trim).sized(trim).merged()
     for attempt in range(2):
         flaws = pieces.width_check(least_width).polygons(1) + pieces.space_check(space_to_fill).polygons(1)
         if flaws.is_empty():
@@ -180,7 +197,7 @@ def tile_pieces(layer, tile, fill_region):
         pieces = pieces.not_interacting(flaws)
         if attempt == 0:
             cuts = flaws.extents().sized(space_to_fill + manufacturing_grid).snapped(manufacturing_grid, manufacturing_grid)
-            flawed = (flawed - cuts).sized(-(least_width // 2)).sized(least_width // 2).merged()
+            flawed = (flawed - cuts).sized(-trim).sized(trim).merged()
             pieces += flawed
     pieces = pieces.not_interacting(pieces.grid_check(manufacturing_grid, manufacturing_grid).polygons(1))
     ordered = sorted(pieces.each(), key=lambda piece: (piece.bbox().bottom, piece.bbox().left))
@@ -199,7 +216,34 @@ for name, entry in settings["layers"].items():
                         if any(not layout.cell(cell).bbox_per_layer(index).empty() for index in layer["indexes"])]
     layer["macro_density"] = {cell: macro_density(cell, layer["counted"]) for cell in layer["avoided"]}
     margin = to_dbu(layer["space_to_non_fill"])
-    layer["blockages"] = [from_def(box).enlarged(margin, margin) for box in layer_blockages.get(name, [])]
+    layer["blockages"] = [from_def(box).enlarged(margin, margin) for box in layer_blockages.get(name, []) + keepouts]
+
+    # The chip's TopMetal2 comes down on the feed points in a band along the west and the east edge.
+    bands = layer.get("landing_bands", {})
+    if "west" in bands:
+        layer["blockages"].append(pya.Box(die_box.left, die_box.bottom, die_box.left + to_dbu(bands["west"]), die_box.top))
+    if "east" in bands:
+        layer["blockages"].append(pya.Box(die_box.right - to_dbu(bands["east"]), die_box.bottom, die_box.right, die_box.top))
+
+    # Device shapes of each macro along its outline, widened by the kit's spacing, in the macro's own
+    # coordinates. Searching a macro's shapes in every tile instead took fifteen minutes.
+    if "space_to_cell_layers" in layer:
+        depth = 2 * to_dbu(max(space for number, space in layer["space_to_cell_layers"]))
+        layer["macro_margins"] = {}
+        for cell_index in macro_cells:
+            cell = layout.cell(cell_index)
+            outline = cell.bbox()
+            strips = [pya.Box(outline.left, outline.bottom, outline.right, outline.bottom + depth),
+                      pya.Box(outline.left, outline.top - depth, outline.right, outline.top),
+                      pya.Box(outline.left, outline.bottom, outline.left + depth, outline.top),
+                      pya.Box(outline.right - depth, outline.bottom, outline.right, outline.top)]
+            margins = pya.Region()
+            for number, space in layer["space_to_cell_layers"]:
+                for index in layer_indexes(number):
+                    for strip in strips:
+                        margins += pya.Region(cell.begin_shapes_rec_touching(index, strip)).sized(to_dbu(space))
+            layer["macro_margins"][cell_index] = margins.merged()
+
     layer["target_index"] = layout.layer(layer["layer"], fill_datatype)
     limits = {key: kit_rules[value] for key, value in layer["kit_limits"].items()}
     layer["limits"] = limits
@@ -236,9 +280,10 @@ for layer in layers:
     margin = layer["margin"]
     ceiling = [max(0.0, min(room[i], layer["ceiling"] * tile_areas[i] - existing[i])) for i in range(len(tiles))]
     planned = [max(0.0, min(ceiling[i], layer["target"] * tile_areas[i] - existing[i])) for i in range(len(tiles))]
-    window_size = to_dbu(kit_rules[layer["kit_window"]])
     areas = [(chip, limits["global_min"])]
-    areas += [(window, limits["window_min"]) for window in deck_windows(window_size, window_size // 2)]
+    if "window_min" in limits:
+        window_size = to_dbu(kit_rules[layer["kit_window"]])
+        areas += [(window, limits["window_min"]) for window in deck_windows(window_size, window_size // 2)]
     shares = []
     for area, minimum in areas:
         parts = []
@@ -284,9 +329,10 @@ for layer in layers:
     for (area, minimum), parts in zip(areas, shares):
         total = sum(fraction * (existing[i] + filled[i]) for i, fraction in parts)
         densities.append(total / area.area())
+    windows = (f", lowest window {100 * min(densities[1:]):.1f}%, highest window {100 * max(densities[1:]):.1f}%"
+               if len(densities) > 1 else "")
     print(f"fill: {layer['name']}, {drawn} pieces, global {100 * densities[0]:.1f}% "
-          f"(from {100 * sum(existing) / chip_area:.1f}%), lowest window {100 * min(densities[1:]):.1f}%, "
-          f"highest window {100 * max(densities[1:]):.1f}%, {time.time() - layer_started:.0f} s", flush=True)
+          f"(from {100 * sum(existing) / chip_area:.1f}%){windows}, {time.time() - layer_started:.0f} s", flush=True)
 
 layout.write(gds_file)
 print(f"fill: {gds_file}, {time.time() - started:.0f} s")

@@ -19,12 +19,25 @@
         0,
         20
       ],
-      "space_to_fill": 1.2,
+      "space_to_fill": 0.42,
       "space_to_non_fill": 0.6,
-      "space_to_cells": 1.2,
+      "space_to_cell_layers": [
+        [
+          5,
+          1.1
+        ],
+        [
+          6,
+          1.1
+        ],
+        [
+          31,
+          1.0
+        ]
+      ],
       "space_to_outline": 1.2,
       "target": 0.45,
-      "ceiling": 0.6,
+      "ceiling": 0.8,
       "margin": 0.03,
       "kit_limits": {
         "global_min": "AFil_g",
@@ -133,6 +146,28 @@
       "kit_window": "MFil_h_w",
       "largest_width": 5.0,
       "least_width": 1.0
+    },
+    "TopMetal2": {
+      "layer": 134,
+      "fill_datatype": 22,
+      "counted_datatypes": [
+        0
+      ],
+      "space_to_fill": 3.0,
+      "space_to_non_fill": 3.0,
+      "space_to_outline": 5.0,
+      "target": 0.35,
+      "ceiling": 0.39,
+      "margin": 0.03,
+      "kit_limits": {
+        "global_min": "TM2_c"
+      },
+      "largest_width": 5.0,
+      "least_width": 5.0,
+      "landing_bands": {
+        "west": 65.0,
+        "east": 73.16
+      }
     }
   }
 }

@@ -3,6 +3,7 @@
 import argparse
 import collections
 import concurrent.futures
+import json
 import math
 import os
 import re
@@ -12,14 +13,14 @@ import sys
 import xml.etree.ElementTree
 
 # TARGETS
-SPARE_SHARE = 0.02           # of the placed instances but filler cells
+SPARE_SHARE = 0.02           # of the placed instances but filler and decap cells, which are physical only
 SPARE_REACH = 150.0          # um from a flop's centre to the bounding box of a group
 DECAP_SHARE = 0.04           # of the standard-cell area
 CLOCK_MAX_SKEW = 0.29        # ns for each clock, slow corner
 CLOCK_MAX_INSERTION = {'clk': 2.95, 'ring_clk': 2.95}     # ns, slow corner
 KEEPOUT_SHARES = (0.2, 0.25)  # of the die width and height, northeast corner
-KEEPOUT_LAYERS = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
-FORBIDDEN_LAYER = 'TopMetal2'
+TOP_LAYERS = ['TopMetal1', 'TopVia2', 'TopMetal2', 'Passiv']   # from TopMetal1 up; the rest stays out of the keep-out
+FILL_DATATYPE = 22           # the only TopMetal2 of the block is fill
 
 MODES = ['func', 'bist', 'shift']
 CORNERS = ['slow', 'fast']
@@ -176,14 +177,15 @@ def check_cells(arguments):
         elif name.startswith('spare_'):
             strangers.append(name)
     spares = sum(len(members) for members in groups.values())
-    counted = [master for master, x, y, orient in components.values() if not FILLER.match(master)]
-    decaps = sum(1 for master in counted if DECAP.match(master))
+    placed = [master for master, x, y, orient in components.values() if not FILLER.match(master)]
+    decaps = sum(1 for master in placed if DECAP.match(master))
+    counted = [master for master in placed if not DECAP.match(master)]
     macros = sum(1 for master in counted if classes.get(master) == 'BLOCK')
     share = spares / len(counted) if counted else 0.0
     report(faults, share >= SPARE_SHARE,
            'spare share %.2f%%: %d spare cells of %d instances, at least %.0f%% (instances are all placed cells '
-           'but filler cells, %d decap cells, %d macros and %d tie cells of the groups among them)'
-           % (100 * share, spares, len(counted), 100 * SPARE_SHARE, decaps, macros, ties))
+           'but filler and decap cells, %d macros and %d tie cells of the groups among them; %d decap cells)'
+           % (100 * share, spares, len(counted), 100 * SPARE_SHARE, macros, ties, decaps))
 
     # SPARE MIX
     mixes = collections.Counter(tuple(sorted(components[name][0] for name in members)) for members in groups.values())
@@ -228,8 +230,8 @@ def check_cells(arguments):
     def area(master):
         return sizes[master][0] * sizes[master][1]
 
-    decap_area = sum(area(master) for master in counted if DECAP.match(master))
-    cell_area = sum(area(master) for master in counted
+    decap_area = sum(area(master) for master in placed if DECAP.match(master))
+    cell_area = sum(area(master) for master in placed
                     if not DECAP.match(master) and classes.get(master) != 'BLOCK')
     decap_share = decap_area / cell_area if cell_area else 0.0
     report(faults, decap_share >= DECAP_SHARE,
@@ -391,6 +393,21 @@ def kit_layers(path):
     return numbers
 
 
+def kit_rules(names):
+    """Values of the kit's DRC rules, from its default rule file and the technology file that overrides it."""
+    rules = {}
+    for path in (kit_path('libs.tech', 'klayout', 'tech', 'drc', 'rule_decks', 'sg13g2_tech_default.json'),
+                 kit_path('libs.tech', 'klayout', 'python', 'sg13g2_pycell_lib', 'sg13g2_tech_mod.json')):
+        with open(need_file(path, 'kit rule file')) as text:
+            rules.update(json.load(text)['drc_rules'])
+    return {name: float(rules[name]) for name in names}
+
+
+def where(region, dbu, count=3):
+    return ', '.join('(%.2f, %.2f)' % (box.center().x * dbu, box.center().y * dbu)
+                     for box in [polygon.bbox() for polygon in region.each()][:count])
+
+
 def check_gds(arguments):
     try:
         import klayout.db as db
@@ -398,41 +415,27 @@ def check_gds(arguments):
         raise CannotRun('no klayout module in %s: %s' % (sys.executable, error))
     numbers = kit_layers(kit_path('libs.tech', 'klayout', 'tech', 'sg13g2.lyp'))
     wanted = {}
-    for name in KEEPOUT_LAYERS + [FORBIDDEN_LAYER, 'prBoundary']:
+    for name in TOP_LAYERS + ['prBoundary']:
         if len(numbers.get(name, ())) != 1:
             raise CannotRun('the kit layer properties give %s no single layer number' % name)
         wanted[name] = next(iter(numbers[name]))
+    top_metal2 = wanted['TopMetal2']
+    rules = kit_rules(['TM2_bR', 'TM2_bR_w', 'TM2_bR_cr'])
+    with open(need_file(arguments.rules, 'fill rules')) as text:
+        bands = json.load(text)['layers']['TopMetal2']['landing_bands']
+    west_band, east_band = float(bands['west']), float(bands['east'])
     layout = db.Layout()
     layout.read(need_file(arguments.gds, 'GDS'))
     top = layout.cell(arguments.top)
     if top is None:
         raise CannotRun('no cell %s in %s' % (arguments.top, arguments.gds))
+    dbu = layout.dbu
     faults = []
 
-    # TOPMETAL2
-    shapes, texts, cells = 0, 0, set()
-    for layer_index in layout.layer_indexes():
-        if layout.get_info(layer_index).layer != wanted[FORBIDDEN_LAYER]:
-            continue
-        for cell in layout.each_cell():
-            found = cell.shapes(layer_index)
-            if found.size():
-                shapes += found.size()
-                texts += sum(1 for text in found.each(db.Shapes.STexts))
-                cells.add(cell.name)
-    if shapes:
-        report(faults, False, 'no %s (GDS layer %d) shape in the GDS: %d shapes (%d of them labels) in %s, so the '
-               'kit\'s TM2.bR spacing rule applies inside the block' % (FORBIDDEN_LAYER, wanted[FORBIDDEN_LAYER], shapes,
-                                                                        texts, ', '.join(sorted(cells)[:5])))
-    else:
-        report(faults, True, 'no %s (GDS layer %d) shape in any of the %d cells of the GDS, so the kit\'s TM2.bR '
-               'spacing rule cannot be broken inside the block' % (FORBIDDEN_LAYER, wanted[FORBIDDEN_LAYER],
-                                                                  layout.cells()))
-
-    # DIE AND KEEP-OUT
+    # DIE, KEEP-OUT AND LANDING BANDS
     if arguments.def_file:
-        dbu, die = read_die(arguments.def_file)
-        die = db.DBox(die[0] / dbu, die[1] / dbu, die[2] / dbu, die[3] / dbu)
+        units, die = read_die(arguments.def_file)
+        die = db.DBox(die[0] / units, die[1] / units, die[2] / units, die[3] / units)
         source = 'the DEF die area'
     else:
         die = db.DBox()
@@ -444,14 +447,76 @@ def check_gds(arguments):
         source = 'the prBoundary of %s' % arguments.top
     keepout = db.DBox(die.right - KEEPOUT_SHARES[0] * die.width(), die.top - KEEPOUT_SHARES[1] * die.height(),
                       die.right, die.top)
-    keepout_region = db.Region(keepout.to_itype(layout.dbu))
+    keepout_region = db.Region(keepout.to_itype(dbu))
+    band_boxes = {'west': db.DBox(die.left, die.bottom, die.left + west_band, die.top),
+                  'east': db.DBox(die.right - east_band, die.bottom, die.right, die.top)}
+
+    # TOPMETAL2 ONLY AS FILL
+    drawn = collections.Counter()
+    cells = set()
+    top_metal2_indexes = []
+    for layer_index in layout.layer_indexes():
+        info = layout.get_info(layer_index)
+        if info.layer != top_metal2:
+            continue
+        top_metal2_indexes.append(layer_index)
+        if info.datatype == FILL_DATATYPE:
+            continue
+        for cell in layout.each_cell():
+            found = cell.shapes(layer_index).size()
+            if found:
+                drawn['%d/%d' % (info.layer, info.datatype)] += found
+                cells.add(cell.name)
+    report(faults, not drawn,
+           'no TopMetal2 (GDS layer %d) but fill (datatype %d)%s'
+           % (top_metal2, FILL_DATATYPE, ': %d shapes, %s, in %s' % (
+               sum(drawn.values()), ', '.join('%d on %s' % (count, layer) for layer, count in sorted(drawn.items())),
+               ', '.join(sorted(cells)[:5])) if drawn else ''))
+
+    top_metal2_region = db.Region()
+    for layer_index in top_metal2_indexes:
+        top_metal2_region += db.Region(top.begin_shapes_rec(layer_index))
+    top_metal2_region.merge()
+    note('TopMetal2 covers %.1f%% of the die in %d polygons'
+         % (100.0 * top_metal2_region.area() * dbu * dbu / (die.width() * die.height()), top_metal2_region.count()))
+
+    # TOPMETAL2 OUT OF THE KEEP-OUT AND THE LANDING BANDS
+    places = [('keep-out', keepout)] + [(side + ' landing band', box) for side, box in band_boxes.items()]
+    inside = []
+    for place, box in places:
+        found = top_metal2_region & db.Region(box.to_itype(dbu))
+        if not found.is_empty():
+            inside.append('%d in the %s, such as at %s' % (found.count(), place, where(found, dbu)))
+    report(faults, not inside,
+           'no TopMetal2 in the keep-out (%.2f %.2f %.2f %.2f um) or the landing bands (west %.2f um, east %.2f um, '
+           'from %s)%s' % (keepout.left, keepout.bottom, keepout.right, keepout.top, west_band, east_band, source,
+                           ': ' + '; '.join(inside) if inside else ''))
+
+    # TM2.bR
+    # Parts wider than the rule's width are found by sizing down and up by half of it; every TopMetal2 shape
+    # then keeps the rule's space to them where the two run side by side for more than the rule's length.
+    # Shielding is off: a wide part's own edge lies on the edge of the shape that it came from and would
+    # otherwise hide the next wide line.
+    half = int(round(rules['TM2_bR_w'] / 2 / dbu))
+    wide = top_metal2_region.sized(-half).sized(half)
+    pairs = top_metal2_region.separation_check(
+        wide, int(round(rules['TM2_bR'] / dbu)), False, db.Region.Euclidian, None,
+        int(round(rules['TM2_bR_cr'] / dbu)) + 1, None, False).polygons().merged()
+    report(faults, pairs.is_empty(),
+           'TM2.bR: TopMetal2 keeps %.2f um from every part wider than %.2f um where they run side by side for over '
+           '%.2f um (%d wide parts)%s' % (rules['TM2_bR'], rules['TM2_bR_w'], rules['TM2_bR_cr'], wide.count(),
+                                         ': %d places, such as at %s' % (pairs.count(), where(pairs, dbu))
+                                         if not pairs.is_empty() else ''))
+
+    # NOTHING BELOW TOPMETAL1 IN THE KEEP-OUT
+    # The die outline is a marker, not a mask layer.
+    allowed = {wanted[name] for name in TOP_LAYERS} | {wanted['prBoundary']}
     intruding = collections.Counter()
     examples = []
     reach = db.DBox()
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
-        names = [name for name in KEEPOUT_LAYERS if wanted[name] == info.layer]
-        if not names:
+        if info.layer in allowed:
             continue
         shapes = top.begin_shapes_rec_overlapping(layer_index, keepout)
         while not shapes.at_end():
@@ -459,13 +524,13 @@ def check_gds(arguments):
             polygon = shape.polygon if not shape.is_text() else None
             overlap = db.Region(polygon.transformed(shapes.trans())) & keepout_region if polygon else db.Region()
             if not overlap.is_empty():
-                intruding['%s %d/%d' % (names[0], info.layer, info.datatype)] += 1
-                reach += overlap.bbox().to_dtype(layout.dbu)
+                intruding['%d/%d' % (info.layer, info.datatype)] += 1
+                reach += overlap.bbox().to_dtype(dbu)
                 if len(examples) < 5:
-                    examples.append('%s in %s' % (names[0], layout.cell(shapes.cell_index()).name))
+                    examples.append('%d/%d in %s' % (info.layer, info.datatype, layout.cell(shapes.cell_index()).name))
             shapes.next()
     report(faults, not intruding,
-           'no Metal1 to Metal5 shape of %s or its instances overlaps the keep-out (%.2f %.2f %.2f %.2f um, from %s)%s'
+           'no shape below TopMetal1 of %s or its instances overlaps the keep-out (%.2f %.2f %.2f %.2f um, from %s)%s'
            % (arguments.top, keepout.left, keepout.bottom, keepout.right, keepout.top, source,
               ': %s, within %.2f %.2f %.2f %.2f um, such as %s'
               % (', '.join('%d on %s' % (count, layer) for layer, count in sorted(intruding.items())),
@@ -504,8 +569,10 @@ def main():
     clocks.add_argument('--extra-sdc', help='read after the constraints of every mode')
     clocks.add_argument('--jobs', type=int, default=2)
     clocks.add_argument('--timeout', type=int, default=1800, help='s for each mode and corner')
-    gds = commands.add_parser('gds', help='TopMetal2 and the keep-out in the final GDS')
+    gds = commands.add_parser('gds', help='TopMetal2 fill, TM2.bR and the keep-out in the final GDS')
     gds.add_argument('--gds', required=True)
+    gds.add_argument('--rules', default=os.path.join(REPOSITORY, 'flow', 'fill_rules.json'),
+                     help='fill rules with the TopMetal2 landing bands')
     gds.add_argument('--def', dest='def_file', help='takes the die from its DIEAREA; else the top cell\'s prBoundary')
     gds.add_argument('--top', default='microburst')
     arguments = parser.parse_args()

@@ -74,12 +74,20 @@ def main():
 
     # GDS
     gds = os.path.join(out, 'gds')
-    subprocess.run([python, os.path.join(CASES, 'layout_gds', 'make_gds.py'), '--out', gds], check=True)
+    subprocess.run([python, os.path.join(CASES, 'layout_gds', 'make_gds.py'), '--out', gds,
+                    '--rules', os.path.join(REPOSITORY, 'flow', 'fill_rules.json')], check=True)
     case('gds_clean', ['gds', '--gds', os.path.join(gds, 'clean.gds')], 0)
     case('gds_topmetal2', ['gds', '--gds', os.path.join(gds, 'topmetal2.gds')], 1,
-         failing=[(r'no TopMetal2 .*: 1 shapes', 1)])
+         failing=[(r'no TopMetal2 .* but fill .*: 1 shapes, 1 on 134/0,', 1)])
+    case('gds_landing_band', ['gds', '--gds', os.path.join(gds, 'landing_band.gds')], 1,
+         failing=[(r'no TopMetal2 in the keep-out .*: 1 in the keep-out, .*; 1 in the west landing band, .*; '
+                   r'1 in the east landing band,', 1)])
+    case('gds_wide_pair', ['gds', '--gds', os.path.join(gds, 'wide_pair.gds')], 1,
+         failing=[(r'TM2\.bR: .*: 2 places,', 1)])
     case('gds_keepout', ['gds', '--gds', os.path.join(gds, 'keepout.gds')], 1,
-         failing=[(r'no Metal1 to Metal5 .*: 1 on Metal2 10/0, 1 on Metal5 67/22,', 1)])
+         failing=[(r'no shape below TopMetal1 .*: 1 on 1/22, 1 on 10/0, 1 on 5/0, 1 on 67/22,', 1)])
+    case('gds_no_bands', ['gds', '--gds', os.path.join(gds, 'clean.gds'), '--rules', os.path.join(gds, 'no_bands.json')],
+         2, message="could not run: KeyError: 'landing_bands'")
     case('gds_missing', ['gds', '--gds', os.path.join(gds, 'missing.gds')], 2,
          message='could not run: .*GDS .* is missing')
 

@@ -5,8 +5,8 @@ import re
 
 # BASE LAYOUT
 # A 600 x 400 um die with a field of flops and gates, two spare groups of the flow's mix with their tie
-# cells, a row of decap and filler cells. It passes every cell check: 20 spare cells of 606 instances, and
-# the 400 filler cells, which do not count, would take the share below 2% if they did.
+# cells, a row of decap and filler cells. It passes every cell check: 20 spare cells of 526 instances, and
+# the 400 filler and 80 decap cells, which do not count, would take the share below 2% if they did.
 DIE = (600.0, 400.0)
 FLOP = 'sg13g2_sdfrbpq_1'
 GATE = 'sg13g2_nand2_1'
