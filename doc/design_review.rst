@@ -171,9 +171,11 @@ specification and the placed databases of run R11.
        region, so the channel mouth is counted twice: 88% of its rows after detailed placement against the plan's
        65%, and the flow's density report folds it into spine A.
      - S
-     - Not yet fixed in R11, which was placed before the finding: the next placement takes the crossbar's region
-       out of spine A, narrows it to about 75 um beside the channel and reports its density.
-     - Detailed route at the channel mouth in run R11; open.
+     - R12 kept the crossbar's region inside spine A's and kept logic out of the 40 um of spine A below the
+       mouth instead: a trial with the region cut out of spine A filled the rest of the spine to 81% and doubled
+       the global overflow. The flow reports the region's density (89% after detailed placement in R12, spine A
+       75%), above the plan's 65%.
+     - Detailed route of R12 with no marker at the mouth; the density above plan stays a known weakness.
    * - The specification put the next strap at most 104 um from a spine rail; a strap that reaches 3.16 um into
        spine B is removed with the spine's, so VSS there is up to 125 um away.
      - M
@@ -193,6 +195,69 @@ Cases that did not fail: the crossbar register to the farthest tap of bank 6 (at
 plan's 2.5 mm), current density on the rails' via stacks (0.20 mA against 0.8 mA), Metal1 rails, Metal5 straps
 and TopMetal1 at 151 mW, Metal5 density from the straps alone (26 to 47% in 800 um windows), and via
 enclosure and spacing at the ends of the straps beside the keep-out.
+
+Review of the closure changes
+-----------------------------
+
+The sign-off of run R12 left the clock tree, the fill and the mutant score open, and reading the landed work
+against the requirements found the cases below. The fixes went into runs R13 and R14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - The pending reason for TM2.c was not true: the requirements keep signals and the grid off TopMetal2 but do
+       not bar TopMetal2 fill, and they ask for a GDS filled to the density rules with no waiver.
+     - S
+     - The GDS stage draws TopMetal2 fill, 5 um squares 3 um apart (31% of the die), outside the keep-out and
+       outside landing bands of 65 um (west) and 73.16 um (east) derived in the specification's Fill section. The
+       own GDS check holds TopMetal2 to fill, out of the keep-out and the bands, with TM2.bR measured on every
+       shape.
+     - Sign-off's DRC with fill (TM2.c passes, run R14); the own GDS check and its cases (landing band, wide pair,
+       keep-out, no bands).
+   * - The block drew Activ fill into the keep-out, which the chip's fuse bank needs empty below TopMetal1, and
+       which supplied 3% of the die's Activ.
+     - S
+     - Nothing of the block below TopMetal1 is drawn in the keep-out, fill included. The Activ comes from decap
+       cells in the free sites that no routed Metal1 crosses and from row stretches left open to Activ fill; the
+       third attempt met the kit's Activ density (35.9% global, 25.3% in the worst window on R12's placement).
+       The decap cells are physical only, so the spare share counts them no more than the fillers.
+     - Sign-off's DRC and LVS with fill (run R14); the own GDS check, which fails on R12's GDS (5,240 Activ fill
+       shapes in the keep-out). The worst Activ window keeps a margin of a few tenths of a percent.
+   * - The clock tree's skew bound of 0.30 ns was a flow setting that no document derived, and R12's tree took
+       4.2 ns of insertion delay (45% of the period), so 5% OCV on unshared branches cost every core path a few
+       hundred picoseconds. R12 measured 0.496 ns of skew on extracted wires.
+     - S
+     - The specification derives 0.29 ns of skew and 2.95 ns of insertion delay from the bank read's budget. The
+       tree has buffers up to 500 um apart and no buf_2 (13 levels, where R12 had 26), and the ECO delays the
+       clock pins that arrive early on extracted wires: 0.263 ns and 2.452 ns.
+     - The own clock check in ``make signoff`` at every mode and corner, and its cases (run R13).
+   * - Six mutants of the general draw survived (24 of 30, the bar is 85%), among them an extra bank 0 read in
+       readout row phases 1 and 2, which the memory models see.
+     - M
+     - The interface specification states the readout's memory accesses and the BIST's access counts, and the
+       bench checks both through the memory models: mutant 4 and mutant 107 of the control draw are caught. The
+       five others change no port and no memory access under a legal input sequence and stay listed: 25 of 30.
+     - Sign-off's mutants check. The two faulty copies that ``tests/cases/memory_access_faults`` writes failed
+       the bench when run by hand; make does not run them.
+   * - The channel holds 404 crossing nets in the flow check against a budget of 324 that came from a 108 um
+       channel, and at the busiest row the route uses 93.5% of the tracks, which leaves no room for a metal-only
+       ECO.
+     - M
+     - The budget is derived again from the routed channel: 364 nets, after the grid, the clock, the least free
+       margin seen and 40 tracks for an ECO through the four spare groups at the channel's ends. The count stays
+       above it, listed with the groups that the plan did not count (bank 5 to 8 address logic, ring ports).
+     - The flow check in CI; ``scripts/channel_tracks.tcl`` on the routed layout (R12).
+   * - The ECO removed a rail's via stack to TopMetal1 wherever a south pin landed on it (test_mode on VSS in
+       R12), editing the grid after routing.
+     - M
+     - The floorplan keeps the south pins 1 um clear of every TopMetal1 strap centre, where the stacks stand, and
+       the grid stage stops on any pin that meets a supply shape. The ECO no longer edits the grid.
+     - The grid stage of every run; it fails on the pins of R12.
 
 Found in the model
 ------------------

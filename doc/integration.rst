@@ -9,10 +9,12 @@ Placement and pins
 
 The block is a rectangle about 1.4 times as wide as high. Pixels enter on the west edge from the front end, which
 abuts the block, and leave on the east edge towards the display pipeline. The ring, clocks, resets, scan and BIST
-ports sit on the south edge. The northeast corner, a fifth of the width by a quarter of the height, is free of cells
-and of Metal1 to Metal5: the chip's fuse bank for sensor calibration goes there, and chip routing may cross it only
-on TopMetal1 and above. The block's GDS has Activ fill there, which the block's density needs; the fuse bank's own
-layout must replace it.
+ports sit on the south edge. The northeast corner, a fifth of the width by a quarter of the height, is reserved for
+the chip's fuse bank for sensor calibration. The block draws nothing there below TopMetal1, fill included, and no
+TopMetal2 fill either. Only the block's TopMetal1 straps cross it, north to south over its full height as everywhere
+else, with no via down from them inside it. Chip routing may cross the corner on TopMetal1 and above, clear of the
+straps on TopMetal1. The block meets the kit's densities with the corner empty, so the fuse bank's layout can
+only add to them.
 
 The pins sit on the edges as follows (run R13; the pin placer keeps the order from run to run only as long as the
 netlist and floorplan stay):
@@ -46,10 +48,16 @@ Supplies
 Signals use Metal1 to Metal5. The block's grid ends in TopMetal1 straps, 20 um wide, one every 30 um and
 alternating VDD and VSS. The chip's TopMetal2 must land on them at four points per rail, two near the west edge
 over macro rows 1 and 3 and two near the east edge over rows 1 and 2, below the keep-out, at the positions that the
-power grid stage prints. The block draws no TopMetal2, so the chip's TopMetal2 over it must bring the kit's global
-TopMetal2 density. The specification allows the block 2% static drop per rail at 1.25 times the peak power,
-which is full-rate scatter while the next frame streams in. A chip-level drop adds to it, so the chip's share must
-be budgeted on top.
+power grid stage prints. The chip's TopMetal2 may come down on the block only in two landing bands over the full
+height, 65 um wide along the west edge and 73.16 um wide along the east edge. Each takes a chip feed strap of up to
+30 um centred on each landing strap, with the 5 um that TM2.bR asks beside it. Everywhere else but the keep-out the
+block's GDS holds TopMetal2 fill, 5 um squares 3 um apart over 31% of the die, which meets the kit's global TopMetal2
+density. Chip TopMetal2 that crosses the block outside the bands must replace that fill and keep 3 um (TM2Fil.c) to
+the rest, or 5 um where it is wider than 5 um (TM2.bR).
+
+The specification allows the block 2% static drop per rail at 1.25 times the peak power, which is full-rate
+scatter while the next frame streams in. A chip-level drop adds to it, so the chip's share must be budgeted on
+top.
 
 Clocks and resets
 -----------------

@@ -416,10 +416,9 @@ Over the whole height the straps cover 21% for each net, more than the 17% of a 
 lies over the banks, where the load is.
 
 TopMetal1 spreads the feed north and south: straps every 60 um for each net, alternating every 30 um. The
-power grid stage draws them 10 um wide, and the ECO stage widens them to 20 um on the routed database, since
-TopMetal1 carries no signal; that is 67% of TopMetal1, inside the kit's global window of 25 to 70%. Adjacent
+power grid stage draws them 20 um wide, since TopMetal1 carries no signal; that is 67% of TopMetal1, inside the kit's global window of 25 to 70%. Adjacent
 straps stand 10 um apart, far above TopMetal1's spacing of 1.64 um, and the kit has no wide-metal spacing
-rule for TopMetal1. The block draws no TopMetal2, so TM2.bR cannot apply inside it. The rails reach TopMetal1
+rule for TopMetal1. The block's only TopMetal2 is fill of 5 um squares (Fill), to which TM2.bR does not apply. The rails reach TopMetal1
 through stacks of two cuts at each crossing of their own net, which leave Metal2 to Metal4 under the straps
 open to signals. Metal5 crosses the memories' Metal4 supply stripes and is joined to them there. The block's
 supply pins are the TopMetal1 straps.
@@ -457,11 +456,55 @@ second row, so the margin rests on the measured power.
 Fill
 ~~~~
 
-The database holds cells and wires only. The GDS stage streams it and then draws Activ and Metal1 to Metal5
-fill into the top cell in 50 um tiles: each tile is filled to its layer's target, and the tiles of an area are
-raised together wherever the kit's global density or one of its 800 um windows would stay below the minimum.
-Metal fill stays out of the keep-out, so the windows that reach over it are filled more densely around it. Activ
-fill goes into the keep-out, which bars only cells and Metal1 to Metal5; without it the die's Activ would be about
-33.6% and the corner's window about 24%, both under the kit's minimum.
-Activ fill keeps clear of every cell, since no device layer may lie over one. The block draws no TopMetal2, so
-the kit's global TopMetal2 density falls to the chip's TopMetal2.
+The fill stage gives the rows' free sites to decap cells before the filler cells, and the GDS stage streams the
+database and then draws Activ, Metal1 to Metal5 and TopMetal2 fill into the top cell in 50 um tiles. Each tile is
+filled to its layer's target, and the tiles of an area are raised together wherever the kit's global density or
+one of its 800 um windows would stay below the minimum. Nothing of the block below TopMetal1 lies in the keep-out,
+fill included, so the windows that reach over it are filled more densely around it.
+
+Activ is the tight layer. The keep-out is 5% of the die, and without its Activ fill the layout of run R12 held
+33.6% Activ and 23.8% in the northeast window, under the kit's minimum of 35% and 25%. We recover it in three ways:
+
+- Decap cells take every free site of the rows, in the mix of the 8- and 4-site cells that covers most of each
+  gap. A decap cell is 50% Activ, a filler cell 24 to 37%. A site is skipped where routed Metal1 or a via's Metal1
+  comes within the Metal1 spacing of 0.18 um (M1.b), since a decap placed after routing would short or crowd it.
+- Where a stretch of at least 10 um is free of cells in both rows of an NWell pair, mostly in the vertical
+  channel, both rows are cut there alike and the stretch is left to Activ fill, which is denser than any cell.
+  Every cut starts on a grid of eight sites and ends four sites off it, so the cuts of neighbouring rows line up
+  or end at least 1.92 um apart. Cuts a site or two apart left the NWell and pSD of their end cells closer than
+  the kit allows (NW.b, pSD.b).
+- Activ fill keeps the kit's own spacing to the device layers of the cells and to those along a macro's outline
+  (1.1 um to GatPoly and Cont, 1.0 um to NWell), its pieces stand 0.42 um apart (AFil.b), and a tile may be filled
+  up to 80%.
+
+The die then holds 35.9% Activ and the northeast window 25.3%, so that window keeps only 0.3% of margin. Placement
+near the keep-out decides it: rows there are 70% logic cells.
+
+The kit also asks for 25% TopMetal2 over the die (TM2.c), and the block routes nothing on TopMetal2, so the GDS
+stage fills it with squares of 5 um, 3 um apart (TM2Fil.a and TM2Fil.b), 31% of the die. No square is wider than
+5 um, so TM2.bR does not apply between them, and they keep 5 um from the die edge, so that a wide chip line just
+outside it keeps TM2.bR as well.
+
+TopMetal2 fill stays out of the keep-out and out of a landing band along the west and the east edge, where the
+chip's TopMetal2 comes down on the feed points (Power grid). Each feed point lies on a TopMetal1 strap 20 um wide.
+We allow the chip a feed strap of up to 30 um on it, centred on the TopMetal1 strap, which leaves the chip 5 um on
+either side to align its own TopMetal2. Such a strap is wider than 5 um and runs along the edge for far more than
+50 um, so TM2.bR asks 5 um to any TopMetal2 beside it, which is more than the 3 um of TM2Fil.c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - landing straps (centre)
+     - inner edge of the chip's feed strap
+     - band from the die edge
+   * - west
+     - VDD at 15 um, VSS at 45 um
+     - 45 + 15 = 60 um
+     - 60 + 5 = 65 um
+   * - east
+     - VDD at 2,415 um, VSS at 2,445 um
+     - 2,415 - 15 = 2,400 um
+     - 2,468.16 - (2,400 - 5) = 73.16 um
+
+The fill rules of the GDS stage hold the two widths under ``landing_bands``.

@@ -157,3 +157,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers
      - 792,800 with tree, hold cells, spares and decap
      - ``r13_clock_tree.rst``
+   * - R14 TopMetal2 fill, keep-out empty below TopMetal1, decap in free sites (on R12's ECO database)
+     - a12189d
+     - filled GDS; sign-off DRC and LVS
+     - as R12
+     - as R12
+     - as R12
+     - as R12
+     - DRC passes with fill (TM2.c met, TopMetal2 31.2%); Activ 35.9%, worst window 25.3%
+     - 784,300 and 229,300 of decap in free sites
+     - ``r14_fill_topmetal2.rst``
