@@ -200,7 +200,7 @@ Review of the closure changes
 -----------------------------
 
 The sign-off of run R12 left the clock tree, the fill and the mutant score open, and reading the landed work
-against the requirements found the cases below. The fixes went into runs R13 and R14.
+against the requirements found the cases below. The fixes went into runs R13 and R14, and the release run R15 covers them all.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ against the requirements found the cases below. The fixes went into runs R13 and
        outside landing bands of 65 um (west) and 73.16 um (east) derived in the specification's Fill section. The
        own GDS check holds TopMetal2 to fill, out of the keep-out and the bands, with TM2.bR measured on every
        shape.
-     - Sign-off's DRC with fill (TM2.c passes, run R14); the own GDS check and its cases (landing band, wide pair,
+     - Sign-off's DRC with fill (TM2.c passes, runs R14 and R15); the own GDS check and its cases (landing band, wide pair,
        keep-out, no bands).
    * - The block drew Activ fill into the keep-out, which the chip's fuse bank needs empty below TopMetal1, and
        which supplied 3% of the die's Activ.
@@ -226,7 +226,7 @@ against the requirements found the cases below. The fixes went into runs R13 and
        cells in the free sites that no routed Metal1 crosses and from row stretches left open to Activ fill; the
        third attempt met the kit's Activ density (35.9% global, 25.3% in the worst window on R12's placement).
        The decap cells are physical only, so the spare share counts them no more than the fillers.
-     - Sign-off's DRC and LVS with fill (run R14); the own GDS check, which fails on R12's GDS (5,240 Activ fill
+     - Sign-off's DRC and LVS with fill (runs R14 and R15); the own GDS check, which fails on R12's GDS (5,240 Activ fill
        shapes in the keep-out). The worst Activ window keeps a margin of a few tenths of a percent.
    * - The clock tree's skew bound of 0.30 ns was a flow setting that no document derived, and R12's tree took
        4.2 ns of insertion delay (45% of the period), so 5% OCV on unshared branches cost every core path a few
@@ -234,8 +234,8 @@ against the requirements found the cases below. The fixes went into runs R13 and
      - S
      - The specification derives 0.29 ns of skew and 2.95 ns of insertion delay from the bank read's budget. The
        tree has buffers up to 500 um apart and no buf_2 (13 levels, where R12 had 26), and the ECO delays the
-       clock pins that arrive early on extracted wires: 0.263 ns and 2.452 ns.
-     - The own clock check in ``make signoff`` at every mode and corner, and its cases (run R13).
+       clock pins that arrive early on extracted wires: 0.256 ns and 2.444 ns (run R15).
+     - The own clock check in ``make signoff`` at every mode and corner, and its cases (runs R13 and R15).
    * - Six mutants of the general draw survived (24 of 30, the bar is 85%), among them an extra bank 0 read in
        readout row phases 1 and 2, which the memory models see.
      - M

@@ -16,7 +16,7 @@ else, with no via down from them inside it. Chip routing may cross the corner on
 straps on TopMetal1. The block meets the kit's densities with the corner empty, so the fuse bank's layout can
 only add to them.
 
-The pins sit on the edges as follows (run R13; the pin placer keeps the order from run to run only as long as the
+The pins sit on the edges as follows (run R15; the pin placer keeps the order from run to run only as long as the
 netlist and floorplan stay):
 
 .. list-table::
@@ -74,13 +74,13 @@ loads:
      - slow
      - fast
    * - ``clk`` insertion delay
-     - 2.45 ns
+     - 2.44 ns
      - 0.97 ns
    * - ``ring_clk`` insertion delay
      - 1.23 ns
      - 0.52 ns
 
-These figures are from run R13 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
+These figures are from run R15 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
 either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles. Resets may be asserted
 asynchronously; each is released inside the block by its own synchronizer. In scan, ``test_mode`` bypasses both
 synchronizers, so the tester drives the resets directly.
@@ -109,7 +109,7 @@ Power
 -----
 
 At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 116.6 mW at the
-typical corner, 78 mW of it in the memories (run R13, from the bench's activity and the kit's SRAM models, so an
+typical corner, 78 mW of it in the memories (run R15, from the bench's activity and the kit's SRAM models, so an
 estimate). Its static drop at that power is 0.35% of each rail with the supply ideal at the four feed points of each
 net. The specification allows the block 2% at 1.25 times that power, so the chip must budget its own drop up to
 the feed points on top of the block's.
@@ -180,7 +180,8 @@ capacitance scaled to the corner at which timing is signed off. Each corner's SP
 The arcs count from the edge at the ``clk`` or ``ring_clk`` pin and include the block's clock tree, whose insertion
 delay is given on the clock pins. The constraints' 5% derates are in the arcs and the clock uncertainty is not, so
 the chip adds its own uncertainty but should not derate the block's arcs again. The port budgets (Interfaces) count
-from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R12 give:
+from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R15 give,
+at the smallest input slew and load of their tables:
 
 .. list-table::
    :header-rows: 1
@@ -188,27 +189,25 @@ from the mean clock arrival at the registers, which lies inside the insertion ra
    * - figure
      - slow
      - fast
-   * - ``clk`` insertion delay, earliest to latest register
-     - 3.53 to 4.14 ns
-     - 1.41 to 1.61 ns
+   * - ``clk`` insertion delay, earliest to latest register or memory clock pin
+     - 2.19 to 2.44 ns
+     - 0.87 to 0.97 ns
    * - pixel input setup, worst bit
-     - -0.31 ns
-     - -0.12 ns
+     - 0.86 ns
+     - 0.33 ns
    * - pixel input hold, worst bit
-     - 2.97 ns
-     - 1.14 ns
-   * - clock to ``pix_in_ready`` and ``pix_out_data`` at 20 fF
-     - 5.48 and 4.91 ns
-     - 2.07 and 1.99 ns
-   * - least margin against the pixel budgets: setup, output, hold
-     - 1.77, 3.08, 0.56 ns
-     - 3.58, 4.17, 0.27 ns
+     - 1.38 ns
+     - 0.56 ns
+   * - clock to ``pix_in_ready`` and to the latest ``pix_out_data`` bit
+     - 3.00 and 3.09 ns
+     - 1.19 and 1.25 ns
 
-Setup and hold are read at ideal edges. A margin is the slack that the arcs leave under a budget before any clock
-uncertainty, counted from the middle of the insertion range for setup and outputs and from its start for hold.
-The ring ports keep more than 38 ns against their budgets at every corner.
+Sign-off checks every port against its budget at every corner and mode on the same layout, and they pass (run
+R15). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
+platform's copy of them, an older revision: the slow view's own worst setup slack reads 0.14 ns where sign-off
+reads 0.54 ns, so the slow view is the more pessimistic of the two.
 
 No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
 memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
-estimates: the least hold slack inside the block at fast, 0.06 ns at a bank's data input, and the setup slack of
-the paths into and out of the memories at slow, 0.76 and 0.69 ns.
+estimates: every slack of a path into or out of a memory, and the block's worst slacks where they lie on such a
+path (least setup slack 0.54 ns at slow, least hold slack 0.065 ns at fast, run R15).

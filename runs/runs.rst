@@ -167,3 +167,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - DRC passes with fill (TM2.c met, TopMetal2 31.2%); Activ 35.9%, worst window 25.3%
      - 784,300 and 229,300 of decap in free sites
      - ``r14_fill_topmetal2.rst``
+   * - R15 release run, ``make signoff`` from a fresh clone
+     - 8ec99d3
+     - SIGNOFF OPEN (mutants), every own check passes
+     - +0.540
+     - 0.00
+     - +0.065 fast
+     - 22
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 792,800 with tree, hold cells, spares and decap; 264,200 of decap
+     - ``r15_release.rst``
