@@ -28,6 +28,15 @@ module mb_xbar
   logic [2:0]             column_inside;
   logic [2:0]             row_inside;
 
+  logic                   spine_a_pixel_valid;   // banks 0 to 4
+  logic                   spine_a_pixel_slot;
+  logic                   spine_a_pixel_last;
+  logic [13:0]            spine_a_base;
+  logic                   spine_b_pixel_valid;   // banks 5 to 8
+  logic                   spine_b_pixel_slot;
+  logic                   spine_b_pixel_last;
+  logic [13:0]            spine_b_base;
+
   // Lane tap index (0 to 2) that lands in bank column m for a base with this remainder.
   function automatic logic [1:0] lane_index(input int unsigned bank_index, input logic [1:0] remainder);
     case (remainder)
@@ -82,15 +91,17 @@ module mb_xbar
   end
 
   // BANK REGISTERS
-  // Banks 0 to 4 and banks 5 to 8 lie on either side of the channel, and each group gets its own copy of the
-  // pixel controls and base. With one copy, synthesis merges the address and pair logic of all nine banks
-  // into one cone whose outputs cross the channel.
+  // Banks 0 to 4 and banks 5 to 8 lie on either side of the vertical channel. Each group has its own copy of
+  // the pixel controls and base, named for its spine so that the layout places the copy beside its banks.
+  // The base then crosses the channel once, and the address and pair logic of banks 5 to 8 stays north of it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_pixel_valid <= '0;
+      spine_a_pixel_valid <= 1'b0;
+      spine_b_pixel_valid <= 1'b0;
       tap_valid <= '0;
     end else begin
-      bank_pixel_valid <= {2{pixel_valid}};
+      spine_a_pixel_valid <= pixel_valid;
+      spine_b_pixel_valid <= pixel_valid;
       for (int n = 0; n < 3; n++) begin
         for (int m = 0; m < 3; m++) begin
           tap_valid[3 * n + m] <= pixel_valid & column_inside[m] & row_inside[n];
@@ -100,15 +111,21 @@ module mb_xbar
   end
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 2; group++) begin
-      bank_pixel_slot[group] <= pixel_slot;
-      bank_pixel_last[group] <= pixel_last;
-      bank_base[group] <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
-    end
+    spine_a_pixel_slot <= pixel_slot;
+    spine_a_pixel_last <= pixel_last;
+    spine_a_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
+    spine_b_pixel_slot <= pixel_slot;
+    spine_b_pixel_last <= pixel_last;
+    spine_b_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
     for (int b = 0; b < BANKS; b++) begin
       tap_weight[b] <= bank_tap[b][29:22];
       tap_value[b] <= bank_tap[b][21:0];
     end
   end
+
+  assign bank_pixel_valid = {spine_b_pixel_valid, spine_a_pixel_valid};
+  assign bank_pixel_slot = {spine_b_pixel_slot, spine_a_pixel_slot};
+  assign bank_pixel_last = {spine_b_pixel_last, spine_a_pixel_last};
+  assign bank_base = {spine_b_base, spine_a_base};
 
 endmodule
