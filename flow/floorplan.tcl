@@ -33,7 +33,9 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The keep-out takes a share of the core, so the area left for cells and macros is the core less that share.
+# The keep-out takes a share of the outline, so the area left for cells and macros is the outline less that
+# share. The outline comes from the cell area of the first RTL freeze. The core, which holds the macros and
+# the rows, stands back from it by the margin that the cells' wells and implants need.
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
     set site_master [$lib findSite $site]
@@ -42,10 +44,11 @@ foreach lib [$db getLibs] {
 set row_height [expr {[$site_master getHeight] / double($dbu)}]
 set site_width [expr {[$site_master getWidth] / double($dbu)}]
 set keepout_share [expr {$keepout_width_share * $keepout_height_share}]
-set core_area [expr {($cell_area / $utilization + $macro_area) / (1.0 - $keepout_share)}]
-set height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set width [expr {round($core_area / $height / $site_width) * $site_width}]
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site $site
+set outline_area [expr {($outline_cell_area / $utilization + $macro_area) / (1.0 - $keepout_share)}]
+set height [expr {round(sqrt($outline_area / $aspect_ratio) / $row_height) * $row_height}]
+set width [expr {round($outline_area / $height / $site_width) * $site_width}]
+initialize_floorplan -die_area "0 0 $width $height" \
+  -core_area "$core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]" -site $site
 
 # The kit's routing pitches, 0.48 um across and 0.42 um along the cell rows, on every signal layer.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -61,12 +64,14 @@ set two_port_master [$db findMaster $two_port_macro]
 set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
 set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
 set two_port_height [expr {[$two_port_master getHeight] / double($dbu)}]
-set channel [expr {$width - 3 * $macro_width}]
-set spine [expr {floor(($height - 4 * $macro_height) / 2 / 0.005) * 0.005}]
+set channel [expr {$width - 2 * $core_margin_x - 3 * $macro_width}]
+set spine [expr {floor(($height - 2 * $core_margin_y - 4 * $macro_height) / 2 / 0.005) * 0.005}]
 set projection_channel [expr {$macro_height - 2 * $two_port_height}]
-set row_y [list 0.0 [expr {$macro_height + $spine}] [expr {2 * $macro_height + $spine}] \
-  [expr {3 * $macro_height + 2 * $spine}]]
-set column_x [list 0.0 [expr {$macro_width + $channel}] [expr {2 * $macro_width + $channel}]]
+set row_y [lmap y [list 0.0 [expr {$macro_height + $spine}] [expr {2 * $macro_height + $spine}] \
+  [expr {3 * $macro_height + 2 * $spine}]] { expr {$core_margin_y + $y} }]
+set column_x [lmap x [list 0.0 [expr {$macro_width + $channel}] [expr {2 * $macro_width + $channel}]] {
+  expr {$core_margin_x + $x}
+}]
 
 set arrangement {
   {g_bank[0] 1 1 MX 0}
@@ -142,13 +147,31 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$keepout
 }
 
+# MARGIN
+# Wires stay out of the margin between the core and the outline along its length: the vertical layers at the
+# west and east edges, the horizontal ones at the south and north. Pins cross it on the other direction.
+# The south and north strips stop 0.5 um short of the core, where the edge rows' rails climb to TopMetal1.
+set margin_x [expr {round($core_margin_x * $dbu)}]
+set margin_y [expr {round(($core_margin_y - 0.5) * $dbu)}]
+set die_x [expr {round($width * $dbu)}]
+set die_y [expr {round($height * $dbu)}]
+foreach layer {Metal2 Metal4} {
+  set tech_layer [[$db getTech] findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer 0 0 $margin_x $die_y
+  odb::dbObstruction_create $block $tech_layer [expr {$die_x - $margin_x}] 0 $die_x $die_y
+}
+foreach layer {Metal3 Metal5} {
+  set tech_layer [[$db getTech] findLayer $layer]
+  odb::dbObstruction_create $block $tech_layer 0 0 $die_x $margin_y
+  odb::dbObstruction_create $block $tech_layer 0 [expr {$die_y - $margin_y}] $die_x $die_y
+}
+
 # VERTICAL CHANNEL
-# It carries the wires between the spines and from the south pins, so the placer keeps logic out of
-# it and only repeaters go there.
-set channel_x0 [expr {round($macro_width * $dbu)}]
-set channel_x1 [expr {round(($macro_width + $channel) * $dbu)}]
-set blockage [odb::dbBlockage_create $block $channel_x0 0 $channel_x1 [expr {round($macro_height * $dbu)}]]
-$blockage setSoft
+# Between the spines it carries every wire from one to the other, so the placer keeps logic out of it and
+# only repeaters go there. Its south stretch beside row 1 leads only to the south pins and holds the ring
+# node and the BIST controller.
+set channel_x0 [expr {round(([lindex $column_x 0] + $macro_width) * $dbu)}]
+set channel_x1 [expr {round([lindex $column_x 1] * $dbu)}]
 set blockage [odb::dbBlockage_create $block $channel_x0 [expr {round([lindex $row_y 1] * $dbu)}] \
   $channel_x1 [expr {round(([lindex $row_y 2] + $macro_height) * $dbu)}]]
 $blockage setSoft
@@ -176,12 +199,14 @@ foreach row [$block getRows] {
 }
 
 # PINS
-# Pixels enter west and leave east at spine A; the ring, test, clock and reset ports sit on the south
-# edge at the vertical channel, the only path north between the macros.
-set spine_a_y0 [expr {$macro_height + $pin_inset}]
-set spine_a_y1 [expr {$macro_height + $spine - $pin_inset}]
-set south_x0 [expr {$macro_width + $pin_inset}]
-set south_x1 [expr {$macro_width + $channel - $pin_inset}]
+# Pixels enter west at spine A, beside the ingest, and leave east at spine B below the keep-out, beside
+# the output stage. The ring, test, clock and reset ports sit on the south edge at the vertical channel.
+set spine_a_y0 [expr {[lindex $row_y 0] + $macro_height + $pin_inset}]
+set spine_a_y1 [expr {[lindex $row_y 1] - $pin_inset}]
+set spine_b_y0 [expr {[lindex $row_y 2] + $macro_height + $pin_inset}]
+set spine_b_y1 [expr {$keepout_y - $pin_inset}]
+set south_x0 [expr {[lindex $column_x 0] + $macro_width + $pin_inset}]
+set south_x1 [expr {[lindex $column_x 1] - $pin_inset}]
 set west [lmap port [get_ports pix_in_*] {get_name $port}]
 set east [lmap port [get_ports pix_out_*] {get_name $port}]
 set south [lmap port [get_ports *] {
@@ -190,7 +215,7 @@ set south [lmap port [get_ports *] {
   set name
 }]
 set_io_pin_constraint -pin_names $west -region left:$spine_a_y0-$spine_a_y1
-set_io_pin_constraint -pin_names $east -region right:$spine_a_y0-$spine_a_y1
+set_io_pin_constraint -pin_names $east -region right:$spine_b_y0-$spine_b_y1
 set_io_pin_constraint -pin_names $south -region bottom:$south_x0-$south_x1
 
 # The edge rail climbs to TopMetal1 through a via stack at the centre of every TopMetal1 strap, which the
@@ -203,11 +228,29 @@ for {set centre [expr {$top_strap_pitch / 4}]} {$centre < $width} {set centre [e
 place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_south {*}$exclusions
 
 # SIZES
+# Utilization of the outline, as sized, and of the rows' core, which excludes the margin
+proc overlap_area {a b} {
+  set dx [expr {min([lindex $a 2], [lindex $b 2]) - max([lindex $a 0], [lindex $b 0])}]
+  set dy [expr {min([lindex $a 3], [lindex $b 3]) - max([lindex $a 1], [lindex $b 1])}]
+  expr {($dx > 0 && $dy > 0) ? $dx * $dy : 0.0}
+}
 set free_area [expr {$width * $height - $macro_area - ($width - $keepout_x) * ($height - $keepout_y)}]
+set core [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+set core_free [overlap_area $core $core]
+set core_free [expr {$core_free - [overlap_area $core [list $keepout_x $keepout_y $width $height]]}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set core_free [expr {$core_free - [overlap_area $core [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {$value / double($dbu)}
+  }]]}]
+}
 set spine_b_keepout [expr {$keepout_y - [lindex $row_y 2] - $macro_height}]
 set fits [expr {$channel >= $least_channel && $spine >= $least_spine}]
 puts [format "floorplan: cell area %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.2f%%" $width $height [expr {100 * $cell_area / $free_area}]]
+puts [format "floorplan: outline %.2f x %.2f um, %.0f um2, sized for %.0f um2 of cells at %.0f%%" \
+  $width $height [expr {$width * $height}] $outline_cell_area [expr {100 * $utilization}]]
+puts [format "floorplan: utilization %.2f%% of the outline, %.2f%% of the core inset by %.2f x %.2f um" \
+  [expr {100 * $cell_area / $free_area}] [expr {100 * $cell_area / $core_free}] $core_margin_x $core_margin_y]
 puts [format "floorplan: spine A %.2f um, spine B %.2f um (%.2f um under the keep-out), projection channel %.2f um" \
   $spine $spine $spine_b_keepout $projection_channel]
 puts [format "floorplan: vertical channel %.2f um" $channel]

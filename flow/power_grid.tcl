@@ -22,17 +22,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # in one, the grid's check would look for the rails' connection on Metal5, which runs beside them.
 set block [ord::get_db_block]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDefUnits])}]
+# TopMetal1 straps stand at fixed places from the die's west edge, where the chip lands on them; the grid
+# counts its offsets from the core.
+set top_strap_offset [expr {$top_strap_pitch / 4 - [[$block getCoreArea] xMin] / double([$block getDefUnits])}]
 define_pdn_grid -name rails -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid rails -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid rails -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -starts_with POWER \
-  -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset [expr {$top_strap_pitch / 4}]
+  -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset $top_strap_offset
 add_pdn_connect -grid rails -layers {Metal1 TopMetal1} -max_columns 2
 
+# Macro rows 2 and 3 stand back to back. A strap over that seam would take the Metal4 stripes of both
+# macros, and their via arrays would meet across it, so the seam falls between two straps, half a pitch
+# of one net from the row where the first VDD rail lies over the outline's corner.
+set core_y0 [expr {[[$block getCoreArea] yMin] / double([$block getDefUnits])}]
+set strap_offset [expr {$row_height + $strap_pitch / 2 - $core_y0}]
 define_pdn_grid -name straps -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch -starts_with POWER \
-  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $row_height
+  -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset
 add_pdn_stripe -grid straps -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -starts_with POWER \
-  -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset [expr {$top_strap_pitch / 4}]
+  -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset $top_strap_offset
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # MEMORY GRID

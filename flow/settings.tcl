@@ -17,8 +17,18 @@ set bank_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 set two_port_macro RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # FLOORPLAN
-set utilization 0.52                ;# cell area, flops at scan size, over core less macros and keep-out
+# The outline was sized at the first RTL freeze from that netlist's cell area, flops at scan size, and is
+# held since, so that later changes move the utilization and never the die.
+set utilization 0.52                ;# cell area, flops at scan size, over outline less macros and keep-out
+set outline_cell_area 674897.0      ;# um2, netlist of the first RTL freeze
 set aspect_ratio 1.4                ;# width over height, long side east-west
+# Standard cells reach past their boundary by up to 0.30 um east and west (NWell, pSD) and 0.39 um north
+# and south (NWell), and the grid's TopMetal1 past the core's south and north edges by 0.63 um. The core
+# stands back from the outline by that reach plus half of the layer's spacing (NW.b 0.62, TM1.b 1.64 um),
+# so that a neighbour with the same margin abuts cleanly, rounded up to sites and to the row grid, which
+# starts at the outline's corner.
+set core_margin_x 0.96
+set core_margin_y 3.78
 set keepout_width_share 0.2         ;# fuse bank in the northeast corner
 set keepout_height_share 0.25
 set macro_halo 4.0                  ;# rows stop this far from a macro
@@ -58,30 +68,41 @@ set scan_flops {
 # UNITS IN THE SPINES
 # The Floorplan section of the specification assigns each unit to a spine: A (rows 1 and 2), B (rows 3
 # and 4 with the strip west of the keep-out), or P, the projection channel. The first pattern that fits a
-# cell's name decides. Two units differ from it: with the ring node and the divider in spine A, its cells
-# filled 92% of its rows and the legalizer moved cells by up to 1.5 mm, so both go to spine B with the
-# readout's selection among banks 5 to 8 and its word register; the quotient crosses back. The
-# projection logic fills its channel beyond 70%, so its reduction stages go to spine B.
+# cell's name decides. The readout's selection among banks 5 to 8, its word register, divider, point buffer
+# and output stage go to spine B, whose east end below the keep-out takes the output pins; only the word of
+# banks 0 to 4 and the credit return cross. The crossbar's copy of the pixel controls and base for banks
+# 5 to 8 stands with those banks, so the base crosses the channel once. The word of banks 0 to 4 is
+# registered at the channel's mouth, where it turns north; under the word register in spine B it ran back
+# west along spine A. The ring node and the BIST controller fill S, the channel's south stretch above their
+# ports, and the ring's core side stands in W, spine A west of the crossbar's region, since beside the node
+# it crowded that region. In the projection channel the BIST controller's wires to the southern memories
+# ran through the channel's narrow part without being counted.
+# The projection logic fills its channel beyond 70%, so its reduction stages go to spine B.
 set spine_units {
-  {^u_readout\.(spine_word|word|u_divider\.)} B
+  {^u_readout\.(spine_word|word|u_divider\.|buffer_|sof_pending|spare_|pix_out_)} B
+  {^u_readout\.near_word} X
   {^u_readout\.} A
   {^u_accum\.g_bank\[[5-8]\]\.} B
+  {^u_accum\.u_xbar\.spine_b_} B
   {^u_accum\.u_xbar\.} X
   {^u_accum\.} A
   {^u_ingest\.} A
   {^u_seq\.} A
-  {^u_ring\.} B
+  {^u_ring\.u_core\.} W
+  {^u_ring\.} S
+  {^u_rst_ring\.} S
   {^u_rst_} A
   {^u_cg_reg\.} B
   {^u_cg_} A
   {^u_register\.} B
-  {^u_bist\.} B
+  {^u_bist\.} S
   {^u_project\.(total|smallest|largest|read_index|taper_|product|prep_|block_shift|count)} B
   {^u_project\.} P
 }
 # Gates that feed only the data pins of these registers stand with them (pattern, levels of gates). The
 # select ahead of the readout's word and the projection's carry chains read both sides of the channel.
 set spine_register_inputs {
+  {^u_accum\.g_bank\[[5-8]\]\.u_bank\.(first|second|mem|clear)_} 4
   {^u_readout\.word\[} 2
   {^u_seq\.scatter_shift_} 2
   {^u_readout\.bank_tag\[} 2
@@ -91,9 +112,9 @@ set crossbar_reach 250.0            ;# um on each side of the vertical channel, 
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
-# The vertical channel is the only path between the spines: 238 tracks on each of Metal2 and Metal4 over
-# its 114.72 um. At its busiest track row, routed in run R12, the grid's via stacks took 12, the clock 11,
+# The vertical channel is the only path between the spines: 234 tracks on each of Metal2 and Metal4 over
+# its 112.80 um. At its busiest track row, routed in run R12, the grid's via stacks took 12, the clock 11,
 # signal wires that this count misses 18, and 31 stayed free, the least margin at which the channel has been
 # seen to route. A metal-only ECO through the four spare groups at its ends keeps 40 more, one net across
-# per spare cell: 476 - 12 - 11 - 18 - 31 - 40 = 364 nets.
-set crossing_limit 364
+# per spare cell: 468 - 12 - 11 - 18 - 31 - 40 = 356 nets.
+set crossing_limit 356

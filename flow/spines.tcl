@@ -46,6 +46,7 @@ proc spine_geometry {block} {
   set die [$block getDieArea]
   set width [$die xMax]
   set row_1 [[spine_macro $block {g_bank[0]}] getBBox]
+  set row_1_middle [[spine_macro $block {g_bank[1]}] getBBox]
   set row_2 [[spine_macro $block {g_bank[3]}] getBBox]
   set row_3 [[spine_macro $block {g_bank[5]}] getBBox]
   set row_4 [[spine_macro $block {g_bank[7]}] getBBox]
@@ -78,11 +79,16 @@ proc spine_geometry {block} {
   set funnel [list [$frame xMax] [expr {[$row_2 yMin] - round($::mouth_depth * [$block getDefUnits])}] \
     [$row_2 xMin] [$row_2 yMin]]
   dict set geometry X [spine_subtract [list $mouth] [concat $strips [list $funnel]]]
+  # Spine A west of the crossbar's region, under the frame buffer and bank 0
+  dict set geometry W [spine_subtract [list [list 0 [$row_1 yMax] [lindex $mouth 0] [$row_2 yMin]]] $strips]
   dict set geometry A [spine_subtract [list [list 0 [$row_1 yMax] $width [$row_2 yMin]]] \
     [concat $strips [list $funnel]]]
   dict set geometry B [spine_subtract [list [list 0 [$row_3 yMax] $width $keepout_y] \
     [list 0 $keepout_y $keepout_x [$row_4 yMin]] \
     [list [$row_4_east xMax] [$row_4 yMin] $keepout_x [$die yMax]]] $strips]
+  # The vertical channel's south stretch, between banks 0 and 1 and above the south pins, holds the units
+  # that talk to those pins, so that their port nets stay south of the channel's narrow part.
+  dict set geometry S [list [list [$row_1 xMax] [$die yMin] [$row_1_middle xMin] [$row_1 yMax]]]
   dict set geometry P [spine_subtract [list [list [$frame xMin] [$frame yMax] [$frame xMax] [$projection yMin]]] \
     $strips]
   # Lines across the vertical channel at the mouths of the two spines, a little inside the macro rows so
@@ -309,13 +315,13 @@ proc spine_assign {block} {
 # inside the spines.
 proc spine_fence {block label} {
   set geometry [spine_geometry $block]
-  foreach name {A B P X} {
+  foreach name {A B P X S W} {
     set region [odb::dbRegion_create $block "spine_$name"]
     foreach box [dict get $geometry $name] { odb::dbBox_create $region {*}$box }
     $region setRegionType INCLUSIVE
     dict set groups $name [odb::dbGroup_create $region "spine_$name.cells"]
   }
-  set counts {A 0 B 0 P 0 X 0}
+  set counts {A 0 B 0 P 0 X 0 S 0 W 0}
   dict for {object name} $label {
     if {[$object getTypeName] ne "dbInst"} continue
     if {[[$object getMaster] isBlock] || [$object getGroup] ne "NULL"} continue
@@ -366,7 +372,7 @@ proc spine_report {block stage} {
 
   # Density: cell area of each fence over the row area inside it
   set dbu [$block getDefUnits]
-  foreach name {A X B P} {
+  foreach name {A X W S B P} {
     set boxes [dict get $geometry $name]
     set rows 0.0
     foreach row [$block getRows] {
