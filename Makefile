@@ -7,13 +7,14 @@ STITCHED_CONSTRAINTS := $(LAYOUT_CONSTRAINTS) constraints/scan.sdc
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place ci-flow equivalence picture final-picture early counts FORCE
+.PHONY: synth floorplan place ci-flow equivalence picture final-picture early counts feed-points FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/placed.odb $(BUILD)/place_check/passed
-ci-flow: $(BUILD)/flow_check/passed $(BUILD)/floorplan_check/passed $(BUILD)/floorplan_case/passed
+ci-flow: $(BUILD)/flow_check/passed $(BUILD)/floorplan_check/passed $(BUILD)/floorplan_case/passed feed-points \
+  $(BUILD)/feed_points_case/passed
 equivalence: $(BUILD)/equivalence/passed
 picture: $(BUILD)/place/placed.png
 counts: $(BUILD)/counts/cell_usage.txt
@@ -118,7 +119,7 @@ $(BUILD)/place_check/passed: $(BUILD)/place_check.stamp
 	$(FLOORPLAN_CHECK) --def $(BUILD)/place/placed.def > $(@D)/log.txt || { grep -v '^ok' $(@D)/log.txt; exit 1; }
 	tail -1 $(@D)/log.txt && touch $@
 
-# The same check on a layout with a cell and a wire in the keep-out must find both.
+# The same check on a layout with a cell and a wire in the keep-out and macros on the outline must find them.
 FLOORPLAN_CASE := tests/cases/floorplan_keepout
 $(BUILD)/floorplan_case.stamp: scripts/check_floorplan.py $(SETTINGS) $(wildcard $(FLOORPLAN_CASE)/*) FORCE
 	$(call stamp,$(FLOORPLAN_CASE))
@@ -128,6 +129,7 @@ $(BUILD)/floorplan_case/passed: $(BUILD)/floorplan_case.stamp
 	  --settings $(SETTINGS) > $(@D)/log.txt; test $$? -eq 1
 	grep -q '^FAILED no instance in the keep-out' $(@D)/log.txt
 	grep -q '^FAILED no Metal1 to Metal5 shape in the keep-out' $(@D)/log.txt
+	grep -q '^FAILED rows and macros keep 0.96 x 3.78 um from the outline: u_accum' $(@D)/log.txt
 	@echo "floorplan check fails on $(FLOORPLAN_CASE) as it must" && touch $@
 
 # EQUIVALENCE
@@ -213,9 +215,9 @@ FINAL_DEF := $(BUILD)/fill/final.def
 FINAL_NETLIST := $(BUILD)/fill/$(TOP).v
 FINAL_SPEF := --spef slow=$(BUILD)/views/slow/$(TOP)_slow.spef --spef fast=$(BUILD)/views/fast/$(TOP)_fast.spef
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
-OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract layout-cases \
-  $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed $(BUILD)/reset_x/passed $(BUILD)/reset_x_case/passed \
-  $(BUILD)/abstract_case/passed
+OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract feed-points \
+  layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed $(BUILD)/reset_x/passed \
+  $(BUILD)/reset_x_case/passed $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
 signoff: views
@@ -236,11 +238,14 @@ final-cells: views
 final-clocks: views
 	$(LAYOUT_CHECK) clocks --netlist $(FINAL_NETLIST) $(FINAL_SPEF) --jobs 2
 
+# TopMetal2 only as fill and clear of the keep-out and landing bands, TM2.bR, nothing below TopMetal1 in the
+# keep-out, and every shape of every layer inside the die.
 final-gds: views
 	$(LAYOUT_CHECK) gds --gds $(BUILD)/gds/$(TOP).gds --def $(FINAL_DEF)
 
-# The abstract read back: the keep-out open below TopMetal1, OVERLAP the outline less the keep-out,
-# TopMetal2 outside the landing bands and the supply pins on TopMetal1.
+# The abstract read back: every pin and obstruction shape inside the outline, the keep-out open below
+# TopMetal1, OVERLAP the outline less the keep-out, TopMetal2 outside the landing bands and the supply pins
+# on TopMetal1.
 ABSTRACT_CHECK := python3 scripts/check_abstract.py
 final-abstract: views
 	$(ABSTRACT_CHECK) --lef $(BUILD)/views/lef/$(TOP).lef --rules flow/fill_rules.json
@@ -258,12 +263,38 @@ $(BUILD)/abstract_case/passed: $(BUILD)/abstract_case.stamp
 	$(call run_abstract_case,topmetal2_band,1,^FAILED TopMetal2 obstruction is the outline less)
 	$(call run_abstract_case,supply_metal5,1,^FAILED supply pins .* on TopMetal1 alone: Metal5)
 	$(call run_abstract_case,supply_east,1,^FAILED every supply pin has a TopMetal1 shape in the east landing band)
+	$(call run_abstract_case,outside,1,^FAILED every pin and obstruction shape lies inside the outline (0 0 1000 700 um): obstruction Metal1)
 	$(call run_abstract_case,unparsed,2,^abstract check: could not run: Unparsed)
 	@echo "abstract check passes the good case and fails each faulty one as it must" && touch $@
 
 # $(1) names the case, $(2) is the exit status that it must give and $(3) a line that its log must hold.
 define run_abstract_case
 	$(ABSTRACT_CHECK) --lef tests/cases/abstract_$(1)/microburst.lef --rules $(ABSTRACT_CASE_RULES) \
+	  > $(@D)/$(1).log; test $$? -eq $(2)
+	grep '$(3)' $(@D)/$(1).log
+endef
+
+# The supply sources of the sign-off configuration against the feed points that the power grid stage prints.
+FEED_POINTS_CHECK := python3 scripts/check_feed_points.py
+feed-points: $(BUILD)/power_grid/power_grid.odb
+	$(FEED_POINTS_CHECK) --log $(BUILD)/power_grid/log.txt --config signoff/$(TOP).toml
+
+# The same check passes a good log, fails one with a moved feed point and cannot run on a log that lacks a
+# net or holds a line that it does not read.
+FEED_POINTS_CASE_CONFIG := tests/cases/feed_points_good/microburst.toml
+$(BUILD)/feed_points_case.stamp: scripts/check_feed_points.py $(wildcard tests/cases/feed_points_*/*) FORCE
+	$(call stamp,$(FEED_POINTS_CHECK))
+$(BUILD)/feed_points_case/passed: $(BUILD)/feed_points_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_feed_points_case,good,0,^feed point check: passed)
+	$(call run_feed_points_case,moved,1,^FAILED VDD: feed point TopMetal1 (2415, 880.74) of the power grid is not a sign-off source)
+	$(call run_feed_points_case,missing_net,2,^feed point check: could not run: CannotRun: no feed point line of VSS)
+	$(call run_feed_points_case,unparsed,2,^feed point check: could not run: CannotRun: unparsed line)
+	@echo "feed point check passes the good case and fails each faulty one as it must" && touch $@
+
+# $(1) names the case, $(2) is the exit status that it must give and $(3) a line that its log must hold.
+define run_feed_points_case
+	$(FEED_POINTS_CHECK) --log tests/cases/feed_points_$(1)/log.txt --config $(FEED_POINTS_CASE_CONFIG) \
 	  > $(@D)/$(1).log; test $$? -eq $(2)
 	grep '$(3)' $(@D)/$(1).log
 endef

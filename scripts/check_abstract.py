@@ -147,6 +147,26 @@ def main():
     check(macro.get('origin', (0, 0)) == (0, 0),
           'macro %s of %s x %s um at the origin' % (macro['name'], um(width), um(height)))
 
+    # Shapes are in the macro's own coordinates, so the outline moves by the origin.
+    origin = macro.get('origin', (0, 0))
+    bounds = (-origin[0], -origin[1], width - origin[0], height - origin[1])
+    labelled = [('pin %s %s' % (name, layer), box) for name, pin in macro['pins'].items()
+                for layer, box in pin['shapes']]
+    labelled += [('obstruction ' + layer, box) for layer, box in macro['obstructions']]
+    beyond = []
+    for label, (x0, y0, x1, y1) in labelled:
+        box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+        if box[0] < bounds[0] or box[1] < bounds[1] or box[2] > bounds[2] or box[3] > bounds[3]:
+            beyond.append((label, box))
+    extent = ''
+    if beyond:
+        extent = ', within %s %s %s %s um' % (um(min(box[0] for label, box in beyond)),
+                                              um(min(box[1] for label, box in beyond)),
+                                              um(max(box[2] for label, box in beyond)),
+                                              um(max(box[3] for label, box in beyond)))
+    check(not beyond, 'every pin and obstruction shape lies inside the outline (%s um)%s' % (
+        ' '.join(um(value) for value in bounds), listed(beyond) + extent if beyond else ''))
+
     # KEEP-OUT
     # OVERLAP must cover the outline less exactly one rectangle in its north-east corner.
     overlap = [box for layer, box in macro['obstructions'] if layer == 'OVERLAP']

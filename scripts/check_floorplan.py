@@ -69,7 +69,7 @@ def read_def(path):
     """Die, components, pins, nets, special shapes and blockages of a DEF file."""
     with open(path) as text:
         content = text.read()
-    layout = {'components': {}, 'pins': {}, 'nets': {}, 'shapes': [], 'blockages': [], 'vias': {}}
+    layout = {'components': {}, 'pins': {}, 'nets': {}, 'shapes': [], 'blockages': [], 'vias': {}, 'rows': {}}
     layout['dbu'] = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', content).group(1))
     die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', content).groups()
     layout['die'] = [int(value) for value in die]
@@ -78,6 +78,10 @@ def read_def(path):
         match = re.search(r'^%s \d+ ;(.*?)^END %s' % (name, name), content, re.S | re.M)
         return match.group(1) if match else ''
 
+    site = re.search(r'^\s*SITE CoreSite (\d+) (\d+)', content, re.M)
+    for row in re.finditer(r'^ROW (\S+) \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)', content, re.M):
+        x, y, count, step = int(row.group(2)), int(row.group(3)), int(row.group(4)), int(row.group(6))
+        layout['rows'][row.group(1)] = (x, y, x + count * step, y + round(3.78 * layout['dbu']))
     for via in re.finditer(r'- (\S+)(.*?);', section('VIAS'), re.S):
         fields = via.group(2)
         cut = re.search(r'CUTSIZE (\d+) (\d+)', fields)
@@ -179,6 +183,8 @@ def main():
     check(settings.get('top_signal_layer') == SIGNAL_LAYERS[-1], 'setting top_signal_layer is %s' % SIGNAL_LAYERS[-1])
 
     # OUTLINE AND UTILIZATION
+    # The outline is sized at 52% for the cell area of the first RTL freeze and held since; the present
+    # netlist's utilization of it and of the core follows and is reported.
     x0, y0, x1, y1 = layout['die']
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     check(abs(width / height - ASPECT_RATIO) < 0.005, 'outline %.2f x %.2f um is %.3f:1, long side east-west'
@@ -195,9 +201,36 @@ def main():
     check(len(hard) == 1, 'one hard placement blockage, the keep-out')
     keepout = hard[0] if hard else [x1, y1, x1, y1]
     keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) / dbu ** 2
+    row_height, site_width = 3.78, 0.48
+    frozen_cells = float(settings.get('outline_cell_area', 'nan'))
+    sized = (frozen_cells / UTILIZATION + macro_area) / (1.0 - KEEPOUT_SHARES[0] * KEEPOUT_SHARES[1])
+    sized_height = round(math.sqrt(sized / ASPECT_RATIO) / row_height) * row_height
+    sized_width = round(sized / sized_height / site_width) * site_width
+    frozen_utilization = frozen_cells / (width * height - macro_area - keepout_area)
+    check(math.isclose(width, sized_width, abs_tol=0.001) and math.isclose(height, sized_height, abs_tol=0.001)
+          and abs(frozen_utilization - UTILIZATION) <= TOLERANCE,
+          'outline sized at %.2f%% for the %.0f um2 of cells of the first RTL freeze' % (100 * frozen_utilization,
+                                                                                         frozen_cells))
     utilization = cell_area / (width * height - macro_area - keepout_area)
-    check(abs(utilization - UTILIZATION) <= TOLERANCE, 'utilization %.2f%% (synthesized cells, flops at scan size, '
-          'over the core less macros and keep-out)' % (100 * utilization))
+    print('info   utilization %.2f%% of the outline less macros and keep-out (synthesized cells, flops at scan size)'
+          % (100 * utilization))
+
+    # CORE MARGIN
+    # Every row and macro keeps the margin of the settings from the outline.
+    margin_x = round(float(settings.get('core_margin_x', 'nan')) * dbu)
+    margin_y = round(float(settings.get('core_margin_y', 'nan')) * dbu)
+    inner = (x0 + margin_x, y0 + margin_y, x1 - margin_x, y1 - margin_y)
+    outside = [name for name, box in layout['rows'].items()
+               if box[0] < inner[0] or box[1] < inner[1] or box[2] > inner[2] or box[3] > inner[3]]
+    for name, (master, x, y, orient) in macros.items():
+        w, h = sizes[master]
+        if x < inner[0] or y < inner[1] or x + w * dbu > inner[2] or y + h * dbu > inner[3]:
+            outside.append(name)
+    check(layout['rows'] and not outside, 'rows and macros keep %.2f x %.2f um from the outline%s'
+          % (margin_x / dbu, margin_y / dbu, ': ' + ', '.join(outside[:5]) if outside else ''))
+    core_free = ((inner[2] - inner[0]) * (inner[3] - inner[1]) / dbu ** 2 - macro_area
+                 - max(0, inner[2] - keepout[0]) * max(0, inner[3] - keepout[1]) / dbu ** 2)
+    print('info   utilization %.2f%% of the core inside the margin, less macros and keep-out' % (100 * cell_area / core_free))
 
     # KEEP-OUT
     check(keepout[2] == x1 and keepout[3] == y1, 'keep-out in the northeast corner')

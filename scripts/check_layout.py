@@ -535,6 +535,48 @@ def check_gds(arguments):
               ': %s, within %.2f %.2f %.2f %.2f um, such as %s'
               % (', '.join('%d on %s' % (count, layer) for layer, count in sorted(intruding.items())),
                  reach.left, reach.bottom, reach.right, reach.top, ', '.join(examples)) if intruding else ''))
+
+    # EVERY SHAPE INSIDE THE DIE
+    # Only the shapes that touch the area around the die are visited, which keeps the walk through the
+    # instances short. The die is a rectangle, so a shape lies inside it exactly when its bounding box does.
+    names = {number: name for name, found in numbers.items() for number in found}
+    die_box = die.to_itype(dbu)
+    around = db.Region(top.bbox().enlarged(1, 1)) - db.Region(die_box)
+    outline = '(%.2f %.2f %.2f %.2f um, from %s)' % (die.left, die.bottom, die.right, die.top, source)
+
+    def within(box):
+        return die_box.contains(box.p1) and die_box.contains(box.p2)
+
+    outside = {}
+    layers = 0
+    for layer_index in layout.layer_indexes():
+        extent = top.bbox_per_layer(layer_index)
+        if extent.empty():
+            continue
+        layers += 1
+        if within(extent):
+            continue
+        count, reach = 0, db.Box()
+        shapes = db.RecursiveShapeIterator(layout, top, layer_index, around, False)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            if not within(box):
+                count += 1
+                reach += box
+            shapes.next()
+        if count:
+            info = layout.get_info(layer_index)
+            outside[(info.layer, info.datatype)] = (count, reach.to_dtype(dbu))
+    for (layer, datatype), (count, reach) in sorted(outside.items()):
+        label = '%s %d/%d' % (names[layer], layer, datatype) if layer in names else '%d/%d' % (layer, datatype)
+        report(faults, False,
+               'every %s shape lies inside the die %s: %d shapes outside, reaching %.3f um west, %.3f um south, '
+               '%.3f um east and %.3f um north of it'
+               % (label, outline, count, max(0.0, die.left - reach.left), max(0.0, die.bottom - reach.bottom),
+                  max(0.0, reach.right - die.right), max(0.0, reach.top - die.top)))
+    if not outside:
+        report(faults, True, 'every shape of %s and its instances, fill included, lies inside the die %s on all %d '
+               'layers' % (arguments.top, outline, layers))
     return faults
 
 
@@ -569,7 +611,7 @@ def main():
     clocks.add_argument('--extra-sdc', help='read after the constraints of every mode')
     clocks.add_argument('--jobs', type=int, default=2)
     clocks.add_argument('--timeout', type=int, default=1800, help='s for each mode and corner')
-    gds = commands.add_parser('gds', help='TopMetal2 fill, TM2.bR and the keep-out in the final GDS')
+    gds = commands.add_parser('gds', help='TopMetal2 fill, TM2.bR, the keep-out and the die outline in the final GDS')
     gds.add_argument('--gds', required=True)
     gds.add_argument('--rules', default=os.path.join(REPOSITORY, 'flow', 'fill_rules.json'),
                      help='fill rules with the TopMetal2 landing bands')

@@ -86,6 +86,9 @@ def main():
          failing=[(r'TM2\.bR: .*: 2 places,', 1)])
     case('gds_keepout', ['gds', '--gds', os.path.join(gds, 'keepout.gds')], 1,
          failing=[(r'no shape below TopMetal1 .*: 1 on 1/22, 1 on 10/0, 1 on 5/0, 1 on 67/22,', 1)])
+    case('gds_outside', ['gds', '--gds', os.path.join(gds, 'outside.gds')], 1,
+         failing=[(r'every Metal2 10/0 shape lies inside the die .*: 1 shapes outside, reaching 0\.000 um west, '
+                   r'0\.000 um south, 2\.000 um east and 0\.000 um north', 1)])
     case('gds_no_bands', ['gds', '--gds', os.path.join(gds, 'clean.gds'), '--rules', os.path.join(gds, 'no_bands.json')],
          2, message="could not run: KeyError: 'landing_bands'")
     case('gds_missing', ['gds', '--gds', os.path.join(gds, 'missing.gds')], 2,

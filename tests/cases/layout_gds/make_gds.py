@@ -21,7 +21,7 @@ TOP_METAL2_FILL = (134, 22)
 # The die is 1000 x 700 um, so the keep-out is x 800 to 1000 and y 525 to 700 um. The landing bands are
 # those of the fill rules, each wider than 15 um.
 DIE = db.DBox(0, 0, 1000, 700)
-VARIANTS = ('clean', 'topmetal2', 'landing_band', 'wide_pair', 'keepout')
+VARIANTS = ('clean', 'topmetal2', 'landing_band', 'wide_pair', 'keepout', 'outside')
 
 
 def write(path, variant):
@@ -74,6 +74,9 @@ def write(path, variant):
         shape(top, METAL5_FILL, (950, 650, 960, 660))
         shape(top, ACTIV_FILL, (820, 540, 825, 545))
         shape(top, GATPOLY, (830, 540, 831, 545))
+    if variant == 'outside':
+        # Metal2 of an instance 2 um past the east edge, below the keep-out
+        top.insert(db.DCellInstArray(probe.cell_index(), db.DTrans(db.DVector(997, 300))))
     layout.write(path)
 
 
