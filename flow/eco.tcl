@@ -71,27 +71,38 @@ foreach arrival $arrivals {
 }
 puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [dict size $early_pins] nets"
 
-set changes [expr {$failing > 0 || $limits > 0 || [dict size $early_pins] > 0}]
+# CELL CHANGES
+# Repair sizes cells and adds buffers on the routed database. Sign-off's slow corner reads 12% more wire
+# capacitance than this extraction, so a pin within the margin of its limit here can be over it there
+# (run R17: four pins of one 430 um net at 2.54 ns against 2.51 ns), and the slew and capacitance repair
+# runs with that margin in every round. Cells it leaves as they were are locked through legalization, so
+# that only new and resized cells move, and the change is routed only where some cell changed.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+dict for {net pins} $early_pins {
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
+}
+if {[failing_ends] > 0} {
+  repair_timing -setup -setup_margin 0.0
+  repair_timing -hold -hold_margin $hold_margin
+}
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+if {[failing_ends] > 0} { repair_timing -hold -hold_margin $hold_margin }
+set changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set changes 1
+    break
+  }
+}
+if {!$changes} {
+  global_route -end_incremental
+}
 if {$changes} {
-  # CELL CHANGES
-  # Repair sizes cells and adds buffers on the routed database. Cells it leaves as they were are locked
-  # through legalization, so that only new and resized cells move.
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  global_route -start_incremental
-  dict for {net pins} $early_pins {
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
-  }
-  if {[failing_ends] > 0} {
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  if {[limit_pins] > 0} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    if {[failing_ends] > 0} { repair_timing -hold -hold_margin $hold_margin }
-  }
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
