@@ -259,6 +259,76 @@ against the requirements found the cases below. The fixes went into runs R13 and
        the grid stage stops on any pin that meets a supply shape. The ECO no longer edits the grid.
      - The grid stage of every run; it fails on the pins of R12.
 
+Review of release 1.1
+---------------------
+
+Release 1.1 holds the outline and insets the core from it, sends the base of banks 5 to 8 across the channel
+once from a register copy of their own, and moves the ring node and the BIST controller into the channel's south
+stretch and the readout's output stage next to output pins at spine B (specification, Floorplan). The changed plan
+was reviewed again from the requirements alone, with the cases below. Runs R16 and R18 cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - The two copies of the pixel controls and base have the same inputs, clock and reset, so synthesis could
+       merge them, and the 38 shared nets of release 1.0 would return: 340 - 16 + 38 = 362 against 356.
+     - M
+     - Synthesis keeps every register of the RTL by its name, as the equivalence check pairs them, so both copies
+       stand in the netlist (``spine_a_base`` and ``spine_b_base``, 14 flops each); the copy of ``pixel_last`` for
+       banks 5 to 8 is removed, since nothing reads it. A merge would show at once in the crossing count.
+     - The flow check's crossing count in CI (340 against 356, run R16).
+   * - The count takes nets with pins in both spines, so nets between the channel's south stretch and spine B
+       (the BIST bus and the flags of the northern memories) would pass the channel without being counted.
+     - M
+     - The count's lines lie inside macro rows 2 and 3, so the south stretch and the south pins count to the
+       south and such nets are counted; the specification now says so. A BIST controller in the projection channel,
+       tried in run R16, would have sent its bus to the southern memories through the narrow part uncounted, so it
+       stands in the south stretch.
+     - The flow check; the channel script's list of crossing nets by group (run R16).
+   * - The south stretch holds flops more than 150 um from any spare group unless a group is placed there, and a
+       group there would change the ECO reserve at the channel's ends.
+     - M
+     - Spare groups are placed by the flops' reach, wherever flops stand, so the stretch gets its own; the reserve
+       is counted from the groups that stand within 75 um of the channel's narrow part on the routed layout.
+     - The own spare-cell check (every flop within 150 um, the farthest at 100.9 um) and the channel script's list
+       of groups, two within 75 um at each end of the channel (run R18).
+   * - The plan quoted the drop at the workload's measured power against 2%, without the factor of 1.25 or the
+       chip's share; scaled from an earlier estimate, the block could reach 2.2% at 1.25 times the power.
+     - M
+     - Sign-off holds the drop to 1.6% at the measured power, which is 2% at 1.25 times it, and the integration
+       notes leave the chip's share on top. The measured drop is far below it (0.35% in release 1.0).
+     - Sign-off's ir check with the feed points that the grid stage prints, 0.34% (run R18).
+   * - The Fill section allowed the chip a feed strap of up to 30 um on each landing strap, but VDD and VSS land
+       30 um apart, so two such straps would touch where TM2.bR asks 5 um.
+     - S
+     - The chip's feed strap is at most 25 um; the landing bands of 65 and 73.16 um stay and are now wider than
+       needed.
+     - The Fill section's table and the integration notes; a chip-level TopMetal2 landing was not drawn.
+   * - Moving the readout's word paths across the channel could change their latency, so that two words reach
+       the word register in one cycle and one of them, already cleared in its bank, is lost.
+     - M
+     - No register was added or removed on the readout's paths: the change places the registers, and the RTL of
+       the readout is unchanged, so the credits and the divider's depth stand as before.
+     - The bench's readout checks (every point, its order and the clear of every word) on RTL and on the final
+       netlist.
+   * - A chain cut to length could end between the two stages of a synchronizer, now that the ring's core side
+       sits near the south scan pins.
+     - M
+     - The stitcher keeps a flop that feeds only one flop of its domain just ahead of it, so a chain never ends on
+       a first stage, wherever the units stand.
+     - Sign-off's crossings check after layout and the scan shift simulation on all eight chains (run R18).
+
+Cases that did not fail: every new path across the channel or the south stretch keeps more than 3 ns of slack at
+the slow corner by a wire estimate (base copy 1.58 mm, credit return 3.3 mm, BIST bus to bank 6 2.6 mm); 84 um of
+east edge holds the 19 output pins on 200 Metal3 tracks; the two base copies cannot differ in the functional mode,
+since both load on the same edge of the same gated clock from the same source; the margins, spine and channel
+widths, track counts and the budget's arithmetic were recomputed and hold.
+
 Found in the model
 ------------------
 

@@ -7,8 +7,9 @@ SDC per mode. These notes collect what the chip top must provide around it.
 Placement and pins
 ------------------
 
-The block is a rectangle about 1.4 times as wide as high. Pixels enter on the west edge from the front end, which
-abuts the block, and leave on the east edge towards the display pipeline. The ring, clocks, resets, scan and BIST
+The block is a rectangle about 1.4 times as wide as high, 2,468.16 x 1,761.48 um, and every shape of it lies inside
+that outline. Pixels enter on the west edge from the front end, which abuts the block, and leave on the east edge
+towards the display pipeline, in the upper half of that edge, just below the keep-out. The ring, clocks, resets, scan and BIST
 ports sit on the south edge. The northeast corner, a fifth of the width by a quarter of the height, is reserved for
 the chip's fuse bank for sensor calibration. The block draws nothing there below TopMetal1, fill included, and no
 TopMetal2 fill either. Only the block's TopMetal1 straps cross it, north to south over its full height as everywhere
@@ -16,7 +17,7 @@ else, with no via down from them inside it. Chip routing may cross the corner on
 straps on TopMetal1. The block meets the kit's densities with the corner empty, so the fuse bank's layout can
 only add to them.
 
-The pins sit on the edges as follows (run R15; the pin placer keeps the order from run to run only as long as the
+The pins sit on the edges as follows (run R18; the pin placer keeps the order from run to run only as long as the
 netlist and floorplan stay):
 
 .. list-table::
@@ -29,16 +30,16 @@ netlist and floorplan stay):
    * - west
      - ``pix_in_data[15:0]``, ``pix_in_valid``, ``pix_in_sof``, ``pix_in_ready`` (19)
      - Metal3
-     - y = 346.5 to 533.8 um, beside spine A
+     - y = 350.7 to 533.0 um, beside spine A
    * - east
      - ``pix_out_data[15:0]``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_ready`` (19)
      - Metal3
-     - y = 518.7 to 533.8 um, beside spine A
+     - y = 1,262.9 to 1,310.8 um, beside spine B and below the keep-out
    * - south
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring data and framing (19), ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_mode``, ``bist_done``, ``bist_fail`` (45)
      - Metal2
-     - x = 796.3 to 888.5 um, under the vertical channel
+     - x = 796.3 to 851.0 um, under the vertical channel
 
 The LEF abstract gives each pin's exact place.
 
@@ -47,10 +48,27 @@ Supplies
 
 Signals use Metal1 to Metal5. The block's grid ends in TopMetal1 straps, 20 um wide, one every 30 um and
 alternating VDD and VSS. The chip's TopMetal2 must land on them at four points per rail, two near the west edge
-over macro rows 1 and 3 and two near the east edge over rows 1 and 2, below the keep-out, at the positions that the
-power grid stage prints. The chip's TopMetal2 may come down on the block only in two landing bands over the full
-height, 65 um wide along the west edge and 73.16 um wide along the east edge. Each takes a chip feed strap of up to
-30 um centred on each landing strap, with the 5 um that TM2.bR asks beside it. Everywhere else but the keep-out the
+over macro rows 1 and 3 and two near the east edge over rows 1 and 2, below the keep-out. These are the points
+that the power grid stage prints and that sign-off's drop analysis feeds, and a flow step fails when the two
+differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - west, over rows 1 and 3
+     - east, over rows 1 and 2
+   * - VDD
+     - (15.00, 172.01) and (15.00, 1,048.97) um
+     - (2,415.00, 172.01) and (2,415.00, 712.51) um
+   * - VSS
+     - (45.00, 172.01) and (45.00, 1,048.97) um
+     - (2,445.00, 172.01) and (2,445.00, 712.51) um
+
+The chip's TopMetal2 may come down on the block only in two landing bands over the full height, 65 um wide along
+the west edge and 73.16 um wide along the east edge. Each takes a chip feed strap of up to 25 um centred on each
+landing strap, so that the straps of VDD and VSS, 30 um apart, keep the 5 um that TM2.bR asks between them and to
+the block's fill. Everywhere else but the keep-out the
 block's GDS holds TopMetal2 fill, 5 um squares 3 um apart over 31% of the die, which meets the kit's global TopMetal2
 density. Chip TopMetal2 that crosses the block outside the bands must replace that fill and keep 3 um (TM2Fil.c) to
 the rest, or 5 um where it is wider than 5 um (TM2.bR).
@@ -74,13 +92,13 @@ loads:
      - slow
      - fast
    * - ``clk`` insertion delay
-     - 2.44 ns
-     - 0.97 ns
+     - 2.39 ns
+     - 0.96 ns
    * - ``ring_clk`` insertion delay
-     - 1.23 ns
-     - 0.52 ns
+     - 0.47 ns
+     - 0.20 ns
 
-These figures are from run R15 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
+These figures are from run R18 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
 either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles. Resets may be asserted
 asynchronously; each is released inside the block by its own synchronizer. In scan, ``test_mode`` bypasses both
 synchronizers, so the tester drives the resets directly.
@@ -102,15 +120,15 @@ on ``bist_done``, ``bist_fail`` and the BIST_FLAGS register. Scan uses ``test_mo
 separately or with a tester that keeps them apart.
 
 BIST runs March C- over every memory in about 13,000 ``clk`` cycles after the reset ends. The scan chains hold
-856, 855, 855, 855, 855, 855 and 853 flops on ``clk`` (chains 0 to 6) and 247 on ``ring_clk`` (chain 7), so a load
-takes 856 shift cycles, 34 us at 25 MHz.
+855 flops on ``clk`` in chains 0 to 5 and 854 in chain 6, and 247 on ``ring_clk`` (chain 7), so a load takes 855
+shift cycles, 34 us at 25 MHz.
 
 Power
 -----
 
-At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 116.6 mW at the
-typical corner, 78 mW of it in the memories (run R15, from the bench's activity and the kit's SRAM models, so an
-estimate). Its static drop at that power is 0.35% of each rail with the supply ideal at the four feed points of each
+At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 117.3 mW at the
+typical corner, 78 mW of it in the memories (run R18, from the bench's activity and the kit's SRAM models, so an
+estimate). Its static drop at that power is 0.34% of each rail with the supply ideal at the four feed points of each
 net. The specification allows the block 2% at 1.25 times that power, so the chip must budget its own drop up to
 the feed points on top of the block's.
 
@@ -146,8 +164,10 @@ can put the fuse bank into the corner, because nothing of the block below TopMet
    * - TopMetal2
      - the outline less the keep-out and the two landing bands, where the GDS holds TopMetal2 fill
 
-The block's extent reaches up to 0.63 um past the south and north edges, where the rails and straps end, and the
-obstructions cover it. The supply pins are the TopMetal1 straps over the full height. The chip's TopMetal2 lands on
+Every shape of the block, fill included, lies inside the outline. The rows, the macros and the grid stand in a
+core 0.96 um inside the west and east edges and 3.78 um inside the south and north ones, so the cells' wells and
+implants keep at least half of the kit's NWell spacing from the edge and no wire runs along the margin; only the
+signal pins cross it. A neighbour that keeps the same margin abuts the block directly. The supply pins are the TopMetal1 straps over the full height. The chip's TopMetal2 lands on
 them in the landing bands, 65 um wide along the west edge and 73.16 um along the east edge, which hold no
 TopMetal2 of the block. Over the keep-out the chip may route on TopMetal2. No pin lies under an obstruction of its
 own layer, so the signal pins are reached from outside the edge and the straps from TopMetal2.
@@ -180,8 +200,8 @@ capacitance scaled to the corner at which timing is signed off. Each corner's SP
 The arcs count from the edge at the ``clk`` or ``ring_clk`` pin and include the block's clock tree, whose insertion
 delay is given on the clock pins. The constraints' 5% derates are in the arcs and the clock uncertainty is not, so
 the chip adds its own uncertainty but should not derate the block's arcs again. The port budgets (Interfaces) count
-from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R15 give,
-at the smallest input slew and load of their tables:
+from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R18 give,
+at the smallest input slew and load of their tables (the insertion range is the own clock check's):
 
 .. list-table::
    :header-rows: 1
@@ -190,24 +210,24 @@ at the smallest input slew and load of their tables:
      - slow
      - fast
    * - ``clk`` insertion delay, earliest to latest register or memory clock pin
-     - 2.19 to 2.44 ns
-     - 0.87 to 0.97 ns
+     - 2.16 to 2.39 ns
+     - 0.86 to 0.96 ns
    * - pixel input setup, worst bit
-     - 0.86 ns
-     - 0.33 ns
+     - -0.003 ns
+     - -0.004 ns
    * - pixel input hold, worst bit
-     - 1.38 ns
+     - 1.41 ns
      - 0.56 ns
    * - clock to ``pix_in_ready`` and to the latest ``pix_out_data`` bit
-     - 3.00 and 3.09 ns
-     - 1.19 and 1.25 ns
+     - 2.64 and 2.65 ns
+     - 1.05 and 1.10 ns
 
 Sign-off checks every port against its budget at every corner and mode on the same layout, and they pass (run
-R15). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
-platform's copy of them, an older revision: the slow view's own worst setup slack reads 0.14 ns where sign-off
-reads 0.54 ns, so the slow view is the more pessimistic of the two.
+R18). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
+platform's copy of them, an older revision: the slow view's own worst setup slack reads 0.22 ns where sign-off
+reads 0.63 ns, so the slow view is the more pessimistic of the two.
 
 No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
 memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
 estimates: every slack of a path into or out of a memory, and the block's worst slacks where they lie on such a
-path (least setup slack 0.54 ns at slow, least hold slack 0.065 ns at fast, run R15).
+path (least setup slack 0.63 ns at slow, least hold slack 0.062 ns at fast, run R18).

@@ -279,13 +279,13 @@ held to the same bounds.
 Floorplan
 ---------
 
-The floorplan script derives every size below from the synthesized netlist, so the outline follows the
-RTL and not the reverse. Each run prints the results; the figures here are those of run R11, the first pass
-to a filled GDS.
+The floorplan script derives every size below from the netlist. The outline was sized from the netlist of
+the first RTL freeze (run R11) and is held since, so later changes move the utilization and never the die.
+Each run prints the results; the figures here are those of release 1.1 (run R16).
 
 The macros stand in four rows of three columns with their pin edges facing two horizontal spines. Pixels enter on
-the west edge and leave on the east edge; ring, clock, reset and test ports sit on the south edge, at the mouth of
-the vertical channel.
+the west edge at spine A and leave on the east edge at spine B, below the keep-out. Ring, clock, reset and test
+ports sit on the south edge, at the foot of the vertical channel.
 
 .. list-table::
    :header-rows: 1
@@ -317,25 +317,54 @@ the vertical channel.
      - bank 2
 
 Spine A holds the ingest, the scatter with its lanes and crossbar, the bank units of banks 0 to 4, the
-sequencer and the readout's read issue, selection of banks 0 to 4 and output stage. Spine B holds the transform,
-cross-power and peak units, the bank units of banks 5 to 8, the readout's selection of banks 5 to 8 and its
-divider, the ring node and the BIST controller. The projection logic sits in its channel, its reduction in spine
-B. Global placement fences each unit into its spine, and a gate that feeds only the data pins of registers in one
-region follows them, so no logic cone is split across the channel; the divider and the ring node went to spine B
-because spine A reached 92% with them (runs R4 and R7). The crossbar is fenced to the mouth of the vertical
-channel, 250 um to each side, between the lanes and the taps of both spines (run R9). Each bank unit lies
-along its macro's pin edge, because less than 1 ns is left after the read data.
+sequencer and the readout's read issue and selection of banks 0 to 4, whose word register stands at the mouth
+of the vertical channel. The ring's core-clock side stands in spine A west of the crossbar. Spine B holds the
+transform, cross-power and peak units, the bank units of banks 5 to 8 with the crossbar's copy of the pixel
+controls and base that they share, and the readout's selection of banks 5 to 8, word register, divider, point
+buffer and output stage, beside the output pins. The south stretch of the vertical channel, between banks 0
+and 1 and above the south pins, holds the ring node and the BIST controller. The projection logic sits in its
+channel, its reduction in spine B. Global placement fences each unit into its region, and a gate that feeds only
+the data pins of registers in one region follows them, so no logic cone is split across the channel. The crossbar
+is fenced to the mouth of the vertical channel, 250 um to each side, between the lanes and the taps of both
+spines (run R9). Each bank unit lies along its macro's pin edge, because less than 1 ns is left after the read
+data.
+
+The assignment follows the nets that cross the channel (run R16). Release 1.0 counted 404, of which two groups
+were outside this plan: the address and write logic of banks 5 to 8, driven from spine A because synthesis shared
+it with the base registers there (38 nets), and the ring ports on the south edge, which ran to the ring node in
+spine B (21). Banks 5 to 8 now take their pixel controls and base from a register copy of their own in spine B,
+so the base crosses once, as the scatter's 16 result bits, and their address and pair logic follows their
+registers. The ring node sits above its ports. Its core side sits in spine A, where the frame count, the scatter
+cycles and the shifts already are, so only the registration's peak values cross to it, and the BIST controller
+beside the node leaves only its bus and the flags of the six northern macros crossing. With the output stage in
+spine B the quotient no longer crosses back, only the credit return. The count is 340 against the budget of 356
+below: 126 taps and base bits of banks 5 to 8, 99 of the readout's words, tags and bank requests, 64 status and
+result bits, 22 of the BIST bus and flags, 9 of the bank units' address and write logic, 8 scan ports and 12
+clocks, resets, constants and split cones.
+
+Two placements follow from the global route (run R16). Spine A is 3.78 um lower than in release 1.0 (Outline),
+and its horizontal tracks east of the channel's mouth, already the tightest area then, ran over: with the
+ring's core side beside the node, in the crossbar's region, 582 gcells were over capacity, and nets were pushed
+into the macro rows. The core side moved west of the crossbar, and the word of banks 0 to 4 is registered at
+the mouth, where it turns north, instead of under the word register in spine B, from where it ran back west
+along the spine. The global route then left 22 gcells over capacity, as in release 1.0, and the detailed route
+closed with no marker. After detailed placement spine A holds 72.9% of its rows, the crossbar's region 91.6%, its
+west part 76.8%, the channel's south stretch 75.5% and spine B 66.1%.
 
 The vertical channel is the only north-south path between the spines, since the bank macros block Metal2 and
-Metal4 and Metal5 runs east-west. Its 114.72 um hold 238 tracks on each of Metal2 and Metal4 at 0.48 um, with the
+Metal4 and Metal5 runs east-west. Its 112.80 um hold 234 tracks on each of Metal2 and Metal4 at 0.48 um, with the
 spacing kept to both macro edges. The flow check counts the nets with pins in both spines. Their budget is derived
 from the routed channel of run R12 at its busiest track row (563.22 um, beside the frame buffer), which every
-north-south wire must cross:
+north-south wire must cross. The count takes a net when it has pins south of a line 10 um inside macro row 2
+and north of a line 10 um inside macro row 3, so the south stretch and the south pins count to the south. The
+uses other than the crossing nets are those measured there. The core's margin
+(Outline) took 0.96 um from each side of the channel, and with it 8 of the 476 tracks, which come out of the
+crossing nets:
 
 .. list-table::
    :header-rows: 1
 
-   * - use of the 476 tracks at that row
+   * - use of the 468 tracks at that row
      - tracks
    * - via stacks of the grid under the TopMetal1 straps
      - 12
@@ -348,7 +377,7 @@ north-south wire must cross:
    * - reserve for a metal-only ECO
      - 40
    * - nets with pins in both spines
-     - 364
+     - 356
 
 The 18 tracks are the 422 signal tracks of that row less the 404 nets that the flow check counts on the same
 design. The ECO reserve assumes that a change across the channel takes its cells from the four spare groups that
@@ -357,21 +386,56 @@ buses enter the channel there. Each of their 40 cells adds at most one net acros
 from the far side. The next groups stand 97 um or more away, inside the spines. Each group more or less in the
 reserve moves the budget by 10 nets.
 
+The routed channel of release 1.1 (run R18, 340 counted nets) was measured in the same way. At its busiest row
+(676.62 um) 374 tracks carry signals, 14 the clock and 12 the grid's stacks, and 68 are free, where R12 left 31.
+So the channel has 37 tracks more room than the least margin at which it has been seen to route, 3 fewer than the
+reserve of 40. The difference lies in the wires that the count does not see, 34 at that row where R12 had 18,
+and in 3 more clock tracks. The four spare groups within 75 um of the channel's ends stand two at spine A's mouth
+and two at the north end, as the reserve assumes.
+
 Outline
 ~~~~~~~
 
 Utilization is the cell area A of the synthesized netlist, every flop counted at the area of the scan flop
-that replaces it, over the core less the macros M and the keep-out K. M is ten 1024x64 macros of
+that replaces it, over the outline less the macros M and the keep-out K. M is ten 1024x64 macros of
 784.48 x 336.46 um and two 256x32 macros of 702.83 x 136.97 um, 2,831,995 um2. K is a fifth of the width
-by a quarter of the height, 5% of the core. Die and core coincide, so at 52%:
+by a quarter of the height, 5% of the outline. At 52%:
 
 .. math::
 
    W H = \frac{A / 0.52 + M}{0.95}, \qquad W = 1.4\,H
 
 H is rounded to a whole number of rows (3.78 um) and W then to a whole number of sites (0.48 um), so the
-core area and the utilization stay as derived while the aspect ratio moves by less than 0.1%. With
-A = 674,897 um2 (36,377 cells, 6,231 flops) the core is 2,468.16 x 1,761.48 um at 51.98%.
+area and the utilization stay as derived while the aspect ratio moves by less than 0.1%. The netlist of the
+first RTL freeze, A = 674,897 um2 (36,377 cells, 6,231 flops), gave 2,468.16 x 1,761.48 um at 51.98%, the
+specification's die area. That outline is held: the netlist of release 1.1 has A = 679,453 um2 (36,796 cells,
+synthesis placing the same logic in 0.7% more area), which is 52.34% of the outline.
+
+Every shape of the block must lie inside the outline, since the chip abuts its rings, rails and neighbours to
+it. The macros keep their layouts inside their boundary on the outer edges. Standard cells do not: measured
+on the kit's cell layouts, NWell and pSD reach 0.30 um past a cell's east or west edge, and NWell 0.39 um, pSD
+0.18 um and the Metal1 rails 0.22 um past its north or south edge. The core, which holds the rows and the
+macros, therefore stands back from the outline by that reach plus half of the kit's NWell spacing (NW.b,
+0.62 um), so that a neighbour with the same margin abuts cleanly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - reach past the cell
+     - plus half of NW.b
+     - margin, rounded up
+   * - west and east
+     - 0.30 um
+     - 0.61 um
+     - 0.96 um, two sites
+   * - south and north
+     - 0.39 um
+     - 0.70 um
+     - 3.78 um, one row
+
+The grid is drawn inside the core, so its straps and their vias end within it too. The margin leaves 53.15%
+utilization of the core less the macros and the keep-out.
 
 Spines and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -382,13 +446,15 @@ width:
 
 .. math::
 
-   s = \frac{H - 4 \times 336.46}{2} = 207.82\ \mu m, \qquad c = W - 3 \times 784.48 = 114.72\ \mu m
+   s = \frac{H - 2 \times 3.78 - 4 \times 336.46}{2} = 204.04\ \mu m, \qquad
+   c = W - 2 \times 0.96 - 3 \times 784.48 = 112.80\ \mu m
 
 The arrangement fits when c is at least 100 um and s at least about 170 um, which holds. Column 1 holds
 the two 256x32 macros back to back in row 3; the projection memory faces a channel of
 336.46 - 2 x 136.97 = 62.52 um above the frame buffer. The keep-out reaches down to 0.75 H, so spine B
-keeps 103.91 um under it. The channel carries a soft placement blockage beside rows 1 to 3, so the placer
-leaves it to repeaters.
+keeps 103.91 um under it, which takes the output pins. The channel carries a soft placement blockage beside
+rows 2 and 3, so the placer leaves it to repeaters. Beside row 1 it leads only to the south pins, and its
+35,207 um2 of rows hold the ring node and the BIST controller.
 
 The registers of each memory wrapper (read data, BIST request and compare) are held to a strip 20 um deep
 along the macro's pin edge, 16 um of rows beyond the 4 um halo. A wrapper has about 88 flops, 5,400 um2,
@@ -425,8 +491,11 @@ supply pins are the TopMetal1 straps.
 
 Each net is fed at four TopMetal1 points: on its westmost strap over macro rows 1 and 3, and on its eastmost
 strap over rows 1 and 2, below the keep-out. Feeds at a quarter of the height landed in the spines, where the
-current first ran north or south on a single strap. For this outline these are VDD at x = 15 and 2,415 um and
-VSS at x = 45 and 2,445 um, at y = 168.23 and 1,048.97 um (west) and 168.23 and 880.74 um (east).
+current first ran north or south on a single strap. The straps keep their places from the die's west edge, so
+for this outline the feed points are VDD at x = 15 and 2,415 um and VSS at x = 45 and 2,445 um, at the middle
+of the macro rows, y = 172.01 and 1,048.97 um (west) and 172.01 and 712.51 um (east). The grid stage prints them,
+and the sign-off configuration takes them as the drop analysis's sources; a flow step fails when the two
+differ.
 
 An estimate with the grid's own solver on the database of run R11 after the tree and spares, at a vectorless
 142 mW, gives the figures below; the sign-off drop at the workload's measured power decides.
@@ -487,8 +556,9 @@ outside it keeps TM2.bR as well.
 
 TopMetal2 fill stays out of the keep-out and out of a landing band along the west and the east edge, where the
 chip's TopMetal2 comes down on the feed points (Power grid). Each feed point lies on a TopMetal1 strap 20 um wide.
-We allow the chip a feed strap of up to 30 um on it, centred on the TopMetal1 strap, which leaves the chip 5 um on
-either side to align its own TopMetal2. Such a strap is wider than 5 um and runs along the edge for far more than
+We allow the chip a feed strap of up to 25 um on it, centred on the TopMetal1 strap, which leaves the chip 2.5 um on
+either side to align its own TopMetal2. The feed straps of VDD and VSS stand 30 um apart, so two such straps keep the
+5 um that TM2.bR asks between them. Such a strap is wider than 5 um and runs along the edge for far more than
 50 um, so TM2.bR asks 5 um to any TopMetal2 beside it, which is more than the 3 um of TM2Fil.c.
 
 .. list-table::
@@ -500,11 +570,13 @@ either side to align its own TopMetal2. Such a strap is wider than 5 um and runs
      - band from the die edge
    * - west
      - VDD at 15 um, VSS at 45 um
-     - 45 + 15 = 60 um
-     - 60 + 5 = 65 um
+     - 45 + 12.5 = 57.5 um
+     - 57.5 + 5 = 62.5 um
    * - east
      - VDD at 2,415 um, VSS at 2,445 um
-     - 2,415 - 15 = 2,400 um
-     - 2,468.16 - (2,400 - 5) = 73.16 um
+     - 2,415 - 12.5 = 2,402.5 um
+     - 2,468.16 - (2,402.5 - 5) = 70.66 um
 
-The fill rules of the GDS stage hold the two widths under ``landing_bands``.
+The fill rules of the GDS stage hold the bands under ``landing_bands`` at 65 um and 73.16 um, as derived in
+release 1.0 for a 30 um strap, which is wider than needed. The 30 um strap itself would have met its neighbour
+of the other net.

@@ -177,3 +177,73 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 792,800 with tree, hold cells, spares and decap; 264,200 of decap
      - ``r15_release.rst``
+   * - R16a base copy of banks 5 to 8 in spine B, ring unit in spine A
+     - 0c6aaa6
+     - detailed placement (spine A 84.1%)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 679,453 with scan flops (floorplan figure)
+     - ``r16_outline_and_channel.rst``
+   * - R16b core margin; ring node and BIST in the channel's south stretch, output stage in spine B
+     - 0c6aaa6
+     - global route (overflow)
+     - not run
+     - not run
+     - not run
+     - 726; 582 with wires out of the margin
+     - not run
+     - 679,453 with scan flops (floorplan figure)
+     - ``r16_outline_and_channel.rst``
+   * - R16c whole ring unit in the south stretch, BIST in the projection channel
+     - 0c6aaa6
+     - global route (overflow)
+     - not run
+     - not run
+     - not run
+     - 216
+     - not run
+     - 679,453 with scan flops (floorplan figure)
+     - ``r16_outline_and_channel.rst``
+   * - R16d ring core west of the crossbar, word of banks 0 to 4 at the channel's mouth
+     - 0c6aaa6
+     - detailed route (markers)
+     - +0.549
+     - 0.00
+     - +0.091 fast
+     - 36
+     - 816 cut spacing on Via4 at the seam of macro rows 2 and 3
+     - 679,453 with scan flops (floorplan figure)
+     - ``r16_outline_and_channel.rst``
+   * - R16e Metal5 straps off the seam, BIST back in the south stretch
+     - 9040103
+     - filled GDS, own checks pass
+     - +0.521
+     - 0.00
+     - +0.053 fast
+     - 22
+     - 0 router markers
+     - 679,453 with scan flops (floorplan figure)
+     - ``r16_outline_and_channel.rst``
+   * - R17 first release run of 1.1, ``make signoff`` from a fresh clone
+     - 8520a11
+     - SIGNOFF FAIL (electrical: one net's slew), own checks not reached
+     - +0.627
+     - 0.00
+     - +0.062 fast
+     - 22
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 796,028 with tree, hold cells, spares and decap
+     - ``r17_release_slew.rst``
+   * - R18 release run of 1.1, ``make signoff`` from a fresh clone
+     - 364d09e
+     - SIGNOFF OPEN (mutants), every own check passes
+     - +0.633
+     - 0.00
+     - +0.062 fast
+     - 22
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 796,251 with tree, hold cells, spares and decap; 306,672 of decap
+     - ``r18_release.rst``

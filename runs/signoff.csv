@@ -4,16 +4,16 @@ microburst,bench_cycles,89645
 microburst,bench_scatter_cycles_per_pixel,2
 microburst,bench_window_end_ns,589240
 microburst,bench_window_start_ns,548448
-microburst,cell_area_um2,792784
-microburst,core_area_um2,4.34761e+06
+microburst,cell_area_um2,796251
+microburst,core_area_um2,4.32559e+06
 microburst,die_area_um2,4.34761e+06
 microburst,excepted_endpoints,738
 microburst,exceptions,16
-microburst,hold_slack_ns,0.065074
+microburst,hold_slack_ns,0.061819
 microburst,max_delays_ns,49.434
 microburst,period_ns,9.434
-microburst,power_mw,116.586
-microburst,setup_slack_ns,0.539944
-microburst,synth_cells,36365
+microburst,power_mw,117.29
+microburst,setup_slack_ns,0.63332
+microburst,synth_cells,36784
 microburst,timed_endpoints,46464
-microburst,wire_length_um,3.86533e+06
+microburst,wire_length_um,3.73017e+06
