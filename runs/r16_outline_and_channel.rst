@@ -29,6 +29,21 @@ need no more; the floorplan snapped the core's corner to the next row at 3.78 um
 core. The outline is held at release 1.0's figure, sized for the netlist of the first RTL freeze, so the die does
 not grow. The spines lose 3.78 um and the channel 1.92 um.
 
+Feed points
+-----------
+
+Release 1.0 signed off its drop with the upper east feeds at y = 880.74 um, where the grid stage prints 712.51 um,
+the middle of macro row 2. The new feed point check, on release 1.0's grid log and sign-off configuration::
+
+    FAILED VDD: feed point TopMetal1 (2415, 712.51) of the power grid is not a sign-off source
+    FAILED VDD: sign-off source TopMetal1 (2415, 880.74) is not a feed point of the power grid
+    FAILED VSS: feed point TopMetal1 (2445, 712.51) of the power grid is not a sign-off source
+    FAILED VSS: sign-off source TopMetal1 (2445, 880.74) is not a feed point of the power grid
+    feed point check: 4 faults
+
+The sign-off configuration now holds the points that the grid stage prints for the inset core (the lower feeds
+move to y = 172.01 um with macro row 1), and the check passes from this run on.
+
 Crossing nets
 -------------
 
