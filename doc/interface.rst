@@ -106,6 +106,55 @@ dropped. A start of frame in the middle of a frame abandons the rest of the old 
 to one a cycle while it is idle or between bursts. During a burst it holds ``pix_in_ready`` low only when the ROI of
 the next frame would overwrite a frame-buffer word that the scatter has not read yet.
 
+Short frames
+~~~~~~~~~~~~
+
+A frame is cut short when a start of frame is taken before its 19,200th pixel. Inside a burst, a frame cut short
+before the end of its projection window does not count as one of the burst's frames: the next frame takes its
+place and writes the ROI again. The burst then holds frames that are not consecutive frames of the sensor. STATUS
+bit 9, SHORT_FRAME, tells the host that the input's framing broke while the burst took its frames, whether or not
+the cut frame had passed its window.
+
+SHORT_FRAME is 1 when the burst whose image is being read out, or was read out last, saw a cut. A cut counts for a
+burst when its start of frame is taken from the cycle after the burst's first start of frame up to and including the
+second cycle after the last pixel of the last frame's projection window, that is, while the burst takes its frames.
+The start of frame that begins a burst does not count, even if it cuts the frame before short, since that frame is
+not one of the burst's. A cut after the last window does not count either, because the image no longer depends on
+that frame. The cycles here are those in which the engine takes the pixels at full rate; the input buffer holds a
+pixel back only while a frame-buffer word waits to be written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - SHORT_FRAME
+   * - core reset
+     - 0, and 0 until the first readout after the reset begins
+   * - a burst begins
+     - unchanged; the flag of the new burst starts at 0 and is collected out of sight
+   * - a cut that counts for the burst
+     - unchanged until the burst's readout begins
+   * - the readout begins
+     - the flag of this burst, 1 if any cut counted for it
+   * - after the readout, up to the next readout
+     - held, also while the next burst takes its frames
+   * - a start of frame taken in the cycle after the burst's first one
+     - counts: it cuts the first frame short after one pixel, and this cut wins over the start of the flag at 0
+       in the same cycle
+   * - ring reset
+     - 0 until the first status transfer after the reset, then the held flag; the core's flag is not touched
+   * - BIST mode
+     - 0, since no pixel is taken and no burst runs
+
+The flag of an image therefore stands in STATUS from at most 17 ``ring_clk`` cycles (1.36 us) after its readout
+begins until the next burst's readout begins; a read within those first 17 cycles returns the old flag or the new
+one. A readout lasts at least 9,216 ``clk`` cycles (87 us), so a read of STATUS made while the image streams out, or
+right after its last pixel, shows the flag of that image. With ARM held at 1 the next burst starts at the next start
+of frame after the readout, and its readout can begin as early as about 81,000 ``clk`` cycles (0.76 ms) later when
+pixels come at full rate, or about 63 ms later at 60 frames a second. A host that reads the flag of each image reads
+it within that time, or runs with ARM at 0 and reads it once BUSY is 0. While the ring sees the core in reset,
+SHORT_FRAME reads 0 with the rest of STATUS.
+
 Pixel output
 ------------
 
@@ -172,7 +221,8 @@ Registers
    * - 0x01
      - STATUS
      - read
-     - ``[8]`` PENDING, ``[7:4]`` FRAME, ``[3]`` BIST_FAIL, ``[2]`` BIST_DONE, ``[1]`` READY, ``[0]`` BUSY
+     - ``[9]`` SHORT_FRAME, ``[8]`` PENDING, ``[7:4]`` FRAME, ``[3]`` BIST_FAIL, ``[2]`` BIST_DONE, ``[1]`` READY,
+       ``[0]`` BUSY
      - 0
    * - 0x02
      - SHIFT_X
@@ -217,7 +267,8 @@ Registers
 
 A BURST_LEN written below 4 becomes 4, and one above 16 becomes 16. STATUS bits: BUSY is high while a burst or its
 readout runs, READY once the clear pass after reset is done, FRAME is the index within the burst of the last
-registered frame, PENDING while a written configuration waits in the core. The x and y results of one frame take
+registered frame, PENDING while a written configuration waits in the core, SHORT_FRAME as given under Short frames
+above. The x and y results of one frame take
 two reads, so a read of SHIFT_X captures SHIFT_Y, PEAK_X and PEAK_Y from the same status transfer, and the reads of
 0x03 to 0x05 return those captured values. The host reads SHIFT_X first.
 

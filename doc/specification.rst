@@ -43,6 +43,27 @@ A burst has ``N`` frames, 4 to 16, set in the control register. Frame 0 is the r
 its shift is zero. Every later frame is registered against frame 0. Every frame of the burst, frame 0 included, is
 accumulated onto the grid with its own shift. After the last frame the grid is read out, divided and cleared.
 
+Short-frame flag
+----------------
+
+STATUS bit 9, SHORT_FRAME, tells the host that a burst took a frame that a start of frame cut short
+(*Microburst-SRE interface*, Short frames). The ingest reports a cut in the cycle in which it takes a start of frame
+while the frame before it has not reached its 19,200th pixel. The sequencer collects the cuts of the burst in
+progress in one register. In the cycle after the burst's first start of frame is taken, where the sequencer leaves
+``STATE_IDLE``, the register takes that cycle's cut, which can only be of the burst's first frame, and while the
+burst takes frames a cut sets it.
+
+The ring core's status bundle takes the flag only while the sequencer is not in ``STATE_BURST``, which lasts from
+the end of that cycle up to the start of the readout. The bundle therefore
+keeps the flag of the burst read out last while the next burst collects its own, and takes the new flag from the
+start of that burst's readout. The ring node copies it with the rest of the bundle and shows it as bit 9 of STATUS. The flag
+costs three registers and 18 gates, the least of the definitions that we weighed:
+
+- A cut after the last window also counted needs a second register in the core, since that frame's tail runs on
+  into the readout and past it.
+- Showing the flag of the burst in progress, or clearing it on a read, needs no hold in the bundle but tells the
+  host nothing about the image that it has just read.
+
 Registration
 ------------
 
