@@ -158,6 +158,8 @@ def main():
     parser.add_argument('--def', dest='def_file', required=True)
     parser.add_argument('--netlist', required=True, help='the synthesized netlist, which sets the outline')
     parser.add_argument('--settings', required=True)
+    parser.add_argument('--added-outside-chains', metavar='NET[,NET...]', default='',
+                        help='output nets of the spare flops that a change has used as registers')
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ['PDK_ROOT'], 'ihp-sg13g2', 'libs.ref')
@@ -371,9 +373,28 @@ def main():
         chained.update(chain)
     check(set(chained) == scan_flops and max(chained.values() or [0]) == 1,
           'every one of %d scan flops is on exactly one chain' % len(scan_flops))
-    # A spare flop has its inputs tied until a change uses it, and is stitched in then.
+    # A spare flop has its inputs tied and its output open until a change uses it. It has no scan input,
+    # so a used one stays outside the chains and must be named as a register that the change adds.
     unscanned = [name for name, master in masters.items() if master in SCAN_TWINS and not SPARE.match(name)]
     check(not unscanned, 'no flop without scan%s' % (': ' + ', '.join(unscanned[:5]) if unscanned else ''))
+    added = {}
+    for name, master in masters.items():
+        if master in SCAN_TWINS and SPARE.match(name):
+            nets = [net_of[(name, pin)] for pin, direction in sorted(directions[master].items())
+                    if direction == 'OUTPUT' and (name, pin) in net_of]
+            if nets:
+                added[name] = nets[0]
+    named = [net for net in arguments.added_outside_chains.split(',') if net]
+    if added or named:
+        unnamed = sorted(name for name, net in added.items() if net not in named)
+        absent = [net for net in named if net not in added.values()]
+        rank = {net: index for index, net in enumerate(named)}
+        listed = sorted(added, key=lambda name: (rank.get(added[name], len(named)), name))
+        summary = '%d register%s added by the change outside the chains' % (len(added), '' if len(added) == 1 else 's')
+        summary += ': ' + ', '.join('%s (%s)' % (name, added[name]) for name in listed) if added else ''
+        summary += '; not named by --added-outside-chains: ' + ', '.join(unnamed) if unnamed else ''
+        summary += '; named and not found on a used spare flop: ' + ', '.join(absent) if absent else ''
+        check(not unnamed and not absent, summary)
 
     # ROUTING LAYERS
     routed_high = sorted({layer for layer, kind, points in layout['shapes'] if kind == 'signal' and layer not in SIGNAL_LAYERS})

@@ -59,10 +59,10 @@ def note(text):
 
 # LIBRARY VIEWS
 def read_lef(paths):
-    """Size and class of every macro of the LEF files."""
-    sizes, classes = {}, {}
+    """Size, class and output pins of every macro of the LEF files."""
+    sizes, classes, outputs = {}, {}, collections.defaultdict(set)
     for path in paths:
-        macro = None
+        macro = pin = None
         with open(need_file(path, 'LEF')) as lef:
             for line in lef:
                 words = line.split()
@@ -74,9 +74,13 @@ def read_lef(paths):
                     classes[macro] = words[1]
                 elif words[0] == 'SIZE' and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == 'PIN' and macro and len(words) > 1:
+                    pin = words[1]
+                elif words[0] == 'DIRECTION' and macro and pin and words[1:2] == ['OUTPUT']:
+                    outputs[macro].add(pin)
                 elif words[0] == 'END' and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return sizes, classes
+                    macro = pin = None
+    return sizes, classes, outputs
 
 
 def sequential_cells(path):
@@ -113,7 +117,8 @@ def read_spare_mix(path):
 
 # DEF
 def read_def(path):
-    """Units, die and placed components of a DEF file. A statement that does not parse stops the check."""
+    """Units, die and placed components of a DEF file, and the spare member pins on its nets. A statement
+    that does not parse stops the check."""
     with open(need_file(path, 'DEF')) as text:
         content = text.read()
     units = re.search(r'^\s*UNITS DISTANCE MICRONS (\d+) ;', content, re.M)
@@ -138,18 +143,29 @@ def read_def(path):
     if len(components) + len(unplaced) != int(section.group(1)):
         raise CannotRun('%s declares %s components and holds %d' % (path, section.group(1),
                                                                   len(components) + len(unplaced)))
-    return int(units.group(1)), [int(value) for value in die.groups()], components, unplaced
+
+    # SPARE PINS ON NETS
+    # The nets take most of the file, so only their statement ends and the spare member pins are searched.
+    nets = re.search(r'^NETS (\d+) ;\n', content, re.M)
+    end = content.find('\nEND NETS', nets.end()) if nets else -1
+    if end < 0:
+        raise CannotRun('%s has no NETS section' % path)
+    statements = content.count(';', nets.end(), end)
+    if statements != int(nets.group(1)):
+        raise CannotRun('%s declares %s nets and holds %d' % (path, nets.group(1), statements))
+    connected = set(re.compile(r'\( (spare_\d+_\d+) (\w+) \)').findall(content, nets.end(), end))
+    return int(units.group(1)), [int(value) for value in die.groups()], components, unplaced, connected
 
 
 def check_cells(arguments):
     platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'ihp-sg13g2')
-    sizes, classes = read_lef([
+    sizes, classes, outputs = read_lef([
         os.path.join(platform, 'lef', 'sg13g2_stdcell.lef'),
         kit_path('libs.ref', 'sg13g2_sram', 'lef', 'RM_IHPSG13_1P_1024x64_c2_bm_bist.lef'),
         kit_path('libs.ref', 'sg13g2_sram', 'lef', 'RM_IHPSG13_2P_256x32_c2_bm_bist.lef')])
     sequential = sequential_cells(kit_path('libs.ref', 'sg13g2_stdcell', 'lib', 'sg13g2_stdcell_slow_1p08V_125C.lib'))
     mix = read_spare_mix(arguments.settings)
-    dbu, _, components, unplaced = read_def(arguments.def_file)
+    dbu, _, components, unplaced, connected = read_def(arguments.def_file)
     unknown = sorted({master for master, x, y, orient in components.values() if master not in sizes})
     if unknown:
         raise CannotRun('masters without a LEF view: %s' % ', '.join(unknown[:5]))
@@ -165,27 +181,33 @@ def check_cells(arguments):
 
     # SPARE SHARE
     # Spare cells are the members of the groups, named spare_GROUP_INDEX. The tie cells that hold their
-    # inputs are named spare_tie_* and count as instances, not as spares.
+    # inputs are named spare_tie_* and count as instances, not as spares. A member whose output is on a net
+    # has been used by a change and counts as an instance only.
     groups = collections.defaultdict(list)
-    ties, strangers = 0, []
+    ties, strangers, used = 0, [], set()
     for name, (master, x, y, orient) in components.items():
         member = SPARE_MEMBER.match(name)
         if member:
             groups[int(member.group(1))].append(name)
+            if not outputs[master]:
+                raise CannotRun('spare cell %s has a master without an output pin: %s' % (name, master))
+            if any((name, pin) in connected for pin in outputs[master]):
+                used.add(name)
         elif SPARE_TIE.match(name):
             ties += 1
         elif name.startswith('spare_'):
             strangers.append(name)
-    spares = sum(len(members) for members in groups.values())
+    spares = sum(len(members) for members in groups.values()) - len(used)
     placed = [master for master, x, y, orient in components.values() if not FILLER.match(master)]
     decaps = sum(1 for master in placed if DECAP.match(master))
     counted = [master for master in placed if not DECAP.match(master)]
     macros = sum(1 for master in counted if classes.get(master) == 'BLOCK')
     share = spares / len(counted) if counted else 0.0
     report(faults, share >= SPARE_SHARE,
-           'spare share %.2f%%: %d spare cells of %d instances, at least %.0f%% (instances are all placed cells '
-           'but filler and decap cells, %d macros and %d tie cells of the groups among them; %d decap cells)'
-           % (100 * share, spares, len(counted), 100 * SPARE_SHARE, macros, ties, decaps))
+           'spare share %.2f%%: %d unused spare cells of %d instances (%d used by changes), at least %.0f%% '
+           '(instances are all placed cells but filler and decap cells, %d macros and %d tie cells of the groups '
+           'among them; %d decap cells)'
+           % (100 * share, spares, len(counted), len(used), 100 * SPARE_SHARE, macros, ties, decaps))
 
     # SPARE MIX
     mixes = collections.Counter(tuple(sorted(components[name][0] for name in members)) for members in groups.values())
@@ -199,26 +221,31 @@ def check_cells(arguments):
            % (': ' + ', '.join(sorted(strangers)[:5]) if strangers else ''))
 
     # SPARE REACH
-    extents = []
+    # Only a group that still has an unused flop can take a register of a later change. A used spare flop
+    # is a register of the design and needs a group within reach like any other.
+    extents, reachable = [], []
     for index, members in sorted(groups.items()):
         boxes = [box(name) for name in members]
         extents.append((min(b[0] for b in boxes), min(b[1] for b in boxes),
                         max(b[2] for b in boxes), max(b[3] for b in boxes)))
+        if any(components[name][0] in sequential and name not in used for name in members):
+            reachable.append(extents[-1])
     flops = [name for name, (master, x, y, orient) in components.items()
-             if master in sequential and not name.startswith('spare_')]
+             if master in sequential and (not name.startswith('spare_') or name in used)]
     worst, worst_flop, beyond = 0.0, None, []
     for name in flops:
         x0, y0, x1, y1 = box(name)
         x, y = (x0 + x1) / 2, (y0 + y1) / 2
-        nearest = min((math.hypot(max(b[0] - x, 0.0, x - b[2]), max(b[1] - y, 0.0, y - b[3])) for b in extents),
+        nearest = min((math.hypot(max(b[0] - x, 0.0, x - b[2]), max(b[1] - y, 0.0, y - b[3])) for b in reachable),
                       default=math.inf)
         if nearest > SPARE_REACH:
             beyond.append(name)
         if nearest >= worst:
             worst, worst_flop = nearest, name
-    report(faults, flops and extents and not beyond,
-           'spare reach: %d flops, the farthest %.1f um from a group at %s, at most %.0f um%s'
-           % (len(flops), worst, worst_flop, SPARE_REACH,
+    report(faults, flops and reachable and not beyond,
+           'spare reach: %d flops, the farthest %.1f um from a group that still has its flop (%d of %d groups) '
+           'at %s, at most %.0f um%s'
+           % (len(flops), worst, len(reachable), len(groups), worst_flop, SPARE_REACH,
               '; %d beyond, such as %s' % (len(beyond), ', '.join(beyond[:5])) if beyond else ''))
     if extents:
         widest = max(math.hypot(b[2] - b[0], b[3] - b[1]) for b in extents)

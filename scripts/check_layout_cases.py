@@ -69,6 +69,14 @@ def main():
              failing=[(reason, 1)])
     case('cells_unparsed', ['cells', '--def', os.path.join(cells, 'unparsed.def')], 2,
          message='could not run: .*unparsed component statement')
+    case('cells_spare_used', ['cells', '--def', os.path.join(cells, 'spare_used.def')], 0,
+         message=r'^ok     spare share 3\.23%: 17 unused spare cells of 526 instances \(3 used by changes\)')
+    case('cells_spare_share_used', ['cells', '--def', os.path.join(cells, 'spare_share_used.def')], 1,
+         failing=[(r'spare share 1\.90%: 10 unused spare cells of 526 instances \(10 used by changes\)', 1)])
+    case('cells_spare_reach_used', ['cells', '--def', os.path.join(cells, 'spare_reach_used.def')], 1,
+         failing=[(r'spare reach: 201 flops, .* still has its flop \(1 of 2 groups\) .*; 102 beyond', 1)])
+    case('cells_no_nets', ['cells', '--def', os.path.join(cells, 'no_nets.def')], 2,
+         message='could not run: .*has no NETS section')
     case('cells_missing', ['cells', '--def', os.path.join(cells, 'missing.def')], 2,
          message='could not run: .*DEF .* is missing')
 

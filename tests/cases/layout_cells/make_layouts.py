@@ -18,8 +18,14 @@ FILLERS = 400
 
 # VARIANTS
 # Each breaks one target: too many gates for the spares, one group with another cell, one flop far from
-# both groups, too little decap, and a component statement without its orientation.
-VARIANTS = ['base', 'spare_share', 'spare_mix', 'spare_reach', 'decap_share', 'unparsed']
+# both groups, too little decap, and a component statement without its orientation. The used variants
+# wire spare outputs to gates of the field. Three gates of group 0 leave the checks passing. The nine
+# gates of group 0 and one of group 1 leave 10 unused spare cells of 526 instances (1.90%). The flop of
+# group 0 leaves the flops on its side out of reach of group 1. The last variant has no NETS section.
+VARIANTS = ['base', 'spare_share', 'spare_mix', 'spare_reach', 'decap_share', 'unparsed',
+            'spare_used', 'spare_share_used', 'spare_reach_used', 'no_nets']
+SPARE_FLOP = 'sg13g2_dfrbpq_1'
+OUTPUTS = {'sg13g2_mux2_1': 'X', 'sg13g2_xor2_1': 'X', 'sg13g2_buf_2': 'X', 'sg13g2_dfrbpq_1': 'Q'}
 
 
 def read_mix(path):
@@ -54,6 +60,27 @@ def components(variant, mix):
     return placed
 
 
+def used(variant, mix):
+    """Group and index of each spare cell that the variant uses."""
+    gates = [index for index, master in enumerate(mix) if master != SPARE_FLOP]
+    return {'spare_used': [(0, index) for index in gates[:3]],
+            'spare_share_used': [(0, index) for index in gates] + [(1, gates[0])],
+            'spare_reach_used': [(0, mix.index(SPARE_FLOP))]}.get(variant, [])
+
+
+def nets(variant, mix):
+    """Tie nets on the spare flops' inputs, and a net from each used spare output to a gate."""
+    statements = []
+    for group in range(len(GROUP_SITES)):
+        flop = 'spare_%d_%d' % (group, mix.index(SPARE_FLOP))
+        statements.append('spare_tie_high_%d_net ( spare_tie_high_%d L_HI ) ( %s D ) ( %s RESET_B )'
+                          % (group, group, flop, flop))
+    for number, (group, index) in enumerate(used(variant, mix)):
+        statements.append('change_%d ( spare_%d_%d %s ) ( gate_%d A )'
+                          % (number, group, index, OUTPUTS.get(mix[index], 'Y'), number))
+    return statements
+
+
 def write_def(path, variant, mix):
     placed = components(variant, mix)
     with open(path, 'w') as layout:
@@ -63,7 +90,14 @@ def write_def(path, variant, mix):
         for index, (name, master, x, y) in enumerate(placed):
             orient = '' if variant == 'unparsed' and index == 0 else ' N'
             layout.write('    - %s %s + PLACED ( %d %d )%s ;\n' % (name, master, round(x * 1000), round(y * 1000), orient))
-        layout.write('END COMPONENTS\nEND DESIGN\n')
+        layout.write('END COMPONENTS\n')
+        if variant != 'no_nets':
+            statements = nets(variant, mix)
+            layout.write('NETS %d ;\n' % len(statements))
+            for statement in statements:
+                layout.write('    - %s + USE SIGNAL ;\n' % statement)
+            layout.write('END NETS\n')
+        layout.write('END DESIGN\n')
 
 
 def main():
