@@ -7,6 +7,14 @@ STITCHED_CONSTRAINTS := $(LAYOUT_CONSTRAINTS) constraints/scan.sdc
 
 include tools/flow.mk
 
+# RELEASE
+# Release 1.2 is release 1.1's layout with a metal-only change. The hand-off views, the sign-off and the
+# checks of the layout read the changed layout.
+ECO := build/eco
+FINAL_DIR := $(ECO)/layout
+FINAL_GDS := $(ECO)/gds/$(TOP).gds
+VIEWS := $(ECO)/views
+
 .PHONY: synth floorplan place ci-flow equivalence picture final-picture early counts feed-points FORCE
 FORCE:
 
@@ -85,12 +93,12 @@ $(BUILD)/picture.stamp: $(BUILD)/place/placed.odb flow/picture.tcl $(SETTINGS) F
 $(BUILD)/place/placed.png: $(BUILD)/picture.stamp
 	$(call run_picture,$(BUILD)/place/placed.def)
 
-# The routed and filled layout, for the documents
-$(BUILD)/final_picture.stamp: $(BUILD)/fill/final.odb flow/picture.tcl $(SETTINGS) FORCE
+# The released layout, for the documents
+$(ECO)/final_picture.stamp: $(FINAL_DIR)/final.odb flow/picture.tcl $(SETTINGS) FORCE
 	$(call stamp,$(PICTURE))
-$(BUILD)/fill/final.png: $(BUILD)/final_picture.stamp
-	$(call run_picture,$(BUILD)/fill/final.def)
-final-picture: $(BUILD)/fill/final.png
+$(FINAL_DIR)/final.png: $(ECO)/final_picture.stamp
+	$(call run_picture,$(FINAL_DIR)/final.def)
+final-picture: $(FINAL_DIR)/final.png
 
 # CHECKS
 # The flow's own check of constraints, endpoints, macros and supplies after global placement.
@@ -120,9 +128,13 @@ $(BUILD)/place_check/passed: $(BUILD)/place_check.stamp
 	tail -1 $(@D)/log.txt && touch $@
 
 # The same check on a layout with a cell and a wire in the keep-out and macros on the outline must find them.
+# On a layout with one used and one unused spare flop, it must take the used one as a register added outside
+# the chains only when its output net is named, and must find a named net that no used spare flop drives.
 FLOORPLAN_CASE := tests/cases/floorplan_keepout
-$(BUILD)/floorplan_case.stamp: scripts/check_floorplan.py $(SETTINGS) $(wildcard $(FLOORPLAN_CASE)/*) FORCE
-	$(call stamp,$(FLOORPLAN_CASE))
+SPARE_FLOP_CASE := tests/cases/floorplan_spare_flops
+$(BUILD)/floorplan_case.stamp: scripts/check_floorplan.py $(SETTINGS) $(wildcard $(FLOORPLAN_CASE)/*) \
+  $(wildcard $(SPARE_FLOP_CASE)/*) FORCE
+	$(call stamp,$(FLOORPLAN_CASE) $(SPARE_FLOP_CASE))
 $(BUILD)/floorplan_case/passed: $(BUILD)/floorplan_case.stamp
 	@mkdir -p $(@D) && rm -f $@
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/layout.def --netlist $(FLOORPLAN_CASE)/netlist.v \
@@ -130,7 +142,20 @@ $(BUILD)/floorplan_case/passed: $(BUILD)/floorplan_case.stamp
 	grep -q '^FAILED no instance in the keep-out' $(@D)/log.txt
 	grep -q '^FAILED no Metal1 to Metal5 shape in the keep-out' $(@D)/log.txt
 	grep -q '^FAILED rows and macros keep 0.96 x 3.78 um from the outline: u_accum' $(@D)/log.txt
-	@echo "floorplan check fails on $(FLOORPLAN_CASE) as it must" && touch $@
+	python3 scripts/check_floorplan.py --def $(SPARE_FLOP_CASE)/layout.def --netlist $(SPARE_FLOP_CASE)/netlist.v \
+	  --settings $(SETTINGS) > $(@D)/spare_unnamed.log; test $$? -eq 1
+	grep -q '^FAILED 1 register added .*: spare_0_9 (u_seq.short_frame); not named by --added-outside-chains: spare_0_9$$' \
+	  $(@D)/spare_unnamed.log
+	python3 scripts/check_floorplan.py --def $(SPARE_FLOP_CASE)/layout.def --netlist $(SPARE_FLOP_CASE)/netlist.v \
+	  --settings $(SETTINGS) --added-outside-chains u_seq.short_frame > $(@D)/spare_named.log; test $$? -eq 1
+	grep -q '^ok     1 register added by the change outside the chains: spare_0_9 (u_seq.short_frame)$$' \
+	  $(@D)/spare_named.log
+	python3 scripts/check_floorplan.py --def $(SPARE_FLOP_CASE)/layout.def --netlist $(SPARE_FLOP_CASE)/netlist.v \
+	  --settings $(SETTINGS) --added-outside-chains u_seq.short_frame,u_ring.u_core.status_short_frame \
+	  > $(@D)/spare_absent.log; test $$? -eq 1
+	grep -q '^FAILED 1 register added .*; named and not found on a used spare flop: u_ring.u_core.status_short_frame$$' \
+	  $(@D)/spare_absent.log
+	@echo "floorplan check fails on $(FLOORPLAN_CASE) and $(SPARE_FLOP_CASE) as it must" && touch $@
 
 # EQUIVALENCE
 $(BUILD)/equivalence.stamp: $(BUILD)/scan_stitch/scan_stitch.odb $(BUILD)/synth/$(TOP).v $(RTL) \
@@ -188,46 +213,54 @@ $(BUILD)/reset_x_case/passed: $(BUILD)/reset_x_case.stamp
 
 # MODEL
 .PHONY: model-check
-model-check:
-	python3 model/test_model.py
+model-check: eco-sources
+	python3 $(ECO_SOURCES)/model/test_model.py
 	python3 model/make_cases.py --check
 
 # SIGN-OFF IN CI
 # Each run of the sign-off command gets its own folder, since a run empties it first.
 SIGNOFF_OUT := build/signoff
 .PHONY: ci function-check early-ci
-function-check:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+function-check: eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
 early-ci: $(BUILD)/scan_stitch/scan_stitch.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
-ci: model-check function-check ci-flow equivalence early-ci
+ci: model-check function-check respin-early $(BUILD)/gds_digest_case/passed
 
 # BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
 include flow/backend.mk
+
+# METAL-ONLY CHANGE OF RELEASE 1.2
+include flow/short_frame.mk
 
 # SIGN-OFF
 # The sign-off command in full on the filled GDS, with its figures recorded, then the project's own checks
 # of what it does not measure, each beside a case on which it must fail. Every own check runs even when
 # another fails, and the target fails if any did.
-FINAL_DEF := $(BUILD)/fill/final.def
-FINAL_NETLIST := $(BUILD)/fill/$(TOP).v
-FINAL_SPEF := --spef slow=$(BUILD)/views/slow/$(TOP)_slow.spef --spef fast=$(BUILD)/views/fast/$(TOP)_fast.spef
+FINAL_DEF := $(FINAL_DIR)/final.def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF := --spef slow=$(VIEWS)/slow/$(TOP)_slow.spef --spef fast=$(VIEWS)/fast/$(TOP)_fast.spef
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
 OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract feed-points \
-  layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed $(BUILD)/reset_x/passed \
-  $(BUILD)/reset_x_case/passed $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed
+  layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed respin-reset-x \
+  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/release_digest/passed \
+  $(BUILD)/gds_digest_case/passed
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
-signoff: views
-	signoff run signoff/$(TOP).toml --record
+# Release 1.2: release 1.1 rebuilt and held to its digest, the change made on it, and the changed layout
+# signed off against the changed RTL and a fresh synthesis of it.
+signoff: views respin-synth
+	signoff run signoff/$(TOP)_eco.toml --record
 	$(MAKE) -k own-checks
 
 own-checks: $(OWN_CHECKS)
 
+# The change's three registers stand outside the scan chains, since a spare flop has no scan input.
+ADDED_OUTSIDE_CHAINS := u_seq.short_frame,u_ring.u_core.status_short_frame,u_ring.u_node.copy_short_frame
 final-floorplan: views
-	$(FLOORPLAN_CHECK) --def $(FINAL_DEF)
+	$(FLOORPLAN_CHECK) --def $(FINAL_DEF) --added-outside-chains $(ADDED_OUTSIDE_CHAINS)
 
 final-scan-shift: views
 	$(call run_scan_shift,$(FINAL_NETLIST),$(SCAN_CHAINS),$(BUILD)/final_scan_shift)
@@ -241,14 +274,14 @@ final-clocks: views
 # TopMetal2 only as fill and clear of the keep-out and landing bands, TM2.bR, nothing below TopMetal1 in the
 # keep-out, and every shape of every layer inside the die.
 final-gds: views
-	$(LAYOUT_CHECK) gds --gds $(BUILD)/gds/$(TOP).gds --def $(FINAL_DEF)
+	$(LAYOUT_CHECK) gds --gds $(FINAL_GDS) --def $(FINAL_DEF)
 
 # The abstract read back: every pin and obstruction shape inside the outline, the keep-out open below
 # TopMetal1, OVERLAP the outline less the keep-out, TopMetal2 outside the landing bands and the supply pins
 # on TopMetal1.
 ABSTRACT_CHECK := python3 scripts/check_abstract.py
 final-abstract: views
-	$(ABSTRACT_CHECK) --lef $(BUILD)/views/lef/$(TOP).lef --rules flow/fill_rules.json
+	$(ABSTRACT_CHECK) --lef $(VIEWS)/lef/$(TOP).lef --rules flow/fill_rules.json
 
 # The same check passes a small good abstract, fails each faulty copy of it and cannot run on a polygon.
 ABSTRACT_CASE_RULES := tests/cases/abstract_good/fill_rules.json
@@ -297,6 +330,28 @@ define run_feed_points_case
 	$(FEED_POINTS_CHECK) --log tests/cases/feed_points_$(1)/log.txt --config $(FEED_POINTS_CASE_CONFIG) \
 	  > $(@D)/$(1).log; test $$? -eq $(2)
 	grep '$(3)' $(@D)/$(1).log
+endef
+
+# The layer digest of a small layout equals its own digest, differs from it when one Metal2 strap has moved
+# by one database unit and cannot be compared with a digest that holds a line it does not read.
+GDS_DIGEST := $(PYTHON_EXE) scripts/gds_digest.py
+GDS_DIGEST_CASE := tests/cases/gds_digest_changed
+COMMA := ,
+$(BUILD)/gds_digest_case.stamp: scripts/gds_digest.py $(wildcard $(GDS_DIGEST_CASE)/*) FORCE
+	$(call stamp,$(GDS_DIGEST))
+$(BUILD)/gds_digest_case/passed: $(BUILD)/gds_digest_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_gds_digest_case,good,good,0,^gds digest: equal to $(GDS_DIGEST_CASE)/good.digest on 6 layers$$)
+	$(call run_gds_digest_case,moved,good,1,^FAILED layer 10/0 Metal2: count 3 against 3$(COMMA) hash differs$$)
+	$(call run_gds_digest_case,good,unparsed,2,^gds digest: could not run: CannotRun: unparsed line 8 of)
+	@echo "gds digest passes the good case and fails the moved and unparsed ones as it must" && touch $@
+
+# $(1) names the layout, $(2) the digest, $(3) is the exit status that it must give and $(4) a line that its
+# log must hold.
+define run_gds_digest_case
+	$(GDS_DIGEST) compare --gds $(GDS_DIGEST_CASE)/$(1).gds --top $(TOP) --digest $(GDS_DIGEST_CASE)/$(2).digest \
+	  > $(@D)/$(1)_$(2).log; test $$? -eq $(3)
+	grep '$(4)' $(@D)/$(1)_$(2).log
 endef
 
 layout-cases: views

@@ -77,38 +77,39 @@ $(BUILD)/gds/$(TOP).gds: $(BUILD)/gds.stamp
 	grep '^fill' $(@D)/fill.log
 
 # HAND-OFF VIEWS
+# The views are those of the released layout, FINAL_DIR and FINAL_GDS, which the Makefile names.
 # Timing views come from the functional constraints without the ports' driving cells, one corner a session,
 # each with its corner's wire capacitance.
 VIEW_CORNERS := slow typ fast
-$(BUILD)/views/func_views.sdc: constraints/func.sdc constraints/mission.sdc constraints/scan.sdc
+$(VIEWS)/func_views.sdc: constraints/func.sdc constraints/mission.sdc constraints/scan.sdc
 	mkdir -p $(@D)
 	{ sed -e '/^source constraints\/mission.sdc/{r constraints/mission.sdc' -e 'd}' constraints/func.sdc; \
 	  cat constraints/scan.sdc; } | grep -v '^set_driving_cell' > $@
 
 define view_rules
-$$(BUILD)/views_$(1).stamp: $$(BUILD)/fill/final.odb flow/views.tcl $$(BACKEND_SETTINGS) $$(BUILD)/views/func_views.sdc \
+$$(VIEWS)/$(1).stamp: $$(FINAL_DIR)/final.odb flow/views.tcl $$(BACKEND_SETTINGS) $$(VIEWS)/func_views.sdc \
   $(2) FORCE
 	$$(call stamp,$$(LAYOUT))
-$$(BUILD)/views/$(1)/$(3): export FLOW_VIEW := $(1)
-$$(BUILD)/views/$(1)/$(3): export FLOW_SDC := $$(BUILD)/views/func_views.sdc
-$$(BUILD)/views/$(1)/$(3): export FLOW_SPEF := $$(BUILD)/views/slow/$$(TOP)_slow.spef
-$$(BUILD)/views/$(1)/$(3): $$(BUILD)/views_$(1).stamp
-	$$(call run_layout,flow/views.tcl,$$(BUILD)/fill/final.odb)
+$$(VIEWS)/$(1)/$(3): export FLOW_VIEW := $(1)
+$$(VIEWS)/$(1)/$(3): export FLOW_SDC := $$(VIEWS)/func_views.sdc
+$$(VIEWS)/$(1)/$(3): export FLOW_SPEF := $$(VIEWS)/slow/$$(TOP)_slow.spef
+$$(VIEWS)/$(1)/$(3): $$(VIEWS)/$(1).stamp
+	$$(call run_layout,flow/views.tcl,$$(FINAL_DIR)/final.odb)
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(corner),,$(TOP)_$(corner).lib)))
 $(eval $(call view_rules,lef,,$(TOP)_occupied.lef))
-$(eval $(call view_rules,sdc,$(MODE_CONSTRAINTS) $(BUILD)/views/slow/$(TOP)_slow.lib,func.sdc))
+$(eval $(call view_rules,sdc,$(MODE_CONSTRAINTS) $(VIEWS)/slow/$(TOP)_slow.lib,func.sdc))
 
 # The abstract's obstructions are rewritten: the keep-out stays open below TopMetal1, no pin lies under an
 # obstruction, and TopMetal2 is blocked where the GDS holds its fill, outside the landing bands.
 ABSTRACT := python3 flow/abstract_lef.py --rules flow/fill_rules.json
-$(BUILD)/abstract.stamp: $(BUILD)/views/lef/$(TOP)_occupied.lef flow/abstract_lef.py flow/fill_rules.json FORCE
+$(VIEWS)/abstract.stamp: $(VIEWS)/lef/$(TOP)_occupied.lef flow/abstract_lef.py flow/fill_rules.json FORCE
 	$(call stamp,$(ABSTRACT))
-$(BUILD)/views/lef/$(TOP).lef: $(BUILD)/abstract.stamp
+$(VIEWS)/lef/$(TOP).lef: $(VIEWS)/abstract.stamp
 	$(ABSTRACT) --abstract $(@D)/$(TOP)_occupied.lef --shapes $(@D)/$(TOP)_shapes.json --out $@ > $(@D)/abstract.log \
 	  || { cat $(@D)/abstract.log; exit 1; }
 	grep '^abstract: keep-out' $(@D)/abstract.log
 
-views: $(BUILD)/gds/$(TOP).gds $(BUILD)/views/lef/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(corner)/$(TOP)_$(corner).lib) \
-  $(BUILD)/views/sdc/func.sdc $(BUILD)/fill/final.odb
+views: $(FINAL_GDS) $(VIEWS)/lef/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(corner)/$(TOP)_$(corner).lib) \
+  $(VIEWS)/sdc/func.sdc $(FINAL_DIR)/final.odb
 gds: $(BUILD)/gds/$(TOP).gds
