@@ -329,6 +329,80 @@ east edge holds the 19 output pins on 200 Metal3 tracks; the two base copies can
 since both load on the same edge of the same gated clock from the same source; the margins, spine and channel
 widths, track counts and the budget's arithmetic were recomputed and hold.
 
+Review of release 1.2
+---------------------
+
+Release 1.2 adds SHORT_FRAME, STATUS bit 9, as a metal-only change through the spare groups (specification,
+Short-frame flag; interface, Short frames). The changed specification was reviewed from the requirements alone,
+with cuts at each frame of a burst, at the burst's first start of frame, one-pixel frames, bursts back to back
+under ARM, ARM cleared within a burst, both resets, the status latency against the readout, and the flag's
+crossing and reset. Run R19 covers the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - With ARM at 1 and pixels at full rate, the next burst's readout can begin about 0.76 ms after an image's
+       last pixel. A host that reads STATUS later gets the next burst's flag, and BUSY and FRAME read the same
+       either way, so a cut image passes as good. The text said a read after the last pixel always shows the
+       image's flag.
+     - S
+     - The flag is held for the burst being read out or read out last, as defined, and the interface now gives
+       its window, from at most 17 ``ring_clk`` cycles after the readout begins until the next readout begins,
+       with the host's choice: read within it, or run with ARM at 0 and read once BUSY is 0.
+     - Bench run ``short_frames``: reads during each readout, after its last pixel, and during the next burst
+       (seven bursts back to back under ARM).
+   * - "The cycle that begins a burst" reads as the cycle of its first start of frame, where the interface says
+       a cut by that start of frame does not count.
+     - M
+     - The specification now names the cycle after the first start of frame.
+     - ``short_frames``: a burst whose start cuts the frame before (flag 0) and a one-pixel first frame (flag 1).
+   * - How long ``STATE_BURST`` lasts is not given, so a read between the last window and the readout has no
+       stated value.
+     - M
+     - The specification gives it: from the cycle after the burst's first start of frame to the readout.
+     - ``short_frames``: a read after the burst's last cut and before its first output pixel.
+   * - A cut after a middle frame's window counts and the same cut of the last frame does not, so the flag does
+       not mean what the purpose said (frames that are not consecutive).
+     - M
+     - The purpose now says that the flag reports a broken framing while the burst takes its frames, late cuts
+       of the middle frames included. Counting only cuts before the window would need the same cells; the wider
+       rule was kept because it also reports a cut that the window missed.
+     - Model tests of ``burst_frames``; ``short_frames``: last frame cut two cycles after its window (counts)
+       and three cycles after (does not).
+   * - "Up to the second cycle after the last pixel" does not say whether that cycle counts.
+     - M
+     - "Up to and including".
+     - As above.
+   * - Under ARM the start of frame that begins the next burst is not tied to a port cycle, so a cut near the
+       end of a readout can go to either burst.
+     - M
+     - Inherited from the burst's start, which the image shares. The bench keeps starts of frame clear of that
+       window and checks that the filler frame between bursts is cut by the next burst's own start.
+     - ``short_frames``.
+   * - "About 16 ``ring_clk`` cycles" is no bound a bench can check.
+     - M
+     - The interface gives at most 17 cycles, and a read inside them may return either flag.
+     - ``short_frames`` reads 24 ``ring_clk`` cycles after the first output pixel.
+   * - The outcome after a ring reset and in BIST mode is missing.
+     - M
+     - Rows added: 0 until the first status transfer after a ring reset, then the held flag; 0 in BIST mode.
+     - Not covered: no run reads bit 9 across a ring reset or in BIST mode (a listed weak point).
+   * - The STATUS table pointed to the Short frames section "below".
+     - M
+     - "Above".
+     - None needed.
+
+Cases that did not fail: cuts at the first, a middle and the last frame before its window; ARM cleared within a
+burst; a core reset (0 until the next readout); a cut and the burst's start in one cycle (the cut wins); the
+bundle bit, which loads only while the handshake is idle, so the ring never takes it while it changes; the latency
+of 1.28 us against a readout of at least 86.9 us; three registers as the least for a flag held through the next
+burst, and 13 to 17 gates by an independent count against the 18 of the plan.
+
 Found in the model
 ------------------
 

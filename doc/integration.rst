@@ -103,6 +103,19 @@ either reset is asserted, and each reset must stay low for at least 4 ``ring_clk
 asynchronously; each is released inside the block by its own synchronizer. In scan, ``test_mode`` bypasses both
 synchronizers, so the tester drives the resets directly.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with STATUS bit 9, SHORT_FRAME, added after tapeout by a metal-only change from the
+block's spare groups. The host reads in it whether the burst whose image is being read out, or was read out last,
+took a frame that a start of frame cut short, within the window that *Microburst-SRE interface*, Short frames,
+gives. The ports, pins, outline, placement and every cell are those of release 1.1.
+
+The change makes new masks for Metal1 to Metal5 and Via1 to Via4 alone, their fill included: the new wires, the
+neighbouring wires that the router moved, and the metal fill redrawn around them. Every other layer is release
+1.1's, Activ, GatPoly and TopMetal2 fill included, and the GDS stage checks that they are equal. TopVia1,
+TopMetal1 and the abstract's pins do not change, so the chip's connection to the block stays as it was.
+
 Interfaces
 ----------
 
@@ -121,7 +134,8 @@ separately or with a tester that keeps them apart.
 
 BIST runs March C- over every memory in about 13,000 ``clk`` cycles after the reset ends. The scan chains hold
 855 flops on ``clk`` in chains 0 to 5 and 854 in chain 6, and 247 on ``ring_clk`` (chain 7), so a load takes 855
-shift cycles, 34 us at 25 MHz.
+shift cycles, 34 us at 25 MHz. The three registers that release 1.2 adds stand outside the chains, since a spare
+flop has no scan input; scan does not test them or the 18 gates in front of them.
 
 Power
 -----

@@ -601,3 +601,42 @@ either side to align its own TopMetal2. The feed straps of VDD and VSS stand 30 
 The fill rules of the GDS stage hold the bands under ``landing_bands`` at 65 um and 73.16 um, as derived in
 release 1.0 for a 30 um strap, which is wider than needed. The 30 um strap itself would have met its neighbour
 of the other net.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 builds the short-frame flag into release 1.1's masks from its spare groups (Short-frame flag). The
+ECO stage finds each net that the flag reads from the registers of the RTL around it and checks the gate that
+drives it, so it stops on any other netlist. Each register takes the free group nearest the cells that its logic
+joins, and the read data gates take the group nearest the ring node's read mux, so that only the copy's output
+reaches into the channel's south stretch from afar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spare cells
+     - group
+   * - collecting register: ``cut = sof_taken & frame_active``, ``next = burst_begin ? cut : short_frame | (cut & taking)``
+     - two nand2, inv_1, inv_2, two nor2 (one as an inverter), mux2, flop
+     - 45
+   * - bundle register: load when ``load_status & ~(state == STATE_BURST)``
+     - inv_1, two nand2, mux2, flop
+     - 0
+   * - ring copy: ``take_status ? status_short_frame : copy_short_frame & copy_hold``
+     - nand2, inv_1, mux2, flop
+     - 47
+   * - read data bit 9: ``read_value9 | (is_status & copy_short_frame)``
+     - nand2, inv_2, two nor2 (one as an inverter)
+     - 13
+
+A spare flop hangs on the nearest ``clk`` leaf with room, and most of those lie behind the scatter's clock gate, so
+the stage moves each flop's clock pin to a leaf of the clock of the registers beside it: two ungated ``clk``
+leaves and one ``ring_clk`` leaf, each within the fanout limit of 8. The collecting register and the copy take
+their reset from a buffer of their domain's reset tree with room; the bundle register keeps its reset tied high,
+as the bundle has none. The changed nets are routed on Metal2 to Metal5, and the router moves neighbouring wires
+where it needs the room. The GDS keeps release 1.1's Activ, GatPoly and TopMetal2 fill and every base layer, and
+redraws metal fill only where a new or moved wire comes within the fill's spacing.
+
+The three new registers have no scan input and stand outside the chains. Scan no longer reaches them or the 18
+gates in front of them; a respin would swap them for scan flops and stitch them with the rest.

@@ -95,6 +95,9 @@ first start of frame, and pixels after the 19,200th of a frame, are accepted and
    * - ``frame_start``
      - out
      - pulse when a start of frame is accepted
+   * - ``frame_cut``
+     - out
+     - release 1.2: a start of frame taken before the 19,200th pixel of the frame in progress (not registered)
    * - ``roi_end``
      - out
      - pulse when the last ROI word of a frame is written
@@ -230,6 +233,8 @@ is done and the previous scatter has finished, and the readout after the last sc
 ``fb_write_enable`` and ``fb_free_words`` (576 when no scatter is pending, the scatter's ``fb_read_count`` while the
 frame buffer holds an unread ROI), the four clock gate enables (registered; all on in BIST mode) and ``idle``, under
 which the applied configuration may change. After reset it runs the clear pass once before the first burst.
+In release 1.2 it also collects ``frame_cut`` into ``short_frame`` for the burst in progress and gives ``in_burst``
+(``STATE_BURST``) to the ring core, which holds its status bundle's ``status_short_frame`` while a burst runs.
 
 Ring (``mb_ring``)
 ------------------
