@@ -20,6 +20,24 @@ digest of R18's GDS on all 40 layers, count and shape hash each::
 The same compare on release 1.0's GDS gives 43 differences, and a small case with one Metal2 strap moved by one
 database unit fails it (``$(BUILD)/gds_digest_case/passed``).
 
+The reference
+-------------
+
+The bench run ``short_frames`` streams seven bursts of four frames back to back under ARM at full rate, with a core
+reset before the sixth: a cut of the first frame in its window, none, a one-pixel first frame, the last frame cut
+three cycles after its window (does not count) and two cycles after (counts), a middle frame cut, and the last
+frame cut before its window. It reads STATUS while each burst takes its frames, before and during its readout and
+after its last pixel, and checks bits 15 to 9. On release 1.1's RTL it fails::
+
+    %Error: microburst_tb.sv:2211: Assertion failed in microburst_tb.test_short_frames: short_frames: 24 SHORT_FRAME
+    checks failed, the first: short_frames: burst 0 (first frame cut in its window), 24 ring cycles into its
+    readout: STATUS read 0x0033, expected SHORT_FRAME 1 and bits 15:10 at 0
+
+On the changed RTL every run of the bench passes (``short_frames``: 64,981 checks, 658,549 core cycles, 3.8 s).
+The two runs of ``+test=cases`` became one, since the design description allows twelve runs. The mutant draw of the
+changed RTL keeps the five general survivors of release 1.1 (10, 17, 19, 22, 23) and the three control survivors
+(92, 100, 109), so no new survivor needed a test.
+
 Cells used
 ----------
 

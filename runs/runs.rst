@@ -247,3 +247,24 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,251 with tree, hold cells, spares and decap; 306,672 of decap
      - ``r18_release.rst``
+   * - R19 metal-only change for SHORT_FRAME on release 1.1's database, three attempts
+     - a8a2b04
+     - sign-off without DRC and LVS: frozen, equiv and rtl pass on attempt 3 (attempt 1: 17 router markers;
+       attempt 2: equiv failed on two registers on a gated clock)
+     - +0.633
+     - 0.00
+     - +0.062 fast
+     - not measured (incremental route)
+     - 0 router markers; 397 nets rerouted, no cell added or moved
+     - 796,251 (unchanged)
+     - ``r19_short_frame_eco.rst``
+   * - R20 release run of 1.2, ``make signoff`` from a fresh clone
+     - a8a2b04
+     - SIGNOFF OPEN (mutants), every own check passes; rebuilt start equal to R18's digest
+     - +0.633
+     - 0.00
+     - +0.062 fast
+     - not measured (incremental route)
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 796,251 (unchanged; no cell added, moved or resized)
+     - ``r20_release.rst``
