@@ -366,12 +366,22 @@ diff -ruN a/rtl/microburst.sv b/rtl/microburst.sv
 diff -ruN a/tb/microburst_tb.sv b/tb/microburst_tb.sv
 --- a/tb/microburst_tb.sv
 +++ b/tb/microburst_tb.sv
-@@ -2006,6 +2006,212 @@
+@@ -1975,7 +1975,7 @@
+     ring_take();
+     ring_cycles(STATUS_LAG_RING_CYCLES);
+     expect_register(BIST_FLAGS, 16'hFFFF, {4'h0, want_flags}, "BIST result");
+-    expect_register(STATUS, 16'h000C, {12'h000, want_flags != 0, 3'b100}, "BIST result");
++    expect_register(STATUS, 16'hFE0C, {12'h000, want_flags != 0, 3'b100}, "BIST result, SHORT_FRAME low");
+     ring_give();
+     repeat (1000) begin
+       @(core_sample);
+@@ -2006,6 +2006,261 @@
      end
    endtask
  
 +  // SHORT FRAMES
-+  // Seven bursts of the tremor4 frames follow each other under ARM 1, with a core reset before the sixth. A frame
++  // Seven bursts of the tremor4 frames follow each other under ARM 1, with a ring reset while the second takes its
++  // frames and a core reset before the sixth. A frame
 +  // cut before the end of its window is streamed again whole, so every burst takes frames 0 to 3 and gives the
 +  // case's image. After each burst a filler frame runs until the engine is idle, and the next burst's start of
 +  // frame cuts it short.
@@ -379,6 +389,7 @@ diff -ruN a/tb/microburst_tb.sv b/tb/microburst_tb.sv
 +  localparam int WINDOW_LAST_PIXEL = 91 * 160 + 111;
 +  localparam int SHORT_BURSTS = 7;
 +  localparam int SHORT_RESET_BEFORE = 5;
++  localparam int SHORT_RING_RESET_IN = 1;
 +  localparam int SHORT_FIRST_READ = 2000;
 +  localparam int SHORT_LATE_READ = 100;
 +
@@ -490,6 +501,9 @@ diff -ruN a/tb/microburst_tb.sv b/tb/microburst_tb.sv
 +    short_status(previous, {what, ", while it takes its first frame"}, status);
 +    check(status[BUSY], $sformatf("short_frames: %s: STATUS read %s while it takes frames, BUSY low", what,
 +                                  hex16(status)));
++    if (burst == SHORT_RING_RESET_IN) begin
++      short_ring_reset(previous, what);
++    end
 +    while (short_burst != burst || !short_in_filler || short_filler_pixels < SHORT_LATE_READ) core_cycles(1);
 +    short_status(previous, {what, ", after its cuts, before its readout"}, status);
 +    check(image_index == 0, $sformatf("short_frames: %s: the read after the cuts ended after the readout began",
@@ -514,6 +528,50 @@ diff -ruN a/tb/microburst_tb.sv b/tb/microburst_tb.sv
 +                                   2 * STATUS_LAG_RING_CYCLES));
 +    $display("short_frames: %s: SHORT_FRAME checked at %0d before the readout and %0d from it, %0d points compared",
 +             what, previous, flag, image_index);
++  endtask
++
++  // A minimum-length ring reset while the burst takes its frames. STATUS reads 0 until the first status transfer
++  // after it, which READY marks, and from then on the flag that the core still holds from the last readout.
++  task automatic short_ring_reset(input bit held, input string what);
++    logic [31:0] reply;
++    logic [15:0] status;
++    int          limit;
++    int          reads = 0;
++    bit          want;
++    phase = {what, ", ring reset"};
++    check(held != short_flag[SHORT_RING_RESET_IN],
++          "short_frames: the flag held across the ring reset equals the next burst's own, so the test proves nothing");
++    wait_ns($urandom_range(79000) / 1000.0);
++    ring_reset_pulse(RESET_MIN_NS);
++
++    // READS FROM THE FIRST SERVED EDGE
++    ring_send({READ_FRAME, STATUS, 16'($urandom)}, 4, 1'b1, FIRST_SERVED_EDGE, reply);
++    check(reply[31:24] == (READ_FRAME | 8'h08),
++          $sformatf("short_frames: %s: the read on edge %0d after the ring reset left as 0x%02h", what,
++                    FIRST_SERVED_EDGE, reply[31:24]));
++    status = reply[15:0];
++    $display("short_frames: %s: STATUS read %s on edge %0d after the ring reset", what, hex16(status),
++             FIRST_SERVED_EDGE);
++    limit = ring_samples + STATUS_LAG_RING_CYCLES;
++    forever begin
++      reads++;
++      want = status[READY] && held;
++      short_check(status[15:10] == 6'h00 && status[SHORT_FRAME] == want,
++                  $sformatf("short_frames: %s: STATUS read %s after the ring reset, expected SHORT_FRAME %0d", what,
++                            hex16(status), want));
++      if (status[READY] || ring_samples > limit) break;
++      ring_read(STATUS, status);
++    end
++    check(status[READY], $sformatf("short_frames: %s: STATUS still read %s %0d ring cycles after the node served again",
++                                   what, hex16(status), STATUS_LAG_RING_CYCLES));
++
++    // CONFIGURATION BACK FROM THE CORE
++    poll_register(CTRL, CTRL_BITS, ARM | length_value(1'b0, case_frames), STATUS_LAG_RING_CYCLES,
++                  {what, ", CTRL takes back the applied configuration after the ring reset"});
++    expect_register(APPLIED, CTRL_BITS, ARM | length_value(1'b0, case_frames),
++                    {what, ", APPLIED after the ring reset"});
++    $display("short_frames: %s: SHORT_FRAME %0d in %0d reads of STATUS after the ring reset", what, held, reads);
++    phase = {what, ", taking frames"};
 +  endtask
 +
 +  task automatic short_core_reset();
@@ -579,7 +637,7 @@ diff -ruN a/tb/microburst_tb.sv b/tb/microburst_tb.sv
    // WATCHDOG
    initial begin
      real limit_us;
-@@ -2018,12 +2224,13 @@
+@@ -2018,12 +2273,13 @@
        "workload": limit_us = 1500.0;
        "stalls": limit_us = 3000.0;
        "tremor16": limit_us = 4000.0;
@@ -594,7 +652,7 @@ diff -ruN a/tb/microburst_tb.sv b/tb/microburst_tb.sv
        default: limit_us = 1000.0;
      endcase
      #(limit_us * 1us);
-@@ -2063,6 +2270,7 @@
+@@ -2063,6 +2319,7 @@
        "both_resets": test_both_resets();
        "reset_sweep": test_reset_sweep();
        "ring_regs": test_ring_regs();
