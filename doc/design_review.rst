@@ -391,7 +391,9 @@ crossing and reset. Run R19 covers the rows.
    * - The outcome after a ring reset and in BIST mode is missing.
      - M
      - Rows added: 0 until the first status transfer after a ring reset, then the held flag; 0 in BIST mode.
-     - Not covered: no run reads bit 9 across a ring reset or in BIST mode (a listed weak point).
+     - ``short_frames``: a ring reset while a burst takes its frames, the held flag read from the first served
+       frame on and the core's flag unchanged; ``bist`` and ``bist_fault``: bit 9 read as 0 at the end of BIST.
+       The 0 before the first transfer cannot be seen at the ports, since the node serves only after it.
    * - The STATUS table pointed to the Short frames section "below".
      - M
      - "Above".

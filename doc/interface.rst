@@ -142,7 +142,8 @@ pixel back only while a frame-buffer word waits to be written.
      - counts: it cuts the first frame short after one pixel, and this cut wins over the start of the flag at 0
        in the same cycle
    * - ring reset
-     - 0 until the first status transfer after the reset, then the held flag; the core's flag is not touched
+     - 0 until the first status transfer after the reset, then the held flag; the core's flag is not touched. The
+       transfer reaches the ring before the node serves its first frame, so every read shows the held flag
    * - BIST mode
      - 0, since no pixel is taken and no burst runs
 
