@@ -150,5 +150,5 @@ RTL), rtl, gatesim, crossings, slack, electrical, clocks, power and IR pass, wit
 release 1.1 (setup +0.633 ns, hold +0.062 ns at the fast corner, 0.34%). The release run of this layout, with DRC
 and LVS, is R20 (``r20_release.rst``).
 
-Not checked here: the stage's own timing report is from its nominal extraction, not sign-off's; no run reads
-SHORT_FRAME across a ring reset or in BIST mode.
+Not checked here: the stage's own timing report is from its nominal extraction, not sign-off's. The bench read
+SHORT_FRAME across a ring reset and in BIST mode only from R21 on.

@@ -268,3 +268,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,251 (unchanged; no cell added, moved or resized)
      - ``r20_release.rst``
+   * - R21 release run of 1.2 with the bench's ring reset and BIST checks
+     - 04e6db9
+     - SIGNOFF OPEN (mutants), every own check passes; rebuilt start equal to R18's digest
+     - +0.633
+     - 0.00
+     - +0.062 fast
+     - not measured (incremental route)
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 796,251 (unchanged; no cell added, moved or resized)
+     - ``r21_release.rst``
