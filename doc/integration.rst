@@ -95,10 +95,10 @@ loads:
      - 2.39 ns
      - 0.96 ns
    * - ``ring_clk`` insertion delay
-     - 0.47 ns
-     - 0.20 ns
+     - 0.53 ns
+     - 0.22 ns
 
-These figures are from run R18 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
+These figures are from run R21 and rest on the kit's SRAM models for the memories' clock pins. Both must run while
 either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles. Resets may be asserted
 asynchronously; each is released inside the block by its own synchronizer. In scan, ``test_mode`` bypasses both
 synchronizers, so the tester drives the resets directly.
@@ -141,7 +141,7 @@ Power
 -----
 
 At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 117.3 mW at the
-typical corner, 78 mW of it in the memories (run R18, from the bench's activity and the kit's SRAM models, so an
+typical corner, 78 mW of it in the memories (run R21, as in R18, from the bench's activity and the kit's SRAM models, so an
 estimate). Its static drop at that power is 0.34% of each rail with the supply ideal at the four feed points of each
 net. The specification allows the block 2% at 1.25 times that power, so the chip must budget its own drop up to
 the feed points on top of the block's.
@@ -237,11 +237,17 @@ at the smallest input slew and load of their tables (the insertion range is the 
      - 1.05 and 1.10 ns
 
 Sign-off checks every port against its budget at every corner and mode on the same layout, and they pass (run
-R18). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
+R21). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
 platform's copy of them, an older revision: the slow view's own worst setup slack reads 0.22 ns where sign-off
 reads 0.63 ns, so the slow view is the more pessimistic of the two.
 
 No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
 memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
 estimates: every slack of a path into or out of a memory, and the block's worst slacks where they lie on such a
-path (least setup slack 0.63 ns at slow, least hold slack 0.062 ns at fast, run R18).
+path (least setup slack 0.63 ns at slow, least hold slack 0.062 ns at fast, run R21).
+
+Release 1.2's views (run R21) give the figures of the table above to within 2 ps on every pixel port. Its
+``ring_clk`` insertion delay rose from 0.47 to 0.53 ns at slow, since the change's ring flop is now the latest pin.
+The setup of ``ring_in_data`` grew by up to 0.41 ns at slow (0.13 ns at fast), because the address beat now also
+reaches the change's read data gates, and the clock to ``bist_fail`` by 0.27 ns on a net that the router moved;
+both stay far inside their budgets of 36 ns and 40% of the period.
