@@ -68,13 +68,13 @@
       "+test=workload +case=tremor4",
       "+test=stalls +case=gradient +seed=11",
       "+test=tremor16 +case=tremor16",
-      "+test=cases +cases=large_shift,offgrid",
-      "+test=cases +cases=flat,high_bits",
+      "+test=cases +cases=large_shift,offgrid,flat,high_bits",
       "+test=core_reset +case=tremor4 +seed=3",
       "+test=ring_reset +case=tremor4 +seed=4",
       "+test=both_resets +case=high_bits +seed=7",
       "+test=reset_sweep +seed=5",
       "+test=ring_regs +seed=6",
+      "+test=short_frames +seed=8",
       "+test=bist",
       "+test=bist_fault +sram_fault=g_bank[3] +sram_fault_port_b=u_projmem"
     ],

@@ -350,6 +350,41 @@ def run_burst(frames):
     return result
 
 
+# SHORT-FRAME FLAG
+WINDOW_LAST_PIXEL = (WIN_ROW0 + WIN_SIZE - 1) * FRAME_COLS + WIN_COL0 + WIN_SIZE - 1
+CUT_GRACE_CYCLES = 2  # a cut taken up to this many cycles after the last window pixel still counts
+
+
+def burst_frames(lengths, burst_len=4):
+    """The frames that a burst takes and its SHORT_FRAME flag, for frames streamed at one pixel a cycle.
+
+    lengths holds the pixels of every frame from the burst's first start of frame on, each frame ended by the
+    next start of frame, or None for a frame that no start of frame ends. The start of frame that begins the
+    burst is not in the list, so a cut that it makes never counts. Returns the indices of the frames taken and
+    the flag.
+    """
+    if not 4 <= burst_len <= 16:
+        raise ValueError("a burst has 4 to 16 frames")
+    taken = []
+    flag = False
+    for index, length in enumerate(lengths):
+        if length is not None and length < 1:
+            raise ValueError("a frame holds at least its start of frame")
+        pixels = FRAME_PIXELS if length is None else min(length, FRAME_PIXELS)
+        cut = length is not None and length < FRAME_PIXELS
+        if pixels > WINDOW_LAST_PIXEL:
+            taken.append(index)
+        if len(taken) < burst_len:
+            if length is None:
+                break
+            flag = flag or cut
+            continue
+        if cut and length - WINDOW_LAST_PIXEL <= CUT_GRACE_CYCLES:
+            flag = True
+        return taken, flag
+    raise ValueError("the frames end before the burst has taken %d" % burst_len)
+
+
 # SCENE GENERATOR
 def cubic_weights(fraction):
     """Keys cubic convolution weights (a = -0.5) for samples -1, 0, 1 and 2 around a fractional position."""

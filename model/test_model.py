@@ -278,6 +278,46 @@ def test_tremor_accuracy():
     assert worst <= 6.0, "worst error %.2f sixteenths exceeds 3/8 pixel" % worst
 
 
+# SHORT-FRAME FLAG
+WHOLE = model.FRAME_PIXELS
+
+
+def test_short_frame_cases():
+    last = model.WINDOW_LAST_PIXEL
+    assert last == 14671
+    cases = [
+        ("none", [WHOLE, WHOLE, WHOLE, WHOLE, None], [0, 1, 2, 3], False),
+        ("first frame cut in its window", [9000, WHOLE, WHOLE, WHOLE, WHOLE], [1, 2, 3, 4], True),
+        ("middle frame cut", [WHOLE, 8000, WHOLE, WHOLE, WHOLE], [0, 2, 3, 4], True),
+        ("last frame cut before its window ends", [WHOLE, WHOLE, WHOLE, 10000, WHOLE], [0, 1, 2, 4], True),
+        ("last frame cut one pixel short of its window", [WHOLE, WHOLE, WHOLE, last, WHOLE], [0, 1, 2, 4], True),
+        ("cut in the cycle after the last window pixel", [WHOLE, WHOLE, WHOLE, last + 1], [0, 1, 2, 3], True),
+        ("cut two cycles after the last window pixel", [WHOLE, WHOLE, WHOLE, last + 2], [0, 1, 2, 3], True),
+        ("cut three cycles after the last window pixel", [WHOLE, WHOLE, WHOLE, last + 3], [0, 1, 2, 3], False),
+        ("cut long after the last window", [WHOLE, WHOLE, WHOLE, 16000, 500], [0, 1, 2, 3], False),
+        ("one-pixel first frame", [1, WHOLE, WHOLE, WHOLE, None], [1, 2, 3, 4], True),
+        ("frame cut after its window in the middle", [WHOLE, 16000, WHOLE, WHOLE, None], [0, 1, 2, 3], True),
+        ("pixels past the 19,200th", [WHOLE + 40, WHOLE + 1, WHOLE, WHOLE, None], [0, 1, 2, 3], False),
+    ]
+    for what, lengths, taken, flag in cases:
+        assert model.burst_frames(lengths) == (taken, flag), what
+
+
+def test_short_frame_burst_length():
+    assert model.burst_frames([WHOLE] * 6 + [9000, WHOLE, WHOLE, None], burst_len=9) == (
+        [0, 1, 2, 3, 4, 5, 7, 8, 9], True)
+    assert model.burst_frames([WHOLE] * 16, burst_len=16) == (list(range(16)), False)
+
+
+def test_short_frame_rejects_too_few_frames():
+    for lengths in ([WHOLE, WHOLE, WHOLE], [WHOLE, 9000, WHOLE, None], [WHOLE, WHOLE, WHOLE, 5000]):
+        try:
+            model.burst_frames(lengths)
+        except ValueError:
+            continue
+        raise AssertionError("accepted %s" % lengths)
+
+
 # CASES
 def test_committed_cases_match_model():
     assert make_cases.write_cases(make_cases.CASES_DIR, sorted(make_cases.CASES), check=True) == 0

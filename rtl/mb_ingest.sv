@@ -17,6 +17,7 @@ module mb_ingest
   output logic                  win_end,
 
   output logic                  frame_start,
+  output logic                  frame_cut,             // start of frame taken before the 19,200th pixel
   output logic                  roi_end,
   input  logic                  fb_write_enable,
   input  logic [9:0]            fb_free_words,
@@ -115,6 +116,7 @@ module mb_ingest
   // A start of frame also waits for a pending word, so that roi_end always comes before the next frame_start.
   assign blocked = head_sof ? write_pending : (frame_active & word_complete & (write_pending | ~word_free));
   assign skid_pop = head_valid & ~blocked;
+  assign frame_cut = skid_pop & head_sof & frame_active;
 
   // The compare is registered because fb_free_words comes from across the die. A stale result is safe, because
   // the count never falls while a ROI is written and words complete at least four pixels apart.

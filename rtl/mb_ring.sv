@@ -15,6 +15,8 @@ module mb_ring
   output logic [4:0]  cfg_burst_len,
   input  logic        core_idle,
   input  logic        busy,
+  input  logic        in_burst,
+  input  logic        short_frame,
   input  logic        ready,
   input  logic [3:0]  frame_index,
   input  logic [15:0] frame_count,
@@ -41,6 +43,7 @@ module mb_ring
   logic        status_busy;
   logic        status_ready;
   logic        status_pending;
+  logic        status_short_frame;
   logic [3:0]  status_frame_index;
   logic [15:0] status_frame_count;
   logic [10:0] status_shift_x;
@@ -75,6 +78,7 @@ module mb_ring
     .status_busy           (status_busy),
     .status_ready          (status_ready),
     .status_pending        (status_pending),
+    .status_short_frame    (status_short_frame),
     .status_frame_index    (status_frame_index),
     .status_frame_count    (status_frame_count),
     .status_shift_x        (status_shift_x),
@@ -98,6 +102,8 @@ module mb_ring
     .cfg_burst_len         (cfg_burst_len),
     .core_idle             (core_idle),
     .busy                  (busy),
+    .in_burst              (in_burst),
+    .short_frame           (short_frame),
     .ready                 (ready),
     .frame_index           (frame_index),
     .frame_count           (frame_count),
@@ -119,6 +125,7 @@ module mb_ring
     .status_busy           (status_busy),
     .status_ready          (status_ready),
     .status_pending        (status_pending),
+    .status_short_frame    (status_short_frame),
     .status_frame_index    (status_frame_index),
     .status_frame_count    (status_frame_count),
     .status_shift_x        (status_shift_x),

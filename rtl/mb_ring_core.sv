@@ -8,6 +8,8 @@ module mb_ring_core
   output logic [4:0]  cfg_burst_len,
   input  logic        core_idle,
   input  logic        busy,
+  input  logic        in_burst,
+  input  logic        short_frame,
   input  logic        ready,
   input  logic [3:0]  frame_index,
   input  logic [15:0] frame_count,
@@ -29,6 +31,7 @@ module mb_ring_core
   output logic        status_busy,
   output logic        status_ready,
   output logic        status_pending,
+  output logic        status_short_frame,
   output logic [3:0]  status_frame_index,
   output logic [15:0] status_frame_count,
   output logic [10:0] status_shift_x,
@@ -200,6 +203,13 @@ module mb_ring_core
       status_bist_flags <= bist_flags;
       status_arm <= cfg_arm;
       status_burst_len <= cfg_burst_len;
+    end
+  end
+
+  // The flag of a burst is sent only once its readout has begun, so that the ring shows the burst read out last.
+  always_ff @(posedge clk) begin
+    if (load_status && !in_burst) begin
+      status_short_frame <= short_frame;
     end
   end
 

@@ -21,6 +21,7 @@ module mb_ring_node
   input  logic        status_busy,
   input  logic        status_ready,
   input  logic        status_pending,
+  input  logic        status_short_frame,
   input  logic [3:0]  status_frame_index,
   input  logic [15:0] status_frame_count,
   input  logic [10:0] status_shift_x,
@@ -85,6 +86,7 @@ module mb_ring_node
   logic                  copy_busy;
   logic                  copy_ready;
   logic                  copy_pending;
+  logic                  copy_short_frame;
   logic [3:0]            copy_frame_index;
   logic [15:0]           copy_frame_count;
   logic [10:0]           copy_shift_x;
@@ -217,7 +219,7 @@ module mb_ring_node
   always_comb begin
     case (in_data)
       ADDRESS_CTRL:           register_value = {ctrl_arm, 10'd0, ctrl_burst_len};
-      ADDRESS_STATUS:         register_value = {7'd0, copy_pending, copy_frame_index, copy_bist_fail,
+      ADDRESS_STATUS:         register_value = {6'd0, copy_short_frame, copy_pending, copy_frame_index, copy_bist_fail,
                                                 copy_bist_done, copy_ready, copy_busy};
       ADDRESS_SHIFT_X:        register_value = {{5{copy_shift_x[10]}}, copy_shift_x};
       ADDRESS_SHIFT_Y:        register_value = {{5{captured_shift_y[10]}}, captured_shift_y};
@@ -365,6 +367,7 @@ module mb_ring_node
       copy_busy <= 1'b0;
       copy_ready <= 1'b0;
       copy_pending <= 1'b0;
+      copy_short_frame <= 1'b0;
       copy_frame_index <= 4'd0;
       copy_frame_count <= 16'd0;
       copy_shift_x <= 11'd0;
@@ -381,6 +384,7 @@ module mb_ring_node
       copy_busy <= 1'b0;
       copy_ready <= 1'b0;
       copy_pending <= 1'b0;
+      copy_short_frame <= 1'b0;
       copy_frame_index <= 4'd0;
       copy_frame_count <= 16'd0;
       copy_shift_x <= 11'd0;
@@ -397,6 +401,7 @@ module mb_ring_node
       copy_busy <= status_busy;
       copy_ready <= status_ready;
       copy_pending <= status_pending;
+      copy_short_frame <= status_short_frame;
       copy_frame_index <= status_frame_index;
       copy_frame_count <= status_frame_count;
       copy_shift_x <= status_shift_x;

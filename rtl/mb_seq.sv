@@ -10,6 +10,7 @@ module mb_seq
   input  logic [4:0]  cfg_burst_len,
 
   input  logic        frame_start,
+  input  logic        frame_cut,
   input  logic        win_end,
   input  logic        roi_end,
   output logic        fb_write_enable,
@@ -42,7 +43,9 @@ module mb_seq
   output logic        ready,
   output logic        idle,
   output logic [3:0]  frame_index,        // burst index of the last registered frame
-  output logic [15:0] frame_count         // starts of frame since reset, wrapping
+  output logic [15:0] frame_count,        // starts of frame since reset, wrapping
+  output logic        in_burst,
+  output logic        short_frame         // a frame of the burst was cut short
 );
 
   // Bit 1 of the state is busy, and any state but the clear pass is ready.
@@ -68,7 +71,6 @@ module mb_seq
   logic        count_settling;
   logic        count_valid;
 
-  logic        in_burst;
   logic        taking;
   logic        burst_begin;
   logic        frame_complete;
@@ -159,6 +161,18 @@ module mb_seq
           roi_written <= 1'b1;
         end
       end
+    end
+  end
+
+  // SHORT FRAMES
+  // A cut in the cycle that begins a burst can only be of the burst's first frame, so it sets the flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      short_frame <= 1'b0;
+    end else if (burst_begin) begin
+      short_frame <= frame_cut;
+    end else if (taking && frame_cut) begin
+      short_frame <= 1'b1;
     end
   end
 

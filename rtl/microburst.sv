@@ -97,6 +97,7 @@ module microburst
   logic [13:0] win_data;
   logic        win_end;
   logic        frame_start;
+  logic        frame_cut;
   logic        roi_end;
   logic        fb_write_enable;
   logic [9:0]  fb_free_words;
@@ -120,6 +121,7 @@ module microburst
     .win_data        (win_data),
     .win_end         (win_end),
     .frame_start     (frame_start),
+    .frame_cut       (frame_cut),
     .roi_end         (roi_end),
     .fb_write_enable (fb_write_enable),
     .fb_free_words   (fb_free_words),
@@ -257,6 +259,8 @@ module microburst
   logic        status_ready;
   logic [3:0]  frame_index;
   logic [15:0] frame_count;
+  logic        in_burst;
+  logic        short_frame;
 
   mb_seq u_seq (
     .clk               (clk),
@@ -265,6 +269,7 @@ module microburst
     .cfg_arm           (cfg_arm),
     .cfg_burst_len     (cfg_burst_len),
     .frame_start       (frame_start),
+    .frame_cut         (frame_cut),
     .win_end           (win_end),
     .roi_end           (roi_end),
     .fb_write_enable   (fb_write_enable),
@@ -292,6 +297,8 @@ module microburst
     .ready             (status_ready),
     .frame_index       (frame_index),
     .frame_count       (frame_count),
+    .in_burst          (in_burst),
+    .short_frame       (short_frame),
     .idle              (core_idle)
   );
 
@@ -311,6 +318,8 @@ module microburst
     .cfg_burst_len  (cfg_burst_len),
     .core_idle      (core_idle),
     .busy           (status_busy),
+    .in_burst       (in_burst),
+    .short_frame    (short_frame),
     .ready          (status_ready),
     .frame_index    (frame_index),
     .frame_count    (frame_count),

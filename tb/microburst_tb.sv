@@ -1975,7 +1975,7 @@ module microburst_tb;
     ring_take();
     ring_cycles(STATUS_LAG_RING_CYCLES);
     expect_register(BIST_FLAGS, 16'hFFFF, {4'h0, want_flags}, "BIST result");
-    expect_register(STATUS, 16'h000C, {12'h000, want_flags != 0, 3'b100}, "BIST result");
+    expect_register(STATUS, 16'hFE0C, {12'h000, want_flags != 0, 3'b100}, "BIST result, SHORT_FRAME low");
     ring_give();
     repeat (1000) begin
       @(core_sample);
@@ -2006,6 +2006,261 @@ module microburst_tb;
     end
   endtask
 
+  // SHORT FRAMES
+  // Seven bursts of the tremor4 frames follow each other under ARM 1, with a ring reset while the second takes its
+  // frames and a core reset before the sixth. A frame
+  // cut before the end of its window is streamed again whole, so every burst takes frames 0 to 3 and gives the
+  // case's image. After each burst a filler frame runs until the engine is idle, and the next burst's start of
+  // frame cuts it short.
+  localparam int SHORT_FRAME = 9;
+  localparam int WINDOW_LAST_PIXEL = 91 * 160 + 111;
+  localparam int SHORT_BURSTS = 7;
+  localparam int SHORT_RESET_BEFORE = 5;
+  localparam int SHORT_RING_RESET_IN = 1;
+  localparam int SHORT_FIRST_READ = 2000;
+  localparam int SHORT_LATE_READ = 100;
+
+  // Per burst: the case frame that is cut (-1 for none), its pixels up to the cutting start of frame, the flag
+  int    short_cut_frame [SHORT_BURSTS] = '{0, -1, 0, 3, 1, 3, 3};
+  int    short_cut_pixels [SHORT_BURSTS] = '{9000, 0, 1, WINDOW_LAST_PIXEL + 3, 8000, 10000, WINDOW_LAST_PIXEL + 2};
+  bit    short_flag [SHORT_BURSTS] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+  string short_what [SHORT_BURSTS] = '{"first frame cut in its window", "no cut", "one-pixel first frame",
+                                       "last frame cut 3 cycles after its window", "middle frame cut",
+                                       "last frame cut before its window ends",
+                                       "last frame cut 2 cycles after its window"};
+
+  int     short_burst = -1;
+  int     short_burst_pixels = 0;
+  bit     short_in_filler = 1'b0;
+  int     short_filler_pixels = 0;
+  bit     short_next = 1'b0;
+  bit     short_pause = 1'b0;
+  longint short_last_start = 0;
+  int     short_last_pixels = FRAME_PIXELS;
+  int     short_errors = 0;
+  string  short_first_error = "";
+
+  task automatic short_check(input bit condition, input string what);
+    if (!condition) begin
+      if (short_errors == 0) short_first_error = what;
+      short_errors++;
+    end
+    check(condition, what);
+  endtask
+
+  task automatic short_status(input bit want, input string what, output logic [15:0] status);
+    ring_read(STATUS, status);
+    short_check(status[15:10] == 6'h00 && status[SHORT_FRAME] == want,
+                $sformatf("short_frames: %s: STATUS read %s, expected SHORT_FRAME %0d and bits 15:10 at 0", what,
+                          hex16(status), want));
+  endtask
+
+  // The place of a cut in cycles decides whether it counts, so every cut piece must have gone in at one pixel a
+  // cycle, up to the start of frame that ends it.
+  task automatic short_start(input logic [15:0] data);
+    send_pixel(data, 1'b1);
+    if (short_last_pixels < FRAME_PIXELS) begin
+      check(core_cycle - short_last_start == short_last_pixels,
+            $sformatf("short_frames: a frame cut after %0d pixels was cut %0d cycles after its start of frame",
+                      short_last_pixels, core_cycle - short_last_start));
+    end
+    short_last_start = core_cycle;
+  endtask
+
+  task automatic short_piece(input int frame, input int pixels);
+    short_start(frame_memory[frame * FRAME_PIXELS][15:0]);
+    short_last_pixels = pixels;
+    short_burst_pixels++;
+    for (int pixel = 1; pixel < pixels; pixel++) begin
+      send_pixel(frame_memory[frame * FRAME_PIXELS + pixel][15:0], 1'b0);
+      short_burst_pixels++;
+    end
+  endtask
+
+  task automatic short_filler();
+    short_filler_pixels = 0;
+    short_in_filler = 1'b1;
+    while (!short_next) begin
+      if (short_pause) begin
+        pix_in_valid = 1'b0;
+        @(negedge clk);
+      end else if (short_filler_pixels == 0) begin
+        short_start(16'($urandom));
+        short_last_pixels = FRAME_PIXELS;
+        short_filler_pixels++;
+      end else begin
+        send_pixel(16'($urandom), 1'b0);
+        short_filler_pixels++;
+      end
+    end
+    short_next = 1'b0;
+    short_in_filler = 1'b0;
+  endtask
+
+  task automatic short_stream();
+    @(negedge clk);
+    for (int burst = 0; burst < SHORT_BURSTS; burst++) begin
+      short_burst = burst;
+      short_burst_pixels = 0;
+      for (int frame = 0; frame < case_frames; frame++) begin
+        if (frame == short_cut_frame[burst]) begin
+          short_piece(frame, short_cut_pixels[burst]);
+          if (short_cut_pixels[burst] > WINDOW_LAST_PIXEL) continue;
+        end
+        short_piece(frame, FRAME_PIXELS);
+      end
+      short_filler();
+    end
+    pix_in_valid = 1'b0;
+    pix_in_sof = 1'b0;
+  endtask
+
+  // Reads STATUS while the burst takes frames, after its last cut, during its readout and after its last point,
+  // then waits for BUSY to fall.
+  task automatic short_frame_burst(input int burst, input bit previous);
+    logic [15:0] status;
+    string       what = $sformatf("burst %0d (%s)", burst, short_what[burst]);
+    bit          flag = short_flag[burst];
+    int          limit;
+
+    phase = {what, ", taking frames"};
+    while (short_burst != burst || short_burst_pixels < SHORT_FIRST_READ) core_cycles(1);
+    short_status(previous, {what, ", while it takes its first frame"}, status);
+    check(status[BUSY], $sformatf("short_frames: %s: STATUS read %s while it takes frames, BUSY low", what,
+                                  hex16(status)));
+    if (burst == SHORT_RING_RESET_IN) begin
+      short_ring_reset(previous, what);
+    end
+    while (short_burst != burst || !short_in_filler || short_filler_pixels < SHORT_LATE_READ) core_cycles(1);
+    short_status(previous, {what, ", after its cuts, before its readout"}, status);
+    check(image_index == 0, $sformatf("short_frames: %s: the read after the cuts ended after the readout began",
+                                      what));
+
+    phase = {what, ", readout"};
+    while (image_index == 0) core_cycles(1);
+    ring_cycles(STATUS_LAG_RING_CYCLES);
+    short_status(flag, $sformatf("%s, %0d ring cycles into its readout", what, STATUS_LAG_RING_CYCLES), status);
+    check(status[BUSY] && image_index < GRID_POINTS,
+          $sformatf("short_frames: %s: the read in the readout came after it (STATUS %s, %0d points out)", what,
+                    hex16(status), image_index));
+    while (image_index < GRID_POINTS) core_cycles(1);
+    short_status(flag, {what, ", after its last point"}, status);
+
+    phase = {what, ", idle"};
+    limit = ring_samples + 2 * STATUS_LAG_RING_CYCLES;
+    while (status[BUSY] && ring_samples <= limit) begin
+      short_status(flag, {what, ", after its readout"}, status);
+    end
+    check(!status[BUSY], $sformatf("short_frames: %s: BUSY still high %0d ring cycles after the last point", what,
+                                   2 * STATUS_LAG_RING_CYCLES));
+    $display("short_frames: %s: SHORT_FRAME checked at %0d before the readout and %0d from it, %0d points compared",
+             what, previous, flag, image_index);
+  endtask
+
+  // A minimum-length ring reset while the burst takes its frames. STATUS reads 0 until the first status transfer
+  // after it, which READY marks, and from then on the flag that the core still holds from the last readout.
+  task automatic short_ring_reset(input bit held, input string what);
+    logic [31:0] reply;
+    logic [15:0] status;
+    int          limit;
+    int          reads = 0;
+    bit          want;
+    phase = {what, ", ring reset"};
+    check(held != short_flag[SHORT_RING_RESET_IN],
+          "short_frames: the flag held across the ring reset equals the next burst's own, so the test proves nothing");
+    wait_ns($urandom_range(79000) / 1000.0);
+    ring_reset_pulse(RESET_MIN_NS);
+
+    // READS FROM THE FIRST SERVED EDGE
+    ring_send({READ_FRAME, STATUS, 16'($urandom)}, 4, 1'b1, FIRST_SERVED_EDGE, reply);
+    check(reply[31:24] == (READ_FRAME | 8'h08),
+          $sformatf("short_frames: %s: the read on edge %0d after the ring reset left as 0x%02h", what,
+                    FIRST_SERVED_EDGE, reply[31:24]));
+    status = reply[15:0];
+    $display("short_frames: %s: STATUS read %s on edge %0d after the ring reset", what, hex16(status),
+             FIRST_SERVED_EDGE);
+    limit = ring_samples + STATUS_LAG_RING_CYCLES;
+    forever begin
+      reads++;
+      want = status[READY] && held;
+      short_check(status[15:10] == 6'h00 && status[SHORT_FRAME] == want,
+                  $sformatf("short_frames: %s: STATUS read %s after the ring reset, expected SHORT_FRAME %0d", what,
+                            hex16(status), want));
+      if (status[READY] || ring_samples > limit) break;
+      ring_read(STATUS, status);
+    end
+    check(status[READY], $sformatf("short_frames: %s: STATUS still read %s %0d ring cycles after the node served again",
+                                   what, hex16(status), STATUS_LAG_RING_CYCLES));
+
+    // CONFIGURATION BACK FROM THE CORE
+    poll_register(CTRL, CTRL_BITS, ARM | length_value(1'b0, case_frames), STATUS_LAG_RING_CYCLES,
+                  {what, ", CTRL takes back the applied configuration after the ring reset"});
+    expect_register(APPLIED, CTRL_BITS, ARM | length_value(1'b0, case_frames),
+                    {what, ", APPLIED after the ring reset"});
+    $display("short_frames: %s: SHORT_FRAME %0d in %0d reads of STATUS after the ring reset", what, held, reads);
+    phase = {what, ", taking frames"};
+  endtask
+
+  task automatic short_core_reset();
+    logic [15:0] status;
+    phase = "short frames, core reset";
+    short_pause = 1'b1;
+    core_cycles(4);
+    assert_core_reset();
+    ring_cycles(STATUS_LAG_RING_CYCLES);
+    ring_read(STATUS, status);
+    short_check(status == 16'h0000, $sformatf("short_frames: STATUS read %s during the core reset, expected 0x0000",
+                                              hex16(status)));
+    @(core_sample);
+    rst_n = 1'b1;
+    poll_register(STATUS, 16'h0002, 16'h0002, 400, "clear pass after the core reset");
+    short_status(1'b0, "after the core reset", status);
+    poll_register(APPLIED, CTRL_BITS, ARM | length_value(1'b0, case_frames), 64, "ARM in force after the core reset");
+    short_pause = 1'b0;
+  endtask
+
+  task automatic test_short_frames();
+    bit          loaded;
+    bit          previous = 1'b0;
+    logic [15:0] status;
+    load_case("tremor4", loaded);
+    if (!loaded) return;
+    start_up(1'b0);
+    wait_ring_ready();
+    poll_register(STATUS, 16'h0002, 16'h0002, 400, "clear pass after reset");
+    short_status(1'b0, "after reset", status);
+    configure(ARM | length_value(1'b0, case_frames), "short frames configuration");
+    arm_image();
+    fork
+      short_stream();
+      begin
+        for (int burst = 0; burst < SHORT_BURSTS; burst++) begin
+          if (burst > 0) begin
+            image_armed = 1'b0;
+            core_cycles(2);
+            arm_image();
+            if (burst == SHORT_RESET_BEFORE) begin
+              short_core_reset();
+              previous = 1'b0;
+            end else begin
+              check(short_filler_pixels < FRAME_PIXELS - 1,
+                    $sformatf("short_frames: the filler before burst %0d reached %0d pixels, so no cut began it",
+                              burst, short_filler_pixels));
+            end
+            short_next = 1'b1;
+          end
+          short_frame_burst(burst, previous);
+          previous = short_flag[burst];
+        end
+        image_armed = 1'b0;
+        short_next = 1'b1;
+      end
+    join
+    if (short_errors > 0) begin
+      $error("short_frames: %0d SHORT_FRAME checks failed, the first: %s", short_errors, short_first_error);
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -2018,12 +2273,13 @@ module microburst_tb;
       "workload": limit_us = 1500.0;
       "stalls": limit_us = 3000.0;
       "tremor16": limit_us = 4000.0;
-      "cases": limit_us = 3000.0;
+      "cases": limit_us = 5000.0;
       "core_reset": limit_us = 6000.0;
       "ring_reset": limit_us = 2000.0;
       "both_resets": limit_us = 2500.0;
       "reset_sweep": limit_us = 6000.0;
       "ring_regs": limit_us = 1500.0;
+      "short_frames": limit_us = 12000.0;
       default: limit_us = 1000.0;
     endcase
     #(limit_us * 1us);
@@ -2063,6 +2319,7 @@ module microburst_tb;
       "both_resets": test_both_resets();
       "reset_sweep": test_reset_sweep();
       "ring_regs": test_ring_regs();
+      "short_frames": test_short_frames();
       "bist", "bist_fault": test_bist();
       default: fail($sformatf("unknown +test=%s", test_name));
     endcase
