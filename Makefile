@@ -8,12 +8,10 @@ STITCHED_CONSTRAINTS := $(LAYOUT_CONSTRAINTS) constraints/scan.sdc
 include tools/flow.mk
 
 # RELEASE
-# Release 1.2 is release 1.1's layout with a metal-only change. The hand-off views, the sign-off and the
-# checks of the layout read the changed layout.
-ECO := build/eco
-FINAL_DIR := $(ECO)/layout
-FINAL_GDS := $(ECO)/gds/$(TOP).gds
-VIEWS := $(ECO)/views
+# The hand-off views, the sign-off and the checks of the layout read the filled database and its GDS.
+FINAL_DIR := $(BUILD)/fill
+FINAL_GDS := $(BUILD)/gds/$(TOP).gds
+VIEWS := $(BUILD)/views
 
 .PHONY: synth floorplan place ci-flow equivalence picture final-picture early counts feed-points FORCE
 FORCE:
@@ -94,9 +92,9 @@ $(BUILD)/place/placed.png: $(BUILD)/picture.stamp
 	$(call run_picture,$(BUILD)/place/placed.def)
 
 # The released layout, for the documents
-$(ECO)/final_picture.stamp: $(FINAL_DIR)/final.odb flow/picture.tcl $(SETTINGS) FORCE
+$(BUILD)/final_picture.stamp: $(FINAL_DIR)/final.odb flow/picture.tcl $(SETTINGS) FORCE
 	$(call stamp,$(PICTURE))
-$(FINAL_DIR)/final.png: $(ECO)/final_picture.stamp
+$(FINAL_DIR)/final.png: $(BUILD)/final_picture.stamp
 	$(call run_picture,$(FINAL_DIR)/final.def)
 final-picture: $(FINAL_DIR)/final.png
 
@@ -213,27 +211,24 @@ $(BUILD)/reset_x_case/passed: $(BUILD)/reset_x_case.stamp
 
 # MODEL
 .PHONY: model-check
-model-check: eco-sources
-	python3 $(ECO_SOURCES)/model/test_model.py
+model-check:
+	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
 # SIGN-OFF IN CI
 # Each run of the sign-off command gets its own folder, since a run empties it first.
 SIGNOFF_OUT := build/signoff
 .PHONY: ci function-check early-ci
-function-check: eco-sources
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+function-check:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 
-early-ci: $(BUILD)/scan_stitch/scan_stitch.odb
+early-ci: ci-flow equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
-ci: model-check function-check respin-early $(BUILD)/gds_digest_case/passed
+ci: model-check function-check early-ci
 
 # BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
 include flow/backend.mk
-
-# METAL-ONLY CHANGE OF RELEASE 1.2
-include flow/short_frame.mk
 
 # SIGN-OFF
 # The sign-off command in full on the filled GDS, with its figures recorded, then the project's own checks
@@ -244,23 +239,18 @@ FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_SPEF := --spef slow=$(VIEWS)/slow/$(TOP)_slow.spef --spef fast=$(VIEWS)/fast/$(TOP)_fast.spef
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
 OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract feed-points \
-  layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed respin-reset-x \
-  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/release_digest/passed \
-  $(BUILD)/gds_digest_case/passed
+  layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed reset-x \
+  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
-# Release 1.2: release 1.1 rebuilt and held to its digest, the change made on it, and the changed layout
-# signed off against the changed RTL and a fresh synthesis of it.
-signoff: views respin-synth
-	signoff run signoff/$(TOP)_eco.toml --record
+signoff: views
+	signoff run signoff/$(TOP).toml --record
 	$(MAKE) -k own-checks
 
 own-checks: $(OWN_CHECKS)
 
-# The change's three registers stand outside the scan chains, since a spare flop has no scan input.
-ADDED_OUTSIDE_CHAINS := u_seq.short_frame,u_ring.u_core.status_short_frame,u_ring.u_node.copy_short_frame
 final-floorplan: views
-	$(FLOORPLAN_CHECK) --def $(FINAL_DEF) --added-outside-chains $(ADDED_OUTSIDE_CHAINS)
+	$(FLOORPLAN_CHECK) --def $(FINAL_DEF)
 
 final-scan-shift: views
 	$(call run_scan_shift,$(FINAL_NETLIST),$(SCAN_CHAINS),$(BUILD)/final_scan_shift)
@@ -330,28 +320,6 @@ define run_feed_points_case
 	$(FEED_POINTS_CHECK) --log tests/cases/feed_points_$(1)/log.txt --config $(FEED_POINTS_CASE_CONFIG) \
 	  > $(@D)/$(1).log; test $$? -eq $(2)
 	grep '$(3)' $(@D)/$(1).log
-endef
-
-# The layer digest of a small layout equals its own digest, differs from it when one Metal2 strap has moved
-# by one database unit and cannot be compared with a digest that holds a line it does not read.
-GDS_DIGEST := $(PYTHON_EXE) scripts/gds_digest.py
-GDS_DIGEST_CASE := tests/cases/gds_digest_changed
-COMMA := ,
-$(BUILD)/gds_digest_case.stamp: scripts/gds_digest.py $(wildcard $(GDS_DIGEST_CASE)/*) FORCE
-	$(call stamp,$(GDS_DIGEST))
-$(BUILD)/gds_digest_case/passed: $(BUILD)/gds_digest_case.stamp
-	@mkdir -p $(@D) && rm -f $@
-	$(call run_gds_digest_case,good,good,0,^gds digest: equal to $(GDS_DIGEST_CASE)/good.digest on 6 layers$$)
-	$(call run_gds_digest_case,moved,good,1,^FAILED layer 10/0 Metal2: count 3 against 3$(COMMA) hash differs$$)
-	$(call run_gds_digest_case,good,unparsed,2,^gds digest: could not run: CannotRun: unparsed line 8 of)
-	@echo "gds digest passes the good case and fails the moved and unparsed ones as it must" && touch $@
-
-# $(1) names the layout, $(2) the digest, $(3) is the exit status that it must give and $(4) a line that its
-# log must hold.
-define run_gds_digest_case
-	$(GDS_DIGEST) compare --gds $(GDS_DIGEST_CASE)/$(1).gds --top $(TOP) --digest $(GDS_DIGEST_CASE)/$(2).digest \
-	  > $(@D)/$(1)_$(2).log; test $$? -eq $(3)
-	grep '$(4)' $(@D)/$(1)_$(2).log
 endef
 
 layout-cases: views

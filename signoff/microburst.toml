@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The specification's power target of release 2.0, in the peak window below.
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # The peak window is full-rate scatter while the next frame streams in; the bench prints its bounds.
 # The four feed points of each net are where the chip's TopMetal2 lands, over macro rows 1 and 3 in the
 # west and rows 1 and 2 in the east, where Metal5 carries the current east and west.
