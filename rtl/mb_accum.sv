@@ -29,6 +29,7 @@ module mb_accum
   logic                   pixel_accept;
   logic                   pixel_valid;
   logic                   pixel_slot;
+  logic                   pixel_row_start;
   logic                   pixel_last;
   logic [6:0]             quotient_x;
   logic [1:0]             remainder_x;
@@ -39,6 +40,7 @@ module mb_accum
 
   logic [1:0]             bank_pixel_valid;   // copies for banks 0 to 4 and for banks 5 to 8
   logic [1:0]             bank_pixel_slot;
+  logic [1:0]             bank_pixel_row_start;
   logic [1:0]             bank_pixel_last;
   logic [1:0][13:0]       bank_base;
   logic [BANKS-1:0]       tap_valid;
@@ -65,6 +67,7 @@ module mb_accum
     .pixel_accept   (pixel_accept),
     .pixel_valid    (pixel_valid),
     .pixel_slot     (pixel_slot),
+    .pixel_row_start (pixel_row_start),
     .pixel_last     (pixel_last),
     .quotient_x     (quotient_x),
     .remainder_x    (remainder_x),
@@ -80,6 +83,7 @@ module mb_accum
     .rst_n            (rst_n),
     .pixel_valid      (pixel_valid),
     .pixel_slot       (pixel_slot),
+    .pixel_row_start  (pixel_row_start),
     .pixel_last       (pixel_last),
     .quotient_x       (quotient_x),
     .remainder_x      (remainder_x),
@@ -89,6 +93,7 @@ module mb_accum
     .lane_value       (lane_value),
     .bank_pixel_valid (bank_pixel_valid),
     .bank_pixel_slot  (bank_pixel_slot),
+    .bank_pixel_row_start (bank_pixel_row_start),
     .bank_pixel_last  (bank_pixel_last),
     .bank_base        (bank_base),
     .tap_valid        (tap_valid),
@@ -106,6 +111,7 @@ module mb_accum
       .rst_n         (rst_n),
       .pixel_valid   (bank_pixel_valid[i / 5]),
       .pixel_slot    (bank_pixel_slot[i / 5]),
+      .pixel_row_start (bank_pixel_row_start[i / 5]),
       .pixel_last    (bank_pixel_last[i / 5]),
       .base          (bank_base[i / 5]),
       .tap_valid     (tap_valid[i]),

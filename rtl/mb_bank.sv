@@ -9,6 +9,7 @@ module mb_bank
   input  logic                  rst_n,
   input  logic                  pixel_valid,
   input  logic                  pixel_slot,       // second pixel of a pair
+  input  logic                  pixel_row_start,  // first pixel of an ROI row
   input  logic                  pixel_last,
   input  logic [13:0]           base,             // {qy[4:0], ry, qx[4:0], rx}
   input  logic                  tap_valid,
@@ -38,6 +39,9 @@ module mb_bank
   logic [21:0] second_value;
   logic        second_last;
   logic        forward;
+  logic        tap_shared;         // the arriving tap hits the word of the pixel before it
+  logic        second_shared;
+  logic        carry;              // this pair's first tap takes the sum left unwritten by the pair ahead
 
   logic        read_first_next;    // the first pixel waits one cycle to pair with the second
   logic        reading_second;     // the port holds the second pixel's read
@@ -90,12 +94,21 @@ module mb_bank
       second_weight <= tap_weight;
       second_value <= tap_value;
       second_last <= pixel_last;
+      second_shared <= tap_shared;
     end
   end
 
   // The address compare takes the cycle of the first write, so that the cycle of the second write holds only
   // the select, the add and the write port.
   assign forward = first_valid & (first_address == second_address);
+
+  // WORDS SHARED BY NEIGHBOURS
+  // A pixel's footprint lies two grid points east of the one before it in the row, so its west column is the
+  // east column of that pixel. The bank holds that column where (bx - 1) mod 3 is its own. Such a word is not
+  // written by the earlier tap and not read by the later one: the sum stays in the pending register, which
+  // carries it within a pair by the forward path, and across pairs when the next pair's first pixel arrives in
+  // the cycle of the first write.
+  assign tap_shared = tap_valid & ~pixel_row_start & (base[1:0] == 2'((COLUMN + 1) % 3));
 
   // SCHEDULE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,6 +119,7 @@ module mb_bank
       writing_second <= 1'b0;
       pixel_written <= 1'b0;
       last_written <= 1'b0;
+      carry <= 1'b0;
     end else begin
       read_first_next <= pixel_valid & ~pixel_slot;
       reading_second <= pixel_valid & pixel_slot;
@@ -113,11 +127,15 @@ module mb_bank
       writing_second <= writing_first;
       pixel_written <= writing_first | writing_second;
       last_written <= writing_second & second_last;
+      if (writing_first) begin
+        carry <= pixel_valid & ~pixel_slot & tap_shared;
+      end
     end
   end
 
   // PORT REGISTERS
   // Order per pair: read first, read second, write first, write second. Readout requests never meet the scatter.
+  // A carried sum circulates through the adder with nothing added while the next pair reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_enable <= 1'b0;
@@ -131,20 +149,23 @@ module mb_bank
       select_read <= 1'b0;
       select_pending <= 1'b0;
       if (pixel_valid && pixel_slot) begin
-        mem_enable <= tap_valid;
+        mem_enable <= tap_valid & ~tap_shared;
         mem_write <= 1'b0;
         mem_read <= 1'b1;
+        select_pending <= carry;
       end else if (read_first_next) begin
-        mem_enable <= first_valid;
+        mem_enable <= first_valid & ~carry;
         mem_write <= 1'b0;
         mem_read <= 1'b1;
+        select_pending <= carry;
       end else if (reading_second) begin
-        mem_enable <= first_valid;
+        mem_enable <= first_valid & ~second_shared;
         mem_write <= 1'b1;
         mem_read <= 1'b0;
-        select_read <= 1'b1;
+        select_read <= ~carry;
+        select_pending <= carry;
       end else if (writing_first) begin
-        mem_enable <= second_valid;
+        mem_enable <= second_valid & ~(pixel_valid & ~pixel_slot & tap_shared);
         mem_write <= 1'b1;
         mem_read <= 1'b0;
         select_read <= ~forward;
@@ -191,8 +212,8 @@ module mb_bank
   assign write_data[39:0] = operand[39:0] + {18'd0, add_value};
   assign write_data[63:40] = operand[63:40] + {16'd0, add_weight};
 
-  // Loaded at every edge without an enable, because only the sum captured at the first pixel's write edge is
-  // ever selected, in the cycle that follows.
+  // Loaded at every edge without an enable. The sum captured at a write edge is selected in the cycle that
+  // follows, or held through the next pair's reads by selecting it with nothing added.
   always_ff @(posedge clk) begin
     pending <= write_data;
   end
@@ -229,36 +250,81 @@ module mb_bank
   readout_alone: assert property (@(posedge clk) disable iff (!rst_n)
     acc_sel && (acc_read || acc_clear) |-> !(pixel_valid || read_first_next || reading_second || writing_first));
 
+  // The shared flag, taken from the footprint's geometry, names exactly the words that the addresses share.
+  shared_word: assert property (@(posedge clk) disable iff (!rst_n)
+    pixel_valid && tap_valid && !pixel_row_start
+    |-> tap_shared == (pixel_slot ? first_valid && (first_address == tap_address)
+                                  : second_valid && (second_address == tap_address)));
+
   readout_kind: assert property (@(posedge clk) disable iff (!rst_n) acc_sel && acc_read |-> !acc_clear);
 
   readout_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     acc_sel && acc_read |=> !(acc_sel && (acc_read || acc_clear)));
 
-  // The memory as the macro should hold it after every write edge. It survives a reset, as the macro does.
+  // The word as the grid should hold it after every write slot, whether the slot wrote it or left it to a
+  // later tap, and the one word that the macro may hold behind it. Both survive a reset, as the macro does.
+  logic       slot_valid;
+  logic       slot_deferred;
+  logic       deferred;
+  logic [9:0] deferred_address;
+  int         deferred_age;
+
   initial begin
     shadow_known = '0;
+    deferred = 1'b0;
+    deferred_age = 0;
   end
+
+  assign slot_valid = (writing_first && first_valid) || (writing_second && second_valid);
+  assign slot_deferred = slot_valid && !mem_enable;
 
   always @(posedge clk) begin
     if (bist_mode) begin
       shadow_known <= '0;
-    end else if (mem_enable && mem_write) begin
+    end else if (slot_valid || (mem_enable && mem_write)) begin
       shadow[mem_address] <= write_data;
       shadow_known[mem_address] <= 1'b1;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deferred <= 1'b0;
+      deferred_age <= 0;
+    end else if (slot_deferred) begin
+      deferred <= 1'b1;
+      deferred_address <= mem_address;
+      deferred_age <= deferred && (deferred_address == mem_address) ? deferred_age + 1 : 1;
+    end else if (mem_enable && mem_write && (mem_address == deferred_address)) begin
+      deferred <= 1'b0;
+      deferred_age <= 0;
+    end else if (deferred) begin
+      deferred_age <= deferred_age + 1;
     end
   end
 
   assign shadow_word = shadow[mem_address];
   assign expected_sum = {shadow_word[63:40] + 24'(add_weight), shadow_word[39:0] + 40'(add_value)};
 
-  // A pixel's write holds what the memory holds after every earlier write, plus its tap, whether its operand
-  // came from the read or from the forwarded sum.
+  // A pixel's write slot holds what the grid holds after every earlier slot, plus its tap, whether its operand
+  // came from the read, from the forwarded sum or from a sum carried over from the pair ahead.
   forward_rule: assert property (@(posedge clk) disable iff (!rst_n)
-    !bist_mode && mem_enable && mem_write && shadow_known[mem_address] && (writing_first || writing_second)
-    |-> write_data == expected_sum);
+    !bist_mode && slot_valid && shadow_known[mem_address] |-> write_data == expected_sum);
 
   clear_rule: assert property (@(posedge clk) disable iff (!rst_n)
     !bist_mode && mem_enable && mem_write && !(writing_first || writing_second) |-> write_data == 64'd0);
+
+  // A word left unwritten is never read from the macro and reaches it within four cycles, before any readout.
+  deferred_single: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_deferred && deferred |-> mem_address == deferred_address);
+
+  deferred_unread: assert property (@(posedge clk) disable iff (!rst_n)
+    deferred && mem_enable && !mem_write |-> mem_address != deferred_address);
+
+  deferred_written: assert property (@(posedge clk) disable iff (!rst_n) deferred |-> deferred_age <= 4);
+
+  deferred_before_readout: assert property (@(posedge clk) disable iff (!rst_n)
+    acc_sel && (acc_read || acc_clear) |-> !deferred);
 `endif
 
 endmodule

@@ -17,6 +17,7 @@ module mb_scatter
   output logic                   pixel_accept,   // a pixel entered the scatter at the last edge
   output logic                   pixel_valid,
   output logic                   pixel_slot,     // second pixel of a pair
+  output logic                   pixel_row_start,
   output logic                   pixel_last,
   output logic [6:0]             quotient_x,     // bx div 3, signed
   output logic [1:0]             remainder_x,    // bx mod 3
@@ -43,6 +44,7 @@ module mb_scatter
   logic             last_accept;
 
   logic             slot0;
+  logic             row_start0;
   logic             last0;
   logic [13:0]      pixel0;
   logic [5:0]       column0;
@@ -52,6 +54,7 @@ module mb_scatter
   logic [11:0]      position_y;
   logic             valid1;
   logic             slot1;
+  logic             row_start1;
   logic             last1;
   logic [13:0]      pixel1;
   logic [8:0]       base_x1;
@@ -67,6 +70,7 @@ module mb_scatter
   logic [7:0]       triple_y;
   logic             valid2;
   logic             slot2;
+  logic             row_start2;
   logic             last2;
   logic [13:0]      pixel2;
   logic [6:0]       quotient_x2;
@@ -178,6 +182,7 @@ module mb_scatter
       column0 <= column;
       row0 <= row;
       slot0 <= column[0];
+      row_start0 <= (column == 6'd0);
       last0 <= last_accept;
     end
   end
@@ -237,6 +242,7 @@ module mb_scatter
 
   always_ff @(posedge clk) begin
     slot1 <= slot0;
+    row_start1 <= row_start0;
     last1 <= last0;
     pixel1 <= pixel0;
     base_x1 <= position_x[11:3];
@@ -264,6 +270,7 @@ module mb_scatter
 
   always_ff @(posedge clk) begin
     slot2 <= slot1;
+    row_start2 <= row_start1;
     last2 <= last1;
     pixel2 <= pixel1;
     quotient_x2 <= product_x[15:9] - 7'd21;
@@ -295,6 +302,7 @@ module mb_scatter
 
   always_ff @(posedge clk) begin
     pixel_slot <= slot2;
+    pixel_row_start <= row_start2;
     pixel_last <= last2;
     quotient_x <= quotient_x2;
     quotient_y <= quotient_y2;

@@ -6,6 +6,7 @@ module mb_xbar
   input  logic                   rst_n,
   input  logic                   pixel_valid,
   input  logic                   pixel_slot,
+  input  logic                   pixel_row_start,
   input  logic                   pixel_last,
   input  logic [6:0]             quotient_x,
   input  logic [1:0]             remainder_x,
@@ -15,6 +16,7 @@ module mb_xbar
   input  logic [LANES-1:0][21:0] lane_value,
   output logic [1:0]             bank_pixel_valid, // a copy for banks 0 to 4 and one for banks 5 to 8
   output logic [1:0]             bank_pixel_slot,
+  output logic [1:0]             bank_pixel_row_start,
   output logic [1:0]             bank_pixel_last,
   output logic [1:0][13:0]       bank_base,        // {qy[4:0], ry, qx[4:0], rx}
   output logic [BANKS-1:0]       tap_valid,
@@ -30,10 +32,12 @@ module mb_xbar
 
   logic                   spine_a_pixel_valid;   // banks 0 to 4
   logic                   spine_a_pixel_slot;
+  logic                   spine_a_pixel_row_start;
   logic                   spine_a_pixel_last;
   logic [13:0]            spine_a_base;
   logic                   spine_b_pixel_valid;   // banks 5 to 8
   logic                   spine_b_pixel_slot;
+  logic                   spine_b_pixel_row_start;
   logic                   spine_b_pixel_last;
   logic [13:0]            spine_b_base;
 
@@ -112,9 +116,11 @@ module mb_xbar
 
   always_ff @(posedge clk) begin
     spine_a_pixel_slot <= pixel_slot;
+    spine_a_pixel_row_start <= pixel_row_start;
     spine_a_pixel_last <= pixel_last;
     spine_a_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
     spine_b_pixel_slot <= pixel_slot;
+    spine_b_pixel_row_start <= pixel_row_start;
     spine_b_pixel_last <= pixel_last;
     spine_b_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
     for (int b = 0; b < BANKS; b++) begin
@@ -125,6 +131,7 @@ module mb_xbar
 
   assign bank_pixel_valid = {spine_b_pixel_valid, spine_a_pixel_valid};
   assign bank_pixel_slot = {spine_b_pixel_slot, spine_a_pixel_slot};
+  assign bank_pixel_row_start = {spine_b_pixel_row_start, spine_a_pixel_row_start};
   assign bank_pixel_last = {spine_b_pixel_last, spine_a_pixel_last};
   assign bank_base = {spine_b_base, spine_a_base};
 
