@@ -94,7 +94,7 @@ module mb_bank
       second_weight <= tap_weight;
       second_value <= tap_value;
       second_last <= pixel_last;
-      second_shared <= tap_shared;
+      second_shared <= tap_shared & first_valid;
     end
   end
 
@@ -107,7 +107,8 @@ module mb_bank
   // east column of that pixel. The bank holds that column where (bx - 1) mod 3 is its own. Such a word is not
   // written by the earlier tap and not read by the later one: the sum stays in the pending register, which
   // carries it within a pair by the forward path, and across pairs when the next pair's first pixel arrives in
-  // the cycle of the first write.
+  // the cycle of the first write. The pixel before keeps its tap in that column whenever this one does, and the
+  // enables check it all the same, so that a dropped tap never hands on a sum.
   assign tap_shared = tap_valid & ~pixel_row_start & (base[1:0] == 2'((COLUMN + 1) % 3));
 
   // SCHEDULE
@@ -128,7 +129,7 @@ module mb_bank
       pixel_written <= writing_first | writing_second;
       last_written <= writing_second & second_last;
       if (writing_first) begin
-        carry <= pixel_valid & ~pixel_slot & tap_shared;
+        carry <= pixel_valid & ~pixel_slot & tap_shared & second_valid;
       end
     end
   end
@@ -149,7 +150,7 @@ module mb_bank
       select_read <= 1'b0;
       select_pending <= 1'b0;
       if (pixel_valid && pixel_slot) begin
-        mem_enable <= tap_valid & ~tap_shared;
+        mem_enable <= tap_valid & ~(tap_shared & first_valid);
         mem_write <= 1'b0;
         mem_read <= 1'b1;
         select_pending <= carry;
