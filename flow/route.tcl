@@ -33,6 +33,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Legalizing the hold buffers in the crossbar's region, 92% full, can move a lane's multiplier cells far enough
+# to undo the setup repair (run R23: +0.77 ns before, -0.32 ns after), so setup is repaired once more on the
+# legal placement.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
