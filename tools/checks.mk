@@ -51,3 +51,50 @@ define run_reset_x_case
 	grep -E '^FAILED rtl func: [a-z_]+ unknown' $(2)/log.txt
 	grep -E '^FAILED rtl bist: [a-z_]+ unknown' $(2)/log.txt
 endef
+
+# ACCESS COUNTS
+# The bench's workload run with tests/power/access_counts.sv compiled after it: a probe bound into each memory
+# model counts its port's accesses, and the bench's own clock frames the cycles. The clock gate takes the scan
+# check's model. $(1) is the folder of the sources (rtl/, tb/ and the bench's data, tests/cases/), in which the
+# bench runs; $(2) is the work folder.
+ACCESS_SIMULATOR := poppy sim --top microburst_tb --top mb_access_counts --timescale 1ns/1ps --seed 1 \
+  --threads $(CHECK_THREADS)
+access_rtl = $(1)/rtl/mb_pkg.sv $(filter-out $(1)/rtl/mb_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
+
+define run_access_counts
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/access_counts.py --design $(call access_rtl,$(1)) \
+	  --models tests/scan/sg13g2_slgcp_1.v $(addprefix $(1)/,$(MEMORY_MODELS)) --bench $(1)/tb/microburst_tb.sv \
+	  --monitor tests/power/access_counts.sv --run '$(ACCESS_RUN)' --cwd $(1) --work $(2) \
+	  --simulator '$(ACCESS_SIMULATOR)' > $(2)/log.txt || { cat $(2)/log.txt; exit 1; }
+	cat $(2)/log.txt
+endef
+
+# BANK BENCH
+# The unit bench of one accumulator bank takes the bank, its memory wrapper and the macro model, whose package
+# counts the macro's accesses. Each seed draws other random frames.
+BANK_SIMULATOR := poppy sim --top bank_tb --threads 1
+BANK_SEEDS := 1 2 3
+BANK_BENCH_SOURCES := rtl/mb_pkg.sv tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv rtl/mb_sram_1p1024x64.sv
+BANK_BENCH := tests/bank/bank_tb.sv
+
+# $(1) is the bank's source, $(2) the work folder. Every seed must pass; the summary of each is shown.
+define run_bank_bench
+	rm -rf $(2) && mkdir -p $(2)
+	for seed in $(BANK_SEEDS); do \
+	  $(BANK_SIMULATOR) --seed $$seed $(BANK_BENCH_SOURCES) $(1) $(BANK_BENCH) > $(2)/seed_$$seed.txt 2>&1 \
+	    || { grep -v '^frame' $(2)/seed_$$seed.txt | tail -40; echo "bank bench failed with seed $$seed"; exit 1; }; \
+	  echo "seed $$seed:" && grep '^bank' $(2)/seed_$$seed.txt; \
+	done
+endef
+
+# A copy of the bank with fault $(1) (tests/cases/bank_faults) must make the bench fail, with a line that shows
+# the fault.
+define run_bank_fault
+	rm -rf $(@D)/$(1) && mkdir -p $(@D)/$(1)
+	python3 tests/cases/bank_faults/make_rtl.py --fault $(1) --rtl rtl/mb_bank.sv --out $(@D)/$(1)/mb_bank.sv
+	$(BANK_SIMULATOR) --seed 1 $(BANK_BENCH_SOURCES) $(@D)/$(1)/mb_bank.sv $(BANK_BENCH) > $(@D)/$(1)/log.txt 2>&1; \
+	  test $$? -ne 0
+	grep -m 2 -E "$$(python3 tests/cases/bank_faults/make_rtl.py --fault $(1) --pattern)" $(@D)/$(1)/log.txt
+	grep -E '^bank bench: [0-9]+ checks, [1-9][0-9]* errors' $(@D)/$(1)/log.txt
+endef
