@@ -209,6 +209,74 @@ $(BUILD)/reset_x_case/passed: $(BUILD)/reset_x_case.stamp
 	$(call run_reset_x_case,$(RESET_X_CASE)/settings.txt,$(@D))
 	@echo "reset check fails on $(RESET_X_CASE) as it must" && touch $@
 
+# BANK BENCH
+# The unit bench of one accumulator bank (tests/bank) against the specification's bank schedule, on the bank's
+# RTL, and on faulty copies of the bank (tests/cases/bank_faults), each of which it must fail.
+.PHONY: bank-bench
+bank-bench: $(BUILD)/bank_bench/passed $(BUILD)/bank_bench_case/passed
+BANK_BENCH_INPUTS := rtl/mb_bank.sv $(BANK_BENCH_SOURCES) $(BANK_BENCH) tools/checks.mk
+$(BUILD)/bank_bench.stamp: $(BANK_BENCH_INPUTS) FORCE
+	$(call stamp,$(BANK_SIMULATOR) $(BANK_SEEDS))
+$(BUILD)/bank_bench/passed: $(BUILD)/bank_bench.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_bank_bench,rtl/mb_bank.sv,$(@D)/run)
+	touch $@
+
+BANK_CASE := tests/cases/bank_faults
+$(BUILD)/bank_bench_case.stamp: $(BANK_BENCH_INPUTS) $(BANK_CASE)/make_rtl.py FORCE
+	$(call stamp,$(BANK_SIMULATOR))
+$(BUILD)/bank_bench_case/passed: $(BUILD)/bank_bench_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_bank_fault,carry_lost)
+	$(call run_bank_fault,no_skip)
+	$(call run_bank_fault,stale_read)
+	@echo "bank bench fails on every fault of $(BANK_CASE) as it must" && touch $@
+
+# ACCESS COUNTS AND POWER BREAKDOWN
+# Reads and writes of every memory port in the workload's peak window: the bench's workload run with the
+# monitor tests/power/access_counts.sv beside it; the bench, the RTL and the models are unchanged.
+# ACCESS_SOURCES is the folder of rtl/, tb/ and tests/cases/ that the run takes: the checkout, or another
+# release's sources (release 1.2: ACCESS_SOURCES=build/eco/src of a build of commit 04e6db9, with its tests/).
+ACCESS_SOURCES ?= .
+ACCESS_RUN ?= +test=workload +case=tremor4
+.PHONY: access-counts power-breakdown power-breakdown-case
+access-counts:
+	$(call run_access_counts,$(ACCESS_SOURCES),$(BUILD)/access_counts)
+
+# Where the power of a sign-off run goes, by unit and by kind, from the power check's per-instance table and
+# the run's netlist, held to the run's own total. POWER_RUN is the sign-off command's folder of that run.
+POWER_RUN ?= build/signoff/$(TOP)
+POWER_BREAKDOWN := python3 scripts/power_breakdown.py
+POWER_TOTAL := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])'
+power-breakdown:
+	@mkdir -p $(BUILD)/power_breakdown
+	$(POWER_BREAKDOWN) --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_RUN)/layout/final.v \
+	  --expect-mw "$$($(POWER_TOTAL) $(POWER_RUN)/report.json)" --tables $(BUILD)/power_breakdown/tables.tsv \
+	  > $(BUILD)/power_breakdown/log.txt || { cat $(BUILD)/power_breakdown/log.txt; exit 1; }
+	cat $(BUILD)/power_breakdown/log.txt
+
+# The breakdown passes a small good table, and fails it against another total, a table with a broken line
+# and one with a row whose total is not the sum of its parts.
+POWER_BREAKDOWN_CASE := tests/cases/power_breakdown_bad
+$(BUILD)/power_breakdown_case.stamp: scripts/power_breakdown.py $(wildcard $(POWER_BREAKDOWN_CASE)/*) FORCE
+	$(call stamp,$(POWER_BREAKDOWN))
+$(BUILD)/power_breakdown_case/passed: $(BUILD)/power_breakdown_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_power_breakdown_case,good,10.0,0,^power breakdown: passed$$)
+	$(call run_power_breakdown_case,good,10.1,1,^FAILED total 10.000 mW differs from the expected 10.100 mW)
+	$(call run_power_breakdown_case,broken_line,10.0,1,^FAILED unparsed line 4 of)
+	$(call run_power_breakdown_case,parts_differ,10.0,1,^FAILED line 5 of .*: hold4 total 0.0006 W is not the sum)
+	@echo "power breakdown passes the good case and fails each faulty one as it must" && touch $@
+power-breakdown-case: $(BUILD)/power_breakdown_case/passed
+
+# $(1) names the table, $(2) is the expected total in mW, $(3) the exit status that it must give and $(4) a
+# line that its log must hold.
+define run_power_breakdown_case
+	$(POWER_BREAKDOWN) --instances $(POWER_BREAKDOWN_CASE)/$(1).tsv --netlist $(POWER_BREAKDOWN_CASE)/netlist.v \
+	  --expect-mw $(2) > $(@D)/$(1)_$(2).log; test $$? -eq $(3)
+	grep '$(4)' $(@D)/$(1)_$(2).log
+endef
+
 # MODEL
 .PHONY: model-check
 model-check:
@@ -225,7 +293,7 @@ function-check:
 early-ci: ci-flow equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
-ci: model-check function-check early-ci
+ci: model-check function-check early-ci bank-bench power-breakdown-case
 
 # BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
 include flow/backend.mk
