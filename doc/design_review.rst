@@ -421,3 +421,66 @@ Found in the model
      - S
      - Products with ``|cr| + |ci| < 32`` normalize to zero, giving 1.2 sixteenths rms.
      - The model's accuracy check, and every bench case through the committed shifts.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 is a full-mask respin for power: the banks read and write a word that two neighbouring pixels share
+once (specification, Bank schedule and Power). The changed specification was reviewed from the requirements
+alone, with pairs back to back and with gaps, shared words within and across pairs, dropped taps beside a shared
+word, a row's end, a frame's end, a core reset in mid-traffic, BIST, the saving in full-rate scatter and the one-cycle
+path to the write port. The bank bench, the bench's runs and the layout runs of the respin cover the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - The specification gave no saving and no power target, so nothing showed that 100 mW is met. Sharing within
+       pairs alone saves 16.8% of the bank accesses (about 104 mW in all), so the target rests on the sharing
+       across pairs, which a late pair gives up.
+     - S
+     - The specification now states the target and the window, derives the saving (32.9% of the accesses at
+       shift 0, 33.1% in the window's frame, which runs at full rate) and gives the measured figure.
+     - Access counts of the workload's window (12,837 bank reads and writes against 19,188); the bench's
+       throughput goal of 2.0 cycles a pixel; sign-off's ``power_mw`` goal.
+   * - At a row's end the next pair follows at once, not after a gap as the text said. The tap of a row's first
+       pixel just west of the grid is dropped and its computed address equals that of the last pixel's east tap,
+       so an address compare alone would leave out the last pixel's write and lose its tap.
+     - S
+     - A tap is shared only when it is kept and its pixel is not a row's first; the scatter marks the row's first
+       pixel and the bank tests its column against ``bx mod 3``, with no address compare. The slots left out also
+       check that the tap before is kept. The text on row ends is corrected.
+     - Bank assertion ``shared_word`` (flag against addresses) in every bench run; bank bench: rows back to back
+       with edge drops, and its streams beyond the scatter.
+   * - The decision for W2's enable is made from the next pair's tap in cycle ``t + 4``, a new path that the text
+       did not place, and the compare was still named on the path from the read data.
+     - M
+     - The specification now says that every enable and select is registered a cycle ahead, that the shared
+       flag is a 2-bit compare with a constant, and that the write path keeps one select, the add and the port.
+     - Timing of the respin at every corner (runs R23 and R24).
+   * - Handing a sum on to the W2 of the pair that took it over needs three neighbours on one grid point, which
+       never happens, so that rule is untestable.
+     - M
+     - The clause is gone; the text states that each bank does at most one of the three per pair.
+     - Bank assertion ``deferred_single``; bank bench's longest deferral, 3 cycles.
+   * - How the grid is cleared after a core reset or BIST, and how long it takes, is not in the reviewed text.
+     - M
+     - The interface gives it (Resets, BIST); the Bank schedule now refers to it. A cut-off sum is never read
+       out because the grid is cleared before the next burst.
+     - Bench runs ``core_reset``, ``both_resets``, ``reset_sweep``, ``bist``; bank bench: seven core resets in
+       mid-traffic.
+   * - With three lanes a pair is not two cycles apart, and the schedule says nothing of it.
+     - M
+     - The schedule is that of the nine lanes that the design is built with, the only configuration of the RTL;
+       the text says so.
+     - Not applicable to the built design.
+   * - A bench cannot tell from the images whether slots are left out, and the text gave no counts, no pairing
+       and no word on taps of weight 0.
+     - M
+     - Pairs are columns ``2k`` and ``2k + 1``; the expected counts are given for shift 0 and for the window's
+       frame; taps of weight 0 are still read and written.
+     - Bank bench (every slot at the macro's pins, counts per pair and frame); access counts of the window.

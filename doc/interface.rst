@@ -352,6 +352,12 @@ in raster order, and writes zero to the same word in the next cycle. It reads at
 from its first read to its last clearing write no other bank access is made. Every readout therefore reads and
 clears each of the 1,024 words of every bank exactly once, however long ``pix_out_ready`` is held low.
 
+While the scatter runs, each bank reads and writes the words of its taps in the four-slot schedule of each pixel
+pair (*Microburst-SRE specification*, Bank schedule). From release 2.0 on, a word that two neighbouring pixels of
+a row share is read once, by the earlier tap, and written once, by the later one, so a bank's scatter accesses are
+fewer than two per tap. In the slot left out the memory is not enabled. No port shows the difference, since
+the readout starts only after the scatter's last write, and its accesses are those of release 1.2.
+
 In BIST mode every memory runs March C- once on each of its ports, which makes five reads and five writes of every
 word. A single-port memory is not accessed while port B of the two-port memories is tested.
 

@@ -214,6 +214,72 @@ Each word is ``{weight sum[23:0], value sum[39:0]}``. A tap adds its weight and 
 The nine taps of a footprint fall in nine different banks. Sums do not overflow: a grid point takes at most four taps
 a frame, so 16 frames give at most 14,400 of weight and 2.4e8 of value.
 
+Bank schedule
+~~~~~~~~~~~~~
+
+The scatter hands the banks its pixels in pairs, the second pixel two cycles after the first, and a pair at most
+every four cycles. Every bank runs the same four-slot schedule for each pair, counted from the cycle ``t`` in which
+the first pixel's tap reaches the bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - port slot
+   * - ``t + 2``
+     - read of the first pixel's word (R1)
+   * - ``t + 3``
+     - read of the second pixel's word (R2)
+   * - ``t + 4``
+     - write of the first pixel's sum (W1): registered read data plus the tap
+   * - ``t + 5``
+     - write of the second pixel's sum (W2): registered read data, or the first pixel's sum where both words are the
+       same, plus the tap
+
+The next pair's first tap can reach the bank in cycle ``t + 4`` at the earliest, so its R1 follows W2 of the pair
+ahead. The compare, the 40-bit add and the write-data select take one cycle from the registered read data to the
+write port, and the nine banks stay in lockstep.
+
+Pairs are columns ``2k`` and ``2k + 1`` of an ROI row, and the ROI's 48 columns make whole pairs, so a row's last
+pair is followed at once by the next row's first. This is the schedule of the nine lanes that the design is built
+with, and the only one that the RTL supports.
+
+Neighbouring pixels of a row lie two grid points apart, so the west column of a pixel's footprint (``bx - 1``) is
+the east column of the pixel before it, and the three taps there hit the same words in the three banks whose
+column is ``(bx - 1) mod 3``. From release 2.0 on such a word is written once, by the later tap, and read once, by
+the earlier one. The sum stays in the bank's pending register in between:
+
+- Within a pair, where the second pixel's tap is shared, R2 and W1 are left out. W2 adds the second tap to the
+  first pixel's sum, as the forward path did before.
+- Across pairs, where the next pair's first tap reaches the bank in cycle ``t + 4`` and is shared, W2 and the next
+  pair's R1 are left out. The pending register holds W2's sum through the next pair's two read slots, and the
+  next pair's W1 adds its tap to it and writes it.
+
+A tap is shared only when it is kept and its pixel is not the first of a row. The pixel before it then has its tap
+in the same column and rows, so that tap is kept too. In every pair each bank does at most one of the three: a
+word shared within the pair, one handed on to the next pair, or one taken over from the pair ahead, since three
+neighbouring pixels never share a grid point. A slot left out keeps its place in the schedule with the memory's
+enable low, so the latency and the lockstep of the banks are those of release 1.2. A word left unwritten is
+written three cycles later, by a tap that the bank already holds, so every word is complete when the scatter
+reports the frame done. A next pair that arrives later than ``t + 4``, after a stall of the frame-buffer read,
+takes nothing over, and W2 writes as before. A row's first pixel shares nothing, and neither does a frame's
+first, since a frame starts a row. A core reset aborts the burst and the grid is cleared before the next one
+(*Microburst-SRE interface*, Resets), so a sum that it cuts off is never read out. BIST runs in reset with the
+scatter idle.
+
+The shared flag comes from the footprint's geometry and not from an address compare: the scatter marks a row's
+first pixel, and each bank compares the base's ``bx mod 3`` with a constant. Every enable and operand select of
+the bank port is registered, one cycle ahead of its slot, so the one-cycle path from the registered read data to
+the write port keeps one 2:1 select, the 40-bit add and the write port. The carried sum passes the same select
+and adder with nothing added, and adds no input to them.
+
+Taps of weight 0 (phase -4 on either axis) are still read and written. They occur only in frames whose shift has
+that phase, none of which falls in the peak window of the sustained workload (Power).
+
+A full-rate frame at shift ``(0, 0)`` keeps 20,449 taps, of which 3,432 are shared within pairs and 3,289 across
+pairs, so each bank group makes 13,728 reads and 13,728 writes instead of 20,449 each, 32.9% fewer. The frame
+scattered in the peak window of the sustained workload keeps 20,164 taps and leaves out 33.1% of the accesses.
+
 Readout
 -------
 
@@ -230,6 +296,51 @@ ROI pixel (it leaves the frame-buffer read register into the scatter) to the fir
 cycle, the window of frame ``n`` ends 10,345 cycles before the ROI of frame ``n + 1`` starts to overwrite the frame
 buffer, so registration and scatter of frame ``n`` fit with room to spare. When they do not, the ingest holds
 ``pix_in_ready`` low rather than overwrite an unread word.
+
+Power
+-----
+
+From release 2.0 on the block must draw at most 100 mW in the peak window of the sustained workload, the bench's
+run ``test=workload`` on case ``tremor4``. The window is the full-rate scatter of frame 2 while frame 3 streams in,
+4,324 core cycles from the bench's ``window_start_ns`` to its ``window_end_ns``. The figure is sign-off's power of
+the final netlist with its extracted parasitics, at the typical corner in mode ``func``, with the activity of that
+run on the final netlist. The static analysis costs a memory's clock edge by the signal probabilities of its
+enables, taken as independent, so a bank's figure follows the share of cycles with its enable high.
+
+Release 1.2 drew 117.3 mW in that window (run R22, from the sign-off power run of R21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mW
+   * - nine bank macros
+     - 77.3
+   * - scan flops (mostly their clock pins)
+     - 21.8
+   * - clock tree (leaf buffers 4.4, skew delays 2.5)
+     - 10.4
+   * - logic and repair buffers
+     - 6.8
+   * - other memories, spare flops, gates and ties
+     - 1.0
+
+Each bank was enabled in 98% to 100% of the window's cycles, for 19,188 reads and as many writes in all. The
+words shared by neighbouring pixels (Bank schedule) leave out 33.1% of them. We predicted the banks at 77.3 x
+0.669 = 51.7 mW and the block at about 91.7 mW, 25.6 mW less, with the rest unchanged. The counts of release 2.0's
+RTL in the window are 12,837 reads and 12,837 writes.
+
+The other measures that we weighed, with their figures from run R22:
+
+- Taps of weight 0 left out: none in the window, whose frame has phase indices 7 (x) and 4 (y), so no saving
+  against the target. The average over all shifts would be about 8% of the bank power.
+- Enable-based gating of register groups that hold, such as the banks' pair registers (about 150 flops a bank,
+  loaded one cycle in four): about 4.6 mW, at the price of 18 more gates on the scan enable and their trees. Not
+  needed for the target.
+- Memories idle in the window are already idle: the projection memory is not enabled, the transform memory's
+  clock is gated and the frame buffer reads 540 times.
+- The spare flops stay on clock leaves (0.5 mW), because a tied clock pin would cost a metal change at the next
+  metal-only change, as release 1.2 showed.
 
 
 Clocks, resets and modes
