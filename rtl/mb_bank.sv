@@ -316,6 +316,22 @@ module mb_bank
     !bist_mode && mem_enable && mem_write && !(writing_first || writing_second) |-> write_data == 64'd0);
 
   // A word left unwritten is never read from the macro and reaches it within four cycles, before any readout.
+  // The slots left out, found from the addresses: the second read and the first write of a pair on one word,
+  // and the second write and the next pair's first read where that pair follows at once on the same word.
+  shared_read_left_out: assert property (@(posedge clk) disable iff (!rst_n)
+    reading_second && second_valid && forward |-> !mem_enable);
+
+  shared_write_left_out: assert property (@(posedge clk) disable iff (!rst_n)
+    writing_first && second_valid && forward |-> !mem_enable);
+
+  carried_write_left_out: assert property (@(posedge clk) disable iff (!rst_n)
+    writing_second && $past(pixel_valid && !pixel_slot) && first_valid && second_valid
+    && (first_address == second_address) |-> !mem_enable);
+
+  carried_read_left_out: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(writing_second) && $past(pixel_valid && !pixel_slot, 2) && first_valid && second_valid
+    && (first_address == second_address) |-> !mem_enable);
+
   deferred_single: assert property (@(posedge clk) disable iff (!rst_n)
     slot_deferred && deferred |-> mem_address == deferred_address);
 
