@@ -108,7 +108,9 @@ set spine_register_inputs {
   {^u_readout\.bank_tag\[} 2
   {^u_project\.} 60
 }
-set crossbar_reach 250.0            ;# um on each side of the vertical channel, spine X within spine A
+# At 250 um the crossbar's region held 93% of its rows with release 2.0's netlist and the global route ran 113
+# to 230 gcells over capacity; at 280 um it holds 89% and the route closes (run R23).
+set crossbar_reach 280.0            ;# um on each side of the vertical channel, spine X within spine A
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
