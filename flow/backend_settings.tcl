@@ -26,6 +26,8 @@ set clock_buffer_distance 500.0     ;# um at most between two cells of the tree
 # The builder's own aim, under the specification's 0.29 ns, since its skew reads about 0.1 ns low against
 # extracted wires (run R13).
 set clock_max_skew 0.25             ;# ns over each clock
+set clock_gate_depth 12.0           ;# um below the mouth's free strip, for the clock gates of spine A
+set clock_gate_pitch 20.0           ;# um between those gates along the row
 set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, for 150 ps at typical
 
 # The ECO's skew step aims 0.09 ns inside the specification's 0.29 ns: its own extraction read 0.04 ns under

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
 source flow/scenes.tcl
+source flow/spines.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $layout_threads
 
@@ -31,10 +32,44 @@ foreach inst [$block getInsts] {
   puts "clock tree: gate [$inst getName] drives [llength [$gated getITerms]] pins before the tree"
 }
 
+# CLOCK GATES AT THE CHANNEL MOUTH
+# The builder moves each clock gate towards the middle of its registers. The bank, readout and scatter
+# branches reach both spines, so their gates went into the vertical channel, and the clock climbed to them
+# while their branches ran back down to spine A. The gates of spine A are therefore set at the channel's
+# mouth, below the strip kept free of logic, next to the root of clk, and fixed there.
+set dbu [$block getDefUnits]
+set frame [[spine_macro $block u_fbmem] getBBox]
+set row_2 [[spine_macro $block {g_bank[3]}] getBBox]
+set channel_middle [expr {([$frame xMax] + [$row_2 xMin]) / 2}]
+set gate_y [expr {[$row_2 yMin] - round(($mouth_depth + $clock_gate_depth) * $dbu)}]
+set names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [spine_rule [$inst getName]] eq "A"} { lappend names [$inst getName] }
+}
+set gates [lmap name [lsort $names] { $block findInst $name }]
+set offset [expr {-([llength $gates] - 1) / 2.0}]
+foreach inst $gates {
+  $inst setLocation [expr {$channel_middle + round($offset * $clock_gate_pitch * $dbu)}] $gate_y
+  set offset [expr {$offset + 1}]
+}
+detailed_placement
+foreach inst $gates {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "clock tree: gate %s fixed at %.2f %.2f um" [$inst getName] [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}]]
+}
+
+# The narrow part of the channel is closed to the tree's own cells while it is built, so that only trunks
+# cross it. Buffers legalized there from the crowded mouth sent branches up the channel and back. The
+# floorplan's soft blockage keeps the channel open to repair afterwards.
+set narrow [odb::dbBlockage_create $block [$frame xMax] [$row_2 yMin] [$row_2 xMin] [$frame yMax]]
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+odb::dbBlockage_destroy $narrow
 
 # TREE CHECK
 # Every net of a clock network keeps to the fanout limit, and each clock ends in buffers of its own.
