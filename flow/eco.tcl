@@ -35,6 +35,14 @@ proc limit_pins {} {
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Cell that drives a net
+proc pin_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
 # Latest rising arrival at every register and memory clock pin of clk, in the first scene (slow)
 proc clock_arrivals {} {
   set arrivals {}
@@ -60,14 +68,59 @@ puts "eco: $failing failing ends, $limits pins over a slew or capacitance limit"
 # extraction reads under sign-off's. A skew within the tolerance above the aim is left as it is, since each
 # change moves the latest pin a little later too.
 set arrivals [clock_arrivals]
+
+# A pad's delay depends on where legalization puts it and how far its pins lie, 0.11 to 0.30 ns in run R23,
+# so a padded pin can end up after the tree's own latest pin, and the next round then pads nearly every pin
+# again (R23: 3,219 pins and 1,416 router markers). A pad whose pins arrive after the latest pin without a
+# pad is taken out again: its pins go back to the net that drives it, which is routed again.
+set tree_latest 0.0
+set pad_latest {}
+foreach arrival $arrivals {
+  lassign $arrival pin time
+  set driver [pin_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver ne "NULL" && [string match skew_delay* [$driver getName]]} {
+    if {![dict exists $pad_latest $driver] || $time > [dict get $pad_latest $driver]} {
+      dict set pad_latest $driver $time
+    }
+  } elseif {$time > $tree_latest} {
+    set tree_latest $time
+  }
+}
+set restored_nets {}
+set restored_pins {}
+dict for {pad time} $pad_latest {
+  if {$time <= $tree_latest} continue
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    lappend restored_pins [[$iterm getInst] getName]
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  dict set restored_nets [$input getName] $input
+}
+puts "eco: [dict size $restored_nets] pads taken out, [llength $restored_pins] pins back on their leaf nets"
+if {[dict size $restored_nets] > 0} {
+  set arrivals [clock_arrivals]
+}
+
 set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
 set early_limit [expr {[lindex $arrivals end 1] - $clock_skew_aim}]
 puts [format "eco: clk arrives %.3f to %.3f ns, skew %.3f" [lindex $arrivals 0 1] [lindex $arrivals end 1] $skew]
+
+# Pads go in on the first round alone. A round that pads again moves the latest pin later with its own pads
+# and then finds most pins early (R24: 539 more pads, skew 0.248 to 0.281 ns), so later rounds only take out
+# the pads that overshot.
 set early_pins {}
-foreach arrival $arrivals {
-  lassign $arrival pin time
-  if {$time >= $early_limit || $skew <= $clock_skew_aim + $clock_skew_tolerance} break
-  dict lappend early_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+if {[dict size $pad_latest] == 0} {
+  foreach arrival $arrivals {
+    lassign $arrival pin time
+    if {$time >= $early_limit || $skew <= $clock_skew_aim + $clock_skew_tolerance} break
+    dict lappend early_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
 }
 puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [dict size $early_pins] nets"
 
@@ -99,6 +152,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+if {[dict size $restored_nets] > 0} {
+  set changes 1
+}
 if {!$changes} {
   global_route -end_incremental
 }
@@ -121,7 +177,7 @@ if {$changes} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   # The wires of every net at a new, resized or moved cell are taken up and routed again.
-  set nets {}
+  set nets $restored_nets
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -138,6 +194,16 @@ if {$changes} {
 
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
     -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
+
+  # The change is routed among fixed wires, and a crowded corner can keep markers that a second pass from
+  # the first one's wires removes.
+  set change_markers [llength [regexp -all -inline -line {^violation type} [read [set report [open $out/drc.rpt]]]]]
+  close $report
+  if {$change_markers > 0} {
+    puts "eco: $change_markers markers left by the change's route, routed again"
+    detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
+      -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
+  }
 }
 
 # ANTENNAS
