@@ -334,5 +334,11 @@ for layer in layers:
     print(f"fill: {layer['name']}, {drawn} pieces, global {100 * densities[0]:.1f}% "
           f"(from {100 * sum(existing) / chip_area:.1f}%){windows}, {time.time() - layer_started:.0f} s", flush=True)
 
+    # The lowest window must keep the layer's stated margin over the kit's minimum, or no GDS is written.
+    if "window_least_margin" in layer:
+        floor = limits["window_min"] + layer["window_least_margin"]
+        if min(densities[1:]) < floor:
+            sys.exit(f"fill: {layer['name']}, lowest window {100 * min(densities[1:]):.2f}% is below {100 * floor:.1f}%")
+
 layout.write(gds_file)
 print(f"fill: {gds_file}, {time.time() - started:.0f} s")

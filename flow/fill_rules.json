@@ -39,6 +39,7 @@
       "target": 0.45,
       "ceiling": 0.8,
       "margin": 0.03,
+      "window_least_margin": 0.01,
       "kit_limits": {
         "global_min": "AFil_g",
         "window_min": "AFil_g2"

@@ -182,13 +182,17 @@ set blockage [odb::dbBlockage_create $block $channel_x0 [expr {round(([lindex $r
 $blockage setSoft
 
 # ROWS
+# Rows beside the keep-out end the Activ apron short of it, and the GDS stage fills the apron with Activ.
+# Full rows hold only about 42% Activ, so without the apron the northeast density window, a third keep-out
+# and a third memory, ends at the kit's minimum of 25%.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set row_end [expr {[lindex $keepout 0] - round($activ_apron * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] > [lindex $keepout 0] && [$box yMax] > [lindex $keepout 1]} {
+  if {[$box xMax] > $row_end && [$box yMax] > [lindex $keepout 1]} {
     set name [$row getName]
     set origin [$row getOrigin]
-    set sites [expr {([lindex $keepout 0] - [$box xMin]) / round($site_width * $dbu)}]
+    set sites [expr {($row_end - [$box xMin]) / round($site_width * $dbu)}]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
     if {$sites > 0} {

@@ -32,6 +32,7 @@ set core_margin_y 3.78
 set keepout_width_share 0.2         ;# fuse bank in the northeast corner
 set keepout_height_share 0.25
 set macro_halo 4.0                  ;# rows stop this far from a macro
+set activ_apron 48.0                ;# rows west of the keep-out stop this far from it
 set memory_strip 20.0               ;# depth of the strip for a memory's own registers
 set least_channel 100.0             ;# fit test of the arrangement
 set least_spine 170.0
