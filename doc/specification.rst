@@ -384,7 +384,15 @@ Clock tree
 placement with buffers no more than 500 um apart. It reaches the free registers, the memories and the four
 clock gates, and behind each gate a tree of its own is balanced against the rest. The builder balances on
 its own wire estimate, so the ECO stage measures the arrivals on extracted wires and puts a buffer in front
-of the pins that arrive early.
+of the pins that arrive early. Such a pad's delay depends on where it lands, 0.11 to 0.30 ns in run R23, so a
+pad whose pins end up after the tree's latest pin is taken out again in the next round.
+
+The bank, readout and scatter gates drive registers in both spines, and the builder, which moves each gate
+towards the middle of its registers, put them into the vertical channel: the clock climbed the channel to
+them and their branches came back down. The clock tree stage therefore sets these three gates at the
+channel's mouth in spine A, 12 um below the strip kept free of logic and 20 um apart, next to the root of
+``clk``, and fixes them there. While the tree is built the channel's narrow part is closed to the tree's own
+buffers, so that only trunks cross it; repair may use it afterwards.
 
 The bounds on the tree come from the tightest budget that it shares, the bank read. The macro's clock to
 output of up to 7.6 ns, 7.98 ns with the 5% derate, the read register's setup of up to 0.34 ns and the setup
@@ -664,7 +672,7 @@ one of its 800 um windows would stay below the minimum. Nothing of the block bel
 fill included, so the windows that reach over it are filled more densely around it.
 
 Activ is the tight layer. The keep-out is 5% of the die, and without its Activ fill the layout of run R12 held
-33.6% Activ and 23.8% in the northeast window, under the kit's minimum of 35% and 25%. We recover it in three ways:
+33.6% Activ and 23.8% in the northeast window, under the kit's minimum of 35% and 25%. We recover it in four ways:
 
 - Decap cells take every free site of the rows, in the mix of the 8- and 4-site cells that covers most of each
   gap. A decap cell is 50% Activ, a filler cell 24 to 37%. A site is skipped where routed Metal1 or a via's Metal1
@@ -677,9 +685,25 @@ Activ is the tight layer. The keep-out is 5% of the die, and without its Activ f
 - Activ fill keeps the kit's own spacing to the device layers of the cells and to those along a macro's outline
   (1.1 um to GatPoly and Cont, 1.0 um to NWell), its pieces stand 0.42 um apart (AFil.b), and a tile may be filled
   up to 80%.
+- Rows west of the keep-out end 48 um short of it. This apron holds no cells and is left to Activ fill.
 
-The die then holds 35.9% Activ and the northeast window 25.3%, so that window keeps only 0.3% of margin. Placement
-near the keep-out decides it: rows there are 70% logic cells.
+The northeast window (x from 1,668.16 um, y from 961.48 um) must keep at least 26% Activ, one point over the
+kit's minimum, and the GDS stage fails when its own estimate of the lowest window is below that. The window is
+34.0% keep-out, 32.7% memory at 34.3% Activ, and 33.3% rows, halos and channel. Full rows hold about 42% Activ
+whether their sites carry logic or decap cells, and the free sites there are too short to be left to fill. The
+stretches free in both rows of an NWell pair add up to 13,000 um2, nearly all shorter than 8 um, where the fill's
+spacing to the cells beside it leaves less Activ than decap cells give. Without the apron the rows and halos
+hold 42.0%, no tile reaches the 80% ceiling, and the window ends at 25.2% by the kit's deck.
+
+Fill in the apron reaches about 73%, and the rows that it replaces held 41%, so an apron of width a along the
+keep-out's 436.6 um west edge adds about
+
+.. math::
+
+   \frac{a \times 436.6\ \mu m \times (0.73 - 0.41)}{800\ \mu m \times 800\ \mu m}
+
+of the window, 1.0 point at 48 um. The apron takes 21,000 um2 of rows from spine B, whose logic moves into the
+rows' decap sites.
 
 The kit also asks for 25% TopMetal2 over the die (TM2.c), and the block routes nothing on TopMetal2, so the GDS
 stage fills it with squares of 5 um, 3 um apart (TM2Fil.a and TM2Fil.b), 31% of the die. No square is wider than
@@ -713,41 +737,11 @@ The fill rules of the GDS stage hold the bands under ``landing_bands`` at 65 um 
 release 1.0 for a 30 um strap, which is wider than needed. The 30 um strap itself would have met its neighbour
 of the other net.
 
-Metal-only change of release 1.2
---------------------------------
+Releases
+--------
 
-Release 1.2 builds the short-frame flag into release 1.1's masks from its spare groups (Short-frame flag). The
-ECO stage finds each net that the flag reads from the registers of the RTL around it and checks the gate that
-drives it, so it stops on any other netlist. Each register takes the free group nearest the cells that its logic
-joins, and the read data gates take the group nearest the ring node's read mux, so that only the copy's output
-reaches into the channel's south stretch from afar.
-
-.. list-table::
-   :header-rows: 1
-
-   * - logic
-     - spare cells
-     - group
-   * - collecting register: ``cut = sof_taken & frame_active``, ``next = burst_begin ? cut : short_frame | (cut & taking)``
-     - two nand2, inv_1, inv_2, two nor2 (one as an inverter), mux2, flop
-     - 45
-   * - bundle register: load when ``load_status & ~(state == STATE_BURST)``
-     - inv_1, two nand2, mux2, flop
-     - 0
-   * - ring copy: ``take_status ? status_short_frame : copy_short_frame & copy_hold``
-     - nand2, inv_1, mux2, flop
-     - 47
-   * - read data bit 9: ``read_value9 | (is_status & copy_short_frame)``
-     - nand2, inv_2, two nor2 (one as an inverter)
-     - 13
-
-A spare flop hangs on the nearest ``clk`` leaf with room, and most of those lie behind the scatter's clock gate, so
-the stage moves each flop's clock pin to a leaf of the clock of the registers beside it: two ungated ``clk``
-leaves and one ``ring_clk`` leaf, each within the fanout limit of 8. The collecting register and the copy take
-their reset from a buffer of their domain's reset tree with room; the bundle register keeps its reset tied high,
-as the bundle has none. The changed nets are routed on Metal2 to Metal5, and the router moves neighbouring wires
-where it needs the room. The GDS keeps release 1.1's Activ, GatPoly and TopMetal2 fill and every base layer, and
-redraws metal fill only where a new or moved wire comes within the fill's spacing.
-
-The three new registers have no scan input and stand outside the chains. Scan no longer reaches them or the 18
-gates in front of them; a respin would swap them for scan flops and stitch them with the rest.
+Release 1.2 built the short-frame flag into release 1.1's masks from the spare groups, as a metal-only change
+(its commit keeps the ECO script, the spare cells taken and the masks that changed). Release 2.0 is a full-mask
+respin: the flag is part of the RTL, its three registers are scan flops on the chains like every other
+register, and the banks write a shared word once (Bank schedule). The outline, the pins' edges, the macro
+arrangement, the grid and the feed points are those of release 1.1.

@@ -179,8 +179,10 @@ Accumulation (``mb_accum``)
 
 Holds the scatter, the nine lanes, the crossbar and the nine bank units. On ``scatter_start`` it latches the shift,
 reads the ROI words 0 to 575 through the frame buffer read port and scatters one pixel every two cycles. Each bank
-unit performs the paired read-add-write with forwarding described in the specification. The crossbar registers
-the pixel controls and base twice, once for banks 0 to 4 (``spine_a_*``) and once for banks 5 to 8
+unit performs the paired read-add-write of the specification's bank schedule, with forwarding within a pair and
+the words that neighbouring pixels share written once. The scatter marks the first pixel of each ROI row
+(``pixel_row_start``), which the crossbar passes on with the pixel controls, and each bank names the shared word
+from it and from the base's ``bx mod 3``. The crossbar registers the pixel controls and base twice, once for banks 0 to 4 (``spine_a_*``) and once for banks 5 to 8
 (``spine_b_*``), so that each copy stands beside its banks on its side of the vertical channel. Both copies load on
 the same edge from the same source, so the nine banks stay in lockstep.
 
