@@ -306,9 +306,9 @@ FINAL_DEF := $(FINAL_DIR)/final.def
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_SPEF := --spef slow=$(VIEWS)/slow/$(TOP)_slow.spef --spef fast=$(VIEWS)/fast/$(TOP)_fast.spef
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
-OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract feed-points \
+OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract final-channel feed-points \
   layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed reset-x \
-  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed
+  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/fill_margin_case/passed
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
 signoff: views
@@ -389,6 +389,30 @@ define run_feed_points_case
 	  > $(@D)/$(1).log; test $$? -eq $(2)
 	grep '$(3)' $(@D)/$(1).log
 endef
+
+# The routed channel's busiest row keeps the least free margin at which it has been seen to route, 31 tracks,
+# and 40 for a metal-only ECO (specification, Spines and channels). Asked for more tracks than the row has,
+# the same check must fail.
+CHANNEL_CHECK = CHANNEL_DB=$(FINAL_DIR)/final.odb CHANNEL_LEAST_FREE=$(1) $(LAYOUT) scripts/channel_tracks.tcl
+final-channel: views
+	@mkdir -p $(BUILD)/channel
+	$(call CHANNEL_CHECK,71) > $(BUILD)/channel/log.txt || { grep -E '^(FAILED|channel check)' $(BUILD)/channel/log.txt; exit 1; }
+	grep -E '^(vertical layers|crossings: [0-9]+ conn|channel check)' $(BUILD)/channel/log.txt
+	$(call CHANNEL_CHECK,1000) > $(BUILD)/channel/case.log; test $$? -eq 1
+	grep '^FAILED channel: [0-9]* free tracks at the busiest row, fewer than 1000$$' $(BUILD)/channel/case.log
+	@echo "channel check fails when asked for more tracks than the row keeps, as it must"
+
+# The GDS stage's own Activ window check must stop a layout that keeps less than its margin: here the
+# final layout's unfilled GDS against a margin of 20 points.
+$(BUILD)/fill_margin_case/passed: $(FINAL_GDS) flow/fill_gds.py flow/fill_rules.json
+	@mkdir -p $(@D) && rm -f $@
+	python3 -c 'import json, sys; rules = json.load(open("flow/fill_rules.json")); \
+	  rules["layers"]["Activ"]["window_least_margin"] = 0.20; json.dump(rules, open(sys.argv[1], "w"))' $(@D)/rules.json
+	klayout -zz -r flow/fill_gds.py -rd top=$(TOP) -rd rules=$(@D)/rules.json -rd def_file=$(FINAL_DEF) \
+	  -rd input_gds=$(BUILD)/gds/$(TOP)_unfilled.gds -rd gds_file=$(@D)/$(TOP).gds > $(@D)/log.txt 2>&1; test $$? -ne 0
+	grep '^fill: Activ, lowest window .* is below 45.0%' $(@D)/log.txt
+	test ! -e $(@D)/$(TOP).gds
+	@echo "fill stage stops on an Activ window under its margin, as it must" && touch $@
 
 layout-cases: views
 	$(PYTHON_EXE) scripts/check_layout_cases.py --out $(BUILD)/layout_cases --netlist $(FINAL_NETLIST) $(FINAL_SPEF) --jobs 2

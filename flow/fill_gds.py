@@ -6,6 +6,13 @@ import time
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit with a message, so the message is printed and the status given.
+def stop(message):
+    print(message, flush=True)
+    sys.exit(1)
+
+
 started = time.time()
 with open(rules) as stream:
     settings = json.load(stream)
@@ -50,13 +57,13 @@ with open(def_file) as stream:
                         keepouts.append(tuple(numbers[:4]))
                 statement = ""
 if die is None:
-    sys.exit(f"fill: no DIEAREA in {def_file}")
+    stop(f"fill: no DIEAREA in {def_file}")
 
 layout = pya.Layout()
 layout.read(input_gds)
 design = layout.cell(top)
 if design is None:
-    sys.exit(f"fill: no cell {top} in {input_gds}")
+    stop(f"fill: no cell {top} in {input_gds}")
 dbu = layout.dbu
 
 
@@ -338,7 +345,7 @@ for layer in layers:
     if "window_least_margin" in layer:
         floor = limits["window_min"] + layer["window_least_margin"]
         if min(densities[1:]) < floor:
-            sys.exit(f"fill: {layer['name']}, lowest window {100 * min(densities[1:]):.2f}% is below {100 * floor:.1f}%")
+            stop(f"fill: {layer['name']}, lowest window {100 * min(densities[1:]):.2f}% is below {100 * floor:.1f}%")
 
 layout.write(gds_file)
 print(f"fill: {gds_file}, {time.time() - started:.0f} s")

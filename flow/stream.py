@@ -2,6 +2,13 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit with a message, so the message is printed and the status given.
+def stop(message):
+    print(message, flush=True)
+    sys.exit(1)
+
+
 # Lists of the -rd options, separated by spaces
 lefs = lef_files.split()
 cell_layouts = cell_gds_files.split()
@@ -30,7 +37,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 design = layout.cell(top)
 if design is None:
-    sys.exit(f"stream: no cell {top} in {def_file}")
+    stop(f"stream: no cell {top} in {def_file}")
 
 # Only the design's own tree is kept; the libraries bring cells that nothing places.
 for cell in list(layout.top_cells()):
@@ -40,7 +47,7 @@ for cell in list(layout.top_cells()):
 # Every placed cell has layout of its own.
 empty = [layout.cell(index).name for index in design.each_child_cell() if layout.cell(index).is_empty()]
 if empty:
-    sys.exit(f"stream: {len(empty)} cells without layout, such as {', '.join(sorted(empty)[:5])}")
+    stop(f"stream: {len(empty)} cells without layout, such as {', '.join(sorted(empty)[:5])}")
 
 # PIN LABELS
 # The DEF reader puts each port's name on the text datatype (25). The extraction takes a port from a

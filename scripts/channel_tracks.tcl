@@ -280,6 +280,7 @@ if {$routed} {
   }
   lassign $totals all free
   lassign $worst_sum signal clock supply
+  set worst_free [expr {$all - $signal - $clock - $supply}]
   puts [format "vertical layers: %d tracks, %d free of supply; worst row at %s um: %d signal, %d clock, %d supply, %d free (%.1f%% used)" \
     $all $free [um [expr {$base + $worst_row * $row_pitch}]] $signal $clock $supply \
     [expr {$all - $signal - $clock - $supply}] [expr {100.0 * ($signal + $clock + $supply) / $all}]]
@@ -475,4 +476,18 @@ foreach title [concat [dict keys $groups] [list "logic cones split between the s
     regsub -all {\[[0-9]+\]} [regsub {^(clock|reset|constant):} $label {}] {[]}
   }]]
   puts [format "crossings: %4d  %-48s %s" [dict get $counts $title] $title [join [lrange $sample 0 5] " "]]
+}
+
+# BUDGET
+# With CHANNEL_LEAST_FREE the run fails when the busiest row of the routed channel keeps fewer free tracks.
+if {[info exists ::env(CHANNEL_LEAST_FREE)]} {
+  if {![info exists worst_free]} {
+    puts "channel check: could not run: no routed wires in the channel"
+    exit 2
+  }
+  if {$worst_free < $::env(CHANNEL_LEAST_FREE)} {
+    puts "FAILED channel: $worst_free free tracks at the busiest row, fewer than $::env(CHANNEL_LEAST_FREE)"
+    exit 1
+  }
+  puts "channel check: passed, $worst_free free tracks at the busiest row, at least $::env(CHANNEL_LEAST_FREE)"
 }
