@@ -149,3 +149,18 @@ The run with the gates at the mouth, the ECO's pad rules and the 48 um apron:
 
 The hold slack at the fast corner is the least of any run of the project so far, on the frame buffer's write
 enable; sign-off's own extraction decides it.
+
+Sign-off's own checks of timing, the clocks, power, the drop and routing on this layout, before the release run::
+
+    PASS  electrical   28 of 28 items passed, 70 s
+    PASS  slack        63 of 63 items passed, 70 s
+    PASS  clocks       24 of 24 items passed, 117 s
+    PASS  power        4 of 4 items passed, 155 s
+    PASS  ir           2 of 2 items passed, 328 s
+    PASS  routing      6 of 6 items passed, 353 s
+    figures: wire_length_um=3.6791e+06 power_mw=91.786 period_ns=9.434 setup_slack_ns=0.38672 hold_slack_ns=0.012311
+
+The power in the peak window is 91.8 mW against the 91.7 mW that we predicted from the access counts
+(specification, Power). The routed channel keeps 65 free tracks at its busiest row (593.46 um: 375 signal, 16
+clock, 12 supply), where the first layout with the new tree kept 76 before its ECO: the signal wires that the
+crossing count does not see took 58 tracks here. The channel's reserve stays open.

@@ -278,3 +278,33 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,251 (unchanged; no cell added, moved or resized)
      - ``r21_release.rst``
+   * - R22 power breakdown of release 1.2's peak window
+     - 6dfe2fb
+     - sign-off power run of R21 taken apart; access counts beside the bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 796,251 (R21's layout)
+     - ``r22_power_breakdown.rst``
+   * - R23 release 2.0 through routing: shared-word banks, three attempts and the crossbar's reach
+     - 612edab
+     - detailed route (attempts 1 to 3 stopped at the global route's judgement)
+     - +0.689 (reach 280 um)
+     - 0.00
+     - +0.066 fast
+     - 45 gcells (113 and 230 before the reach, 3 in attempt 2)
+     - 0 router markers
+     - not recorded
+     - ``r23_respin_layout.rst``
+   * - R24 clock gates at the mouth, ECO skew pads, Activ apron
+     - fad47ee
+     - filled GDS and views; sign-off's slack, electrical, clocks, power, IR and routing pass
+     - +0.387 (sign-off)
+     - 0.00
+     - +0.012 fast (sign-off)
+     - 79 gcells
+     - 0 router markers after the ECO
+     - not recorded
+     - ``r24_clock_eco_apron.rst``
