@@ -328,7 +328,32 @@ Release 1.2 drew 117.3 mW in that window (run R22, from the sign-off power run o
 Each bank was enabled in 98% to 100% of the window's cycles, for 19,188 reads and as many writes in all. The
 words shared by neighbouring pixels (Bank schedule) leave out 33.1% of them. We predicted the banks at 77.3 x
 0.669 = 51.7 mW and the block at about 91.7 mW, 25.6 mW less, with the rest unchanged. The counts of release 2.0's
-RTL in the window are 12,837 reads and 12,837 writes.
+RTL in the window are 12,837 reads and 12,837 writes, and the respin's layout draws 91.8 mW (run R24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.2 (mW)
+     - release 2.0 (mW)
+   * - nine bank macros
+     - 77.3
+     - 52.3
+   * - scan flops
+     - 21.8
+     - 21.8
+   * - clock tree (skew delays)
+     - 10.4 (2.5)
+     - 10.4 (2.4)
+   * - logic and repair buffers
+     - 6.8
+     - 6.5
+   * - other memories, spare flops, gates and ties
+     - 1.0
+     - 0.8
+   * - total
+     - 117.3
+     - 91.8
 
 The other measures that we weighed, with their figures from run R22:
 
