@@ -229,6 +229,8 @@ $(BUILD)/bank_bench_case/passed: $(BUILD)/bank_bench_case.stamp
 	@mkdir -p $(@D) && rm -f $@
 	$(call run_bank_fault,carry_lost)
 	$(call run_bank_fault,no_skip)
+	$(call run_bank_fault,w1_written)
+	$(call run_bank_fault,r2_read)
 	$(call run_bank_fault,stale_read)
 	@echo "bank bench fails on every fault of $(BANK_CASE) as it must" && touch $@
 

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write a copy of the accumulator bank (rtl/mb_bank.sv) with one fault, for the bank bench (tests/bank) to fail on.
-
-Each fault is a few regular-expression substitutions, each of which must match the stated number of times, so
-that a change of the bank's source that moves the faulted lines stops the case instead of testing a good copy.
-"""
 import argparse
 import re
 import sys
@@ -16,6 +11,8 @@ SLOT_ENABLE = r"mem_enable <= (tap_valid|first_valid|second_valid) & ~[^;]*;"
 CARRY_SELECT = r"(select_read <= )~carry;(\s*\n\s*select_pending <= )carry;"
 CARRY_READ = r"mem_enable <= first_valid & ~carry;"
 
+# Each fault is a few substitutions, each of which must match the stated number of times, so that a change of
+# the bank that moves the faulted lines stops the case instead of testing a good copy.
 # fault: (what it does, [(pattern, replacement, matches)], a line of the bench's log that must show it)
 FAULTS = {
     "carry_lost": (
@@ -30,6 +27,18 @@ FAULTS = {
         [(SLOT_ENABLE, r"mem_enable <= \1;", 4)],
         "frame [0-9]+ .*: [0-9]+ reads, [0-9]+ writes, [0-9]+ slots left out at the macro, expected",
     ),
+    "w1_written": (
+        "the first write of a pair is made where the second pixel shares its word (control mutant 94 of the sign-off "
+        "draw): the sum is still right, one write too many",
+        [(r"mem_enable <= first_valid & ~second_shared;", "mem_enable <= first_valid;", 1)],
+        "frame [0-9]+ .*: [0-9]+ reads, [0-9]+ writes, [0-9]+ slots left out at the macro, expected",
+    ),
+    "r2_read": (
+        "the second read of a pair is made where the second pixel shares the first one's word (control mutant 104 "
+        "of the sign-off draw): the read data goes unused, one read too many",
+        [(r"mem_enable <= tap_valid & ~\(tap_shared & first_valid\);", "mem_enable <= tap_valid;", 1)],
+        "frame [0-9]+ .*: [0-9]+ reads, [0-9]+ writes, [0-9]+ slots left out at the macro, expected",
+    ),
     "stale_read": (
         "the next pair reads the word whose sum was left unwritten and adds its tap to what it read there",
         [(CARRY_READ, "mem_enable <= first_valid;", 1), (CARRY_SELECT, r"\g<1>1'b1;\g<2>1'b0;", 1)],
@@ -39,7 +48,7 @@ FAULTS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Write a copy of the accumulator bank with one fault, for the bank bench to fail on.")
     parser.add_argument("--fault", required=True, choices=sorted(FAULTS),
                         help="; ".join(f"{name}: {text}" for name, (text, _, _) in sorted(FAULTS.items())))
     parser.add_argument("--rtl", help="the bank's source, rtl/mb_bank.sv")
