@@ -308,3 +308,13 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers after the ECO
      - not recorded
      - ``r24_clock_eco_apron.rst``
+   * - R25 release run of 2.0, ``make signoff`` from a fresh clone
+     - 47c925e
+     - SIGNOFF OPEN (mutants); every own check passes but the channel's reserve (65 free tracks against 71)
+     - +0.387
+     - 0.00
+     - +0.012 fast
+     - 79 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 791,285
+     - ``r25_release.rst``
