@@ -8,109 +8,111 @@ the image out. It is one flat block, `microburst`, in IHP SG13G2 at 106 MHz, wit
 
 ![Final layout](doc/routed.png)
 
-*Final layout (run R20, `make final-picture`; R21 builds the same layout): nine bank macros, frame buffer, projection and transform memories
-in four rows around two horizontal spines and one vertical channel; the fuse-bank keep-out in the northeast corner;
-output pins on the east edge at the upper spine. The supply grid and fill are not drawn.*
+*Final layout of release 2.0 (run R25, `make final-picture`): nine bank macros, frame buffer, projection and
+transform memories in four rows around two horizontal spines and one vertical channel; the fuse-bank keep-out in
+the northeast corner with the Activ apron west of it; output pins on the east edge at the upper spine. The supply
+grid and fill are not drawn.*
 
-This is release 1.2, the design of commit 04e6db9; later commits change documents only. Release 1.2 is
-release 1.1 with STATUS bit 9, SHORT_FRAME (`doc/interface.rst`, Short frames), added after tapeout as a
-metal-only change from the spare groups: 21 spare cells of four groups, three of them flops, wired by Metal1 to
-Metal5 and their vias alone. Its RTL, bench and model change is the patch `eco/short_frame.patch` on a copy of
-release 1.1's sources, which stay frozen. It is **not signed off**: `make signoff` ends SIGNOFF OPEN, with the
-mutant score the only item listed in `signoff/pending` (below).
+This is release 2.0, the design of commit 47c925e; later commits change documents, records, the open list and the bank bench's fault cases, not the design or the flow. Release 2.0 is a
+full-mask respin of release 1.2 for power: at most 100 mW in the workload's peak window, where release 1.2 took
+117.3 mW. Its function at the ports is release 1.2's. Inside, each accumulator bank writes a word that two
+neighbouring pixels share once and reads it once (`doc/specification.rst`, Bank schedule), which leaves out a third
+of the banks' accesses. SHORT_FRAME's three registers are scan flops on the chains, and the release folds in a
+one-point margin on the worst Activ window. It is **not signed off**: `make signoff` ends SIGNOFF OPEN on the mutant score,
+and one own check fails, the channel's ECO reserve; both stand in `tb/pending` (below).
 
 | release | design commit | built by |
 |---|---|---|
-| 1.2 | 04e6db9 | `make signoff`: release 1.1's layout from the frozen sources, held to `eco/release_1.1.digest`, then the change (`flow/eco_short_frame.tcl`) |
-| 1.1 | 364d09e | `make signoff` at 364d09e; the same layout is the start of 1.2 and its GDS equals the committed digest |
+| 2.0 | 47c925e | `make signoff` at that commit or later |
+| 1.2 | 04e6db9 | `make signoff` at 04e6db9: release 1.1 rebuilt and held to its layer digest, then the metal-only change |
+| 1.1 | 364d09e | `make signoff` at 364d09e |
 | 1.0 | 8ec99d3 (README at 4dd0627) | `make signoff` at 8ec99d3 |
+
+The bench of release 1.2 is now locked. An earlier commit built beside today's locked files keeps its own bench,
+so the sign-off command's lock check fails there (`tb/microburst_tb.sv` differs; seen with `signoff lock` at each
+of the three commits) and the run ends SIGNOFF FAIL on that check. Everything else such a run builds is as its own
+README records.
 
 ## Targets and results
 
-Every figure comes from run R21, one `make signoff` from a fresh clone of commit 04e6db9 with `build/`
-empty and the locked limits beside it (`runs/r21_release.rst`, which repeats R20, `runs/r20_release.rst`, with the
-bench's ring reset and BIST checks added; the sign-off command's figures are in `runs/signoff.csv`). The change itself is recorded in `runs/r19_short_frame_eco.rst`.
+Every figure comes from run R25, one `make signoff` from a fresh clone of commit 47c925e with `build/` empty and
+the locked limits beside it (`runs/r25_release.rst`; the sign-off command's figures are in `runs/signoff.csv`).
+Release 1.2's figures are those of its release run R21, and its power breakdown is run R22.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| metal-only change | no instance added, moved, resized or removed; base layers, placement, pins and outline kept | cells added, removed, resized, moved: 0, 0, 0, 0; 397 nets rerouted; sign-off's frozen check passes with ports, placement, base layers (fill included), pins, pin order and outline kept | R21 sign-off |
-| start of the change | release 1.1 as released | the rebuilt GDS equals the digest of release run R18's GDS on 40 layers | R21 own digest check |
-| SHORT_FRAME | the interface's Short frames | bench run `short_frames` (cuts at each frame of a burst, bursts back to back under ARM, a core and a ring reset) passes on the changed RTL and fails on release 1.1's (24 misses); the BIST runs read it as 0; gate simulation with BIST on the changed netlist passes | R21 sign-off |
-| core clock, slow corner with OCV | 9.434 ns (106 MHz) | setup slack +0.633 ns in func and bist, +14.10 ns in shift, extracted; the new paths keep at least +4.79 ns | R21 sign-off, R19 |
-| hold, fast corner | 50 ps uncertainty | hold slack +0.062 ns (fast), +0.123 ns (typical), +0.178 ns (slow) | R21 sign-off |
-| scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | R21 bench `test=workload` |
-| scatter latency | at most 10 cycles | 9 (asserted in the RTL) | every bench run |
-| registration time | fits before the next ROI | 3,514 cycles (1,056 for frame 0) | unit measurement |
-| cell count | about 32,000 (estimate) | 36,784 cells in release 1.1's netlist; a fresh synthesis of the changed RTL gives 36,281 cells and 6,234 registers (13% over, reported, not cut) | R21 synthesis |
-| macros | twelve | twelve, 2,831,995 um2 | R21 |
-| outline, utilization | 1.4:1, 52% at the start | 2,468.16 x 1,761.48 um (4,347,614 um2), held from release 1.1; 52.34% of it, 53.15% of the core | R21 |
-| shapes inside the outline | the chip abuts at the outline | every shape of every layer inside, fill included | R21 own GDS and abstract checks |
-| keep-out | northeast, a fifth by a quarter, no cell and no Metal1 to Metal5 | nothing of the block below TopMetal1 there, fill included; open in the LEF | R21 own GDS and abstract checks |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; the change touches Metal1 to Metal5 and Via1 to Via4 alone | R21 own GDS check, fill stage |
-| scan | eight chains | unchanged from release 1.1, all eight shift on the changed netlist; the change's three registers stand outside the chains, named by the own scan check | R21 own checks |
-| clock skew and insertion, slow, extracted | at most 0.29 ns and 2.95 ns (specification, Clock tree) | clk 0.234 ns and 2.390 ns; ring_clk 0.071 ns and 0.532 ns, with the moved spare flop as its latest pin | R21 own check |
-| clock slew | 0.30 ns on clock paths | worst 0.224 ns at slow, in every mode | R21 own check |
-| routing | Metal1 to Metal5, no marker | 0 router markers, 3.73 m of wire, 417,033 vias | R21 sign-off |
-| channel crossings | the channel budget (specification, Spines and channels) | the change lies south of the channel: 313 routed crossing nets and 68 free tracks at its busiest row, as in release 1.1 | R19 channel script |
-| antennas | none | none | R21 sign-off |
-| power | at the workload's peak window | 117.3 mW (macros 77.6 mW, clock 10.5 mW) | R21 sign-off |
-| IR drop | 2% at 1.25 times the peak window's power | 0.34% (4.1 mV) at the measured power, fed at the four points per rail that the grid stage prints | R21 sign-off, own feed point check |
-| spare cells | 2% of instances, every flop within 150 um | 2.08% (1,009 unused of 48,418; the 21 used cells leave the share), farthest flop 102.2 um from a group that still has its flop | R21 own check |
-| decap | 4% of standard-cell area | 38.5% (30,985 cells) | R21 own check |
-| fill and density | the kit's density rules, fill in place | every rule; Activ and TopMetal2 fill as in release 1.1, metal fill redrawn only near the new wires (557 pieces dropped, 350 drawn) | R21 sign-off, fill stage |
-| DRC with fill | the kit's main and extra rules, no waiver | clean, every rule of the kit's main and extra decks, with the redrawn metal fill | R21 sign-off |
-| LVS with fill | sign-off | pass | R21 sign-off |
-| bench, gate simulation with BIST | every run on RTL and both netlists | 16 of 16, 24 of 24 | R21 sign-off |
-| equivalence | sign-off | equiv against a fresh synthesis of the changed RTL: pass; rtl against the changed RTL: pass, with the note that 182 of 22,211 compare points (the lanes' `tap_value` products) rest on 20,000 random cycles, not on a proof | R21 sign-off |
-| structure, crossings, size, coverage | sign-off | pass | R21 sign-off |
-| mutants | 85% | 25 of 30 general (the same five survivors, listed miss), 17 of 20 control | R21 sign-off |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (lock, frozen, equiv, rtl, goals among them), the mutant score open; every own check passes | R21 `make signoff` |
+| power in the peak window | at most 100 mW (the specification's target of release 2.0) | 91.8 mW, banks 52.3 mW (release 1.2: 117.3 mW, banks 77.3 mW); predicted 91.7 mW from the access counts | R25 sign-off goal `power_mw`, R22 |
+| bank accesses in the window | a shared word written once and read once | 12,837 reads and 12,837 writes in the nine banks, 33.1% fewer than release 1.2's 19,188 | `make access-counts` |
+| function at the ports | release 1.2's | the locked bench of release 1.2 passes 16 of 16 runs on the RTL, and 24 of 24 on the synthesized and final netlists with BIST | R25 sign-off |
+| core clock, slow corner with OCV | 9.434 ns (106 MHz) | setup slack +0.387 ns in func and bist, +16.26 ns in shift, extracted | R25 sign-off |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.012 ns (fast), +0.059 ns (typical), +0.114 ns (slow) | R25 sign-off |
+| scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | R25 bench `test=workload` |
+| scatter latency | at most 10 cycles | 9, asserted in the RTL; the slots left out keep their place in the bank schedule | every bench run |
+| one-cycle write path | compare, 40-bit add and write-data select from the registered read data | unchanged: every enable and select is registered a cycle ahead, the shared flag is a 2-bit compare with a constant | specification, Bank schedule |
+| cell count | about 32,000 (estimate) | 36,693 cells and 6,258 registers (15% over, reported, not cut); the first synthesis of the changed RTL, with address compares, gave 37,002 | R25 sign-off, R23 |
+| macros | twelve | twelve, 2,831,995 um2 | R25 |
+| outline, utilization | 1.4:1, 52% at the start | 2,468.16 x 1,761.48 um (4,347,614 um2), held from release 1.1; 52.41% of it | R25 |
+| shapes inside the outline | the chip abuts at the outline | every shape of all 41 layers inside, fill included | R25 own GDS and abstract checks |
+| keep-out | northeast, a fifth by a quarter, no cell and no Metal1 to Metal5 | nothing of the block below TopMetal1 there, fill included; open in the LEF | R25 own checks |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | R25 sign-off |
+| scan | eight chains, every register on a chain | 6,258 scan flops on eight chains (859 x 6, 856, 248), SHORT_FRAME's three included; all shift on the final netlist | R25 own checks |
+| clock skew and insertion, slow, extracted | at most 0.29 ns and 2.95 ns (specification, Clock tree) | clk 0.253 ns and 2.464 ns; ring_clk 0.018 ns and 0.498 ns | R25 own check |
+| clock slew | 0.30 ns on clock paths | worst 0.228 ns at slow, in every mode | R25 own check |
+| routing | Metal1 to Metal5, no marker | 0 router markers, 3.68 m of wire, 414,259 vias | R25 sign-off |
+| channel's ECO reserve | 71 free tracks at the busiest row (specification, Spines and channels) | **65**, open: 317 crossing nets against 356, clock 16 tracks where it took 21 | R25 own check |
+| antennas | none | none | R25 sign-off |
+| IR drop | 2% at 1.25 times the peak window's power | 0.31% (3.7 mV) at the measured power, fed at the four points per rail that the grid stage prints | R25 sign-off, own feed point check |
+| spare cells | 2% of instances, every flop within 150 um | 2.15% (1,030 of 47,967), farthest flop 90.7 um from a group | R25 own check |
+| decap | 4% of standard-cell area | 37.0% (29,553 cells) | R25 own check |
+| fill and density | the kit's density rules, fill in place; worst Activ window one point over the kit's 25% | every rule; worst Activ window 26.4% by the GDS stage's estimate, which its own check holds to 26% | R25 sign-off, GDS stage |
+| DRC with fill | the kit's main and extra rules, no waiver | clean | R25 sign-off |
+| LVS with fill | sign-off | pass | R25 sign-off |
+| equivalence | sign-off | equiv: pass; rtl: pass, with the note that 183 of 22,283 compare points (the lanes' `tap_value` products) rest on 20,000 random cycles, not on a proof | R25 sign-off |
+| structure, crossings, size, coverage | sign-off | pass | R25 sign-off |
+| mutants | 85% | **25 of 30** general (the same five survivors, listed miss), 16 of 20 control | R25 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the mutant score open; every own check passes but the channel's reserve | R25 `make signoff` |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model and its cases, the full RTL at nine lanes, the
-self-checking bench with coverage in CI, constraints for the three modes, and the flow from synthesis to a filled
+Closed: the power target, with the banks' shared words written once (specification, Bank schedule and Power; the
+design review of the change in `doc/design_review.rst`, Review of release 2.0), the sources of release 1.2 as the
+project's, with its locked bench passing on the RTL and both netlists, the full flow from synthesis to a filled
 GDS that passes the kit's DRC and LVS with fill in place, timing met at every corner and mode, the grid with its
-drop, antennas, spares and decap, and the hand-off views: LEF abstract with the keep-out open, Liberty and SPEF per
-corner, SDC per mode, the final netlist and the GDS. Release 1.2 carries its functional change in release 1.1's
-masks: the rebuilt start equals the released GDS by its layer digest, sign-off's frozen check keeps the base
-layers, placement, pins and outline, the changed layout is equal to a fresh synthesis of the changed RTL and to
-the changed RTL, and the new bench run passes on the RTL and the changed netlist. The project's own checks (scan
-shift, four-state reset of the changed RTL and its synthesis, floorplan with the core margin and the change's
-registers outside the chains, spare cells and decap, clocks, GDS inside the outline with its keep-out and
-TopMetal2, abstract, feed points, layer digest) pass on the release layout, and each fails on its cases.
+drop, antennas, spares and decap, every register on a scan chain, the clock bounds, a one-point margin on the
+worst Activ window, and the hand-off views: LEF abstract with the keep-out open, Liberty and SPEF per corner, SDC
+per mode, the final netlist and the GDS. The project's own checks (scan shift, four-state reset, floorplan and
+chains, spare cells and decap, clocks, GDS inside the outline with its keep-out and TopMetal2, abstract, feed
+points, the GDS stage's Activ window) pass on the release layout, and each fails on its cases. The bank bench (`tests/bank`)
+checks every bank slot at the macro's pins against the specification and fails on five faulty copies of the bank.
 
-The frozen RTL of release 1.1 is at commit 0c6aaa6, the last change to `rtl/`; release 1.2's RTL is that RTL with
-`eco/short_frame.patch`. The design review of the change is in `doc/design_review.rst` (Review of release 1.2).
+Open, listed in `tb/pending` with its figure and cause:
 
-Open, listed in `signoff/pending` with its figure and cause: the mutant score of the general draw, 25 of 30
-against the bar of 26, on the changed RTL as on release 1.1's. The five survivors change no port and no memory
-access under any legal input sequence; better tests were sought for each in three rounds of test work.
+- The mutant score of the general draw, 25 of 30 against the bar of 26, with release 1.2's five survivors, which
+  change no port and no memory access under any legal input sequence.
+- The channel's ECO reserve: 65 free tracks at the routed channel's busiest row against 71, after three attempts:
+  the crossbar's reach of 280 um (68 free), the clock gates fixed at the channel's mouth with the channel's narrow
+  part closed to the tree's buffers (76 on the first layout, 65 on the release layout), and the whole channel
+  closed to them (72). The clock now takes 16 tracks there where it took 21, and the counted crossings are
+  317 of 356, but the wires that the count does not see, mostly the 39 nets from spine A to the projection
+  channel and the router's jogs, took 46 to 58 tracks on different placements of the same netlist.
 
-Weak points: the worst Activ window keeps a few tenths of a percent over the kit's minimum. The routed channel
-keeps 68 free tracks at its busiest row, 3 short of the least routed margin and the 40 tracks kept for a metal-only
-ECO together (specification, Spines and channels). 91 of the 103 spare flops hang on leaves behind a clock gate,
-so a change that needs an ungated register moves the flop's clock pin by metal, as release 1.2 did twice. The
-router moved 397 nets for the change's 51, so the new metal masks differ from release 1.1's well beyond the new
-wires, all within Metal1 to Metal5 and their vias. The change's three registers are outside the scan chains. The
-0 that SHORT_FRAME reads after a ring reset until the first status transfer cannot be seen at the ports. The equivalence of 182 compare points rests on
-simulation, not on a proof; the mutant survivors' reasons rest on reasoning about legal inputs; the views are timed
-with the kit's Liberty revision and sign-off with the flow platform's older copy (the slow view is the more
-pessimistic). What the chip team must check is listed in `doc/integration.rst`.
+Weak points: the hold slack at the fast corner is 12 ps, on the frame buffer's write enable, and rests on the kit's
+SRAM model. Taps of weight 0 are still read and written (none fall in the window). The two new control survivors
+are caught by the bank bench, not by the locked bench. The equivalence of 183 compare points rests on simulation.
+The views are timed with the kit's Liberty revision and sign-off with the flow platform's older copy. What the chip
+team must check is listed in `doc/integration.rst`.
 
 ## Building
 
-`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the model's self-test on the
-changed model, the sign-off command on the lock, the design description and the bench with mutants and coverage of
-release 1.2's changed RTL, the flow through global placement of that RTL in `build/respin` with its own checks
-(among them the feed point check), the equivalence of that netlist with the changed RTL, the early sign-off run on
-its placed layout, and the layer digest's cases. `make place`, `make route`, `make fill`, `make gds` run release
-1.1's frozen flow in `build/flow`; `make eco-sources` makes the patched copy of the sources in `build/eco/src`.
-`make signoff` builds release 1.1 from a clean checkout, compares its GDS with the committed digest, applies the
-change in `build/eco`, builds the hand-off views of the changed layout (LEF abstract, Liberty per corner, final
-netlist, SPEF per corner and SDC per mode), runs the sign-off command in full on `signoff/microburst_eco.toml` with
-`--record`, and then every own check; it fails if any of them fails. `signoff/microburst.toml` is release 1.1's
-configuration and is kept for its layout.
+`make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the model's self-test, the
+sign-off command on the lock, the design description and the bench with coverage and mutants, the flow through
+global placement with its own checks (among them the feed point check), the equivalence of that netlist with the
+RTL, the early sign-off run on the placed layout, the bank bench with its faulty copies, and the power breakdown's
+cases. `make place`, `make route`, `make fill`, `make gds` and `make views` run the flow in `build/flow`.
+`make signoff` builds every stage from a clean checkout, runs the sign-off command in full on
+`signoff/microburst.toml` with `--record`, and then every own check; it fails if any of them fails. `make
+access-counts` counts the memory accesses in the workload's peak window, and `make power-breakdown
+POWER_RUN=build/signoff/microburst` takes sign-off's power apart by unit and kind.
 
 The project needs the machine's `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`,
 OpenROAD, Verilator and Python 3 with KLayout's module. The synthesis, layout, simulation and equivalence tools,
@@ -118,7 +120,7 @@ their versions and the step each runs are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: function, arithmetic, floorplan, clock tree, power grid and fill
+- `doc/specification.rst`: function, arithmetic, bank schedule, power, floorplan, clock tree, power grid and fill
 - `doc/interface.rst`: ports, ring frames and registers, resets, memory accesses, where requests meet
 - `doc/units.rst`: units and their internal interfaces
 - `doc/integration.rst`: what the chip top must provide and may rely on, the views, what was not checked
