@@ -558,6 +558,14 @@ reserve of 40. The difference lies in the wires that the count does not see, 34 
 and in 3 more clock tracks. The four spare groups within 75 um of the channel's ends stand two at spine A's mouth
 and two at the north end, as the reserve assumes.
 
+The routed channel of release 2.0 (run R25, 317 counted nets) keeps 65 free tracks at its busiest row (593.46 um:
+375 signal, 16 clock, 12 supply), 6 short of the least margin and the reserve. The clock gates at the channel's
+mouth (Clock tree) took the clock from 21 tracks to 16, and the counted nets stay 39 under their budget, but the
+wires that the count does not see took 58 tracks there, and between 46 and 58 on other placements of the same
+netlist. Most of them are the 39 nets that carry the window's pixels from the ingest in spine A to the projection
+unit in the projection channel, which lies north of the narrow part and is reached only through it, and the rest
+are the router's jogs. The budget above counts 18 tracks for them, so it holds only on the best of those placements.
+
 Outline
 ~~~~~~~
 
