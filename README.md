@@ -13,8 +13,8 @@ transform memories in four rows around two horizontal spines and one vertical ch
 the northeast corner with the Activ apron west of it; output pins on the east edge at the upper spine. The supply
 grid and fill are not drawn.*
 
-This is release 2.0, the design of commit 47c925e; later commits change documents, records, the open list and the bank bench's fault cases, not the design or the flow. Release 2.0 is a
-full-mask respin of release 1.2 for power: at most 100 mW in the workload's peak window, where release 1.2 took
+This is release 2.0, the design of commit 47c925e; later commits change documents, records, the open list and
+the bank bench's fault cases, not the design or the flow. Release 2.0 is a full-mask respin of release 1.2 for power: at most 100 mW in the workload's peak window, where release 1.2 took
 117.3 mW. Its function at the ports is release 1.2's. Inside, each accumulator bank writes a word that two
 neighbouring pixels share once and reads it once (`doc/specification.rst`, Bank schedule), which leaves out a third
 of the banks' accesses. SHORT_FRAME's three registers are scan flops on the chains, and the release folds in a
@@ -29,9 +29,10 @@ and one own check fails, the channel's ECO reserve; both stand in `tb/pending` (
 | 1.0 | 8ec99d3 (README at 4dd0627) | `make signoff` at 8ec99d3 |
 
 The bench of release 1.2 is now locked. An earlier commit built beside today's locked files keeps its own bench,
-so the sign-off command's lock check fails there (`tb/microburst_tb.sv` differs; seen with `signoff lock` at each
-of the three commits) and the run ends SIGNOFF FAIL on that check. Everything else such a run builds is as its own
-README records.
+so the sign-off command's lock check fails there: `signoff lock` at each of the three commits reports
+`tb/microburst_tb.sv` as changed. A full `make signoff` there would therefore end SIGNOFF FAIL on the lock, since
+no open list of those commits names it; its other figures should be those that its own README records, as its
+sources and scripts are unchanged, but no such full run was made beside today's lock.
 
 ## Targets and results
 
