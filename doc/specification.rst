@@ -565,6 +565,9 @@ wires that the count does not see took 58 tracks there, and between 46 and 58 on
 netlist. Most of them are the 39 nets that carry the window's pixels from the ingest in spine A to the projection
 unit in the projection channel, which lies north of the narrow part and is reached only through it, and the rest
 are the router's jogs. The budget above counts 18 tracks for them, so it holds only on the best of those placements.
+Of the 8 clock nets at that row, 3 are the roots of the gated trees, which the builder takes to a buffer north of
+the narrow part, and 3 are branches from those buffers back down to spine A. A tree split at the channel, one
+branch for each spine, would save those 6 tracks; we have not built it.
 
 Outline
 ~~~~~~~
