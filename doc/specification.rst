@@ -566,8 +566,10 @@ netlist. Most of them are the 39 nets that carry the window's pixels from the in
 unit in the projection channel, which lies north of the narrow part and is reached only through it, and the rest
 are the router's jogs. The budget above counts 18 tracks for them, so it holds only on the best of those placements.
 Of the 8 clock nets at that row, 3 are the roots of the gated trees, which the builder takes to a buffer north of
-the narrow part, and 3 are branches from those buffers back down to spine A. A tree split at the channel, one
-branch for each spine, would save those 6 tracks; we have not built it.
+the narrow part, and 3 are branches from those buffers back down to spine A. A trial that gave each gate of spine A
+a buffer of its own at the channel's north end for its registers of spine B took the clock at the busiest row
+from 16 tracks to 12, but the signal wires there rose to 376 on its placement, so the routed channel kept 68 free
+tracks before the ECO (run R25's record); it was not kept.
 
 Outline
 ~~~~~~~

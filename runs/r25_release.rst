@@ -94,3 +94,17 @@ over its own check's 26%.
 The hold slack of 12 ps at the fast corner, on the frame buffer's write enable, is the least so far and rests on
 the kit's SRAM model. Nothing here measured the drop beyond the static one, crosstalk or the channel's free tracks
 after a real metal-only change.
+
+After the release run
+---------------------
+
+A fourth attempt at the channel's reserve, on the release run's placement, gave each clock gate of spine A a
+buffer of its own at the channel's north end for its registers of spine B (1,020 pins of the bank gate, 886 of
+the readout gate, 17 of the scatter gate), so that each gated tree crosses the channel once. The clock tree and
+the route closed (72 gcells over at global route, 0 violations, +0.529 ns), and the clock took 12 tracks at the
+busiest row where it took 16, but the signal wires took 376::
+
+    vertical layers: 468 tracks, 444 free of supply; worst row at 646.38 um: 376 signal, 12 clock, 12 supply, 68 free (85.5% used)
+    crossings: 322 connections with pins in both spines (8221 repeaters looked through), limit 356
+
+68 free tracks before the ECO is still short of 71, so the change was not kept, and the reserve stays open.

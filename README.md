@@ -93,7 +93,8 @@ Open, listed in `tb/pending` with its figure and cause:
 - The channel's ECO reserve: 65 free tracks at the routed channel's busiest row against 71, after three attempts:
   the crossbar's reach of 280 um (68 free), the clock gates fixed at the channel's mouth with the channel's narrow
   part closed to the tree's buffers (76 on the first layout, 65 on the release layout), and the whole channel
-  closed to them (72). The clock now takes 16 tracks there where it took 21, and the counted crossings are
+  closed to them (72). A fourth, after the release run, split each gated tree at the channel and took the clock
+  from 16 tracks to 12, but left 68 free. The clock now takes 16 tracks there where it took 21, and the counted crossings are
   317 of 356, but the wires that the count does not see, mostly the 39 nets from spine A to the projection
   channel and the router's jogs, took 46 to 58 tracks on different placements of the same netlist.
 
