@@ -98,3 +98,35 @@ define run_bank_fault
 	grep -m 2 -E "$$(python3 tests/cases/bank_faults/make_rtl.py --fault $(1) --pattern)" $(@D)/$(1)/log.txt
 	grep -E '^bank bench: [0-9]+ checks, [1-9][0-9]* errors' $(@D)/$(1)/log.txt
 endef
+
+# WINDOW BENCH
+# The unit bench of the window takes the ingest and the projection, their memory wrappers and both macro models,
+# whose order MEMORY_MODELS keeps. Each seed draws other frames, cuts and resets.
+WINDOW_SIMULATOR := poppy sim --top window_tb --threads 1
+WINDOW_SEEDS := 1 2 3
+WINDOW_BENCH_SOURCES := rtl/mb_pkg.sv $(MEMORY_MODELS) rtl/mb_sram_1p1024x64.sv rtl/mb_sram_2p256x32.sv
+WINDOW_BENCH := tests/window/window_tb.sv
+
+# $(1) is the folder that holds mb_ingest.sv and mb_project.sv, $(2) the work folder. A seed passes on exit
+# status 0 and a last line of BENCH PASS; the summary of each is shown.
+define run_window_bench
+	rm -rf $(2) && mkdir -p $(2)
+	for seed in $(WINDOW_SEEDS); do \
+	  $(WINDOW_SIMULATOR) --seed $$seed $(WINDOW_BENCH_SOURCES) $(1)/mb_ingest.sv $(1)/mb_project.sv \
+	    $(WINDOW_BENCH) > $(2)/seed_$$seed.txt 2>&1 && tail -1 $(2)/seed_$$seed.txt | grep -qx 'BENCH PASS' \
+	    || { grep -v '^frame' $(2)/seed_$$seed.txt | tail -40; echo "window bench failed with seed $$seed"; exit 1; }; \
+	  echo "seed $$seed:" && grep -E '^window bench: [0-9]+ checks' $(2)/seed_$$seed.txt; \
+	done
+endef
+
+# A copy of the two units with fault $(1) (tests/cases/window_faults) must make the bench fail, with a line that
+# shows the fault.
+define run_window_fault
+	rm -rf $(@D)/$(1) && mkdir -p $(@D)/$(1)
+	python3 tests/cases/window_faults/make_rtl.py --fault $(1) --rtl rtl --out $(@D)/$(1)
+	$(WINDOW_SIMULATOR) --seed 1 $(WINDOW_BENCH_SOURCES) $(@D)/$(1)/mb_ingest.sv $(@D)/$(1)/mb_project.sv \
+	  $(WINDOW_BENCH) > $(@D)/$(1)/log.txt 2>&1; test $$? -ne 0
+	grep -m 2 -E "$$(python3 tests/cases/window_faults/make_rtl.py --fault $(1) --pattern)" $(@D)/$(1)/log.txt
+	grep -E '^window bench: [0-9]+ checks, [1-9][0-9]* errors' $(@D)/$(1)/log.txt
+	grep -qx 'BENCH FAIL' $(@D)/$(1)/log.txt
+endef
