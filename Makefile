@@ -234,6 +234,33 @@ $(BUILD)/bank_bench_case/passed: $(BUILD)/bank_bench_case.stamp
 	$(call run_bank_fault,stale_read)
 	@echo "bank bench fails on every fault of $(BANK_CASE) as it must" && touch $@
 
+# WINDOW BENCH
+# The unit bench of the window pixels and of the position that the projection counts (tests/window), on the
+# RTL, and on faulty copies of the ingest or the projection (tests/cases/window_faults), each of which it must
+# fail.
+.PHONY: window-bench
+window-bench: $(BUILD)/window_bench/passed $(BUILD)/window_bench_case/passed
+WINDOW_BENCH_INPUTS := rtl/mb_ingest.sv rtl/mb_project.sv $(WINDOW_BENCH_SOURCES) $(WINDOW_BENCH) tools/checks.mk
+$(BUILD)/window_bench.stamp: $(WINDOW_BENCH_INPUTS) FORCE
+	$(call stamp,$(WINDOW_SIMULATOR) $(WINDOW_SEEDS))
+$(BUILD)/window_bench/passed: $(BUILD)/window_bench.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_window_bench,rtl,$(@D)/run)
+	touch $@
+
+WINDOW_CASE := tests/cases/window_faults
+$(BUILD)/window_bench_case.stamp: $(WINDOW_BENCH_INPUTS) $(WINDOW_CASE)/make_rtl.py FORCE
+	$(call stamp,$(WINDOW_SIMULATOR))
+$(BUILD)/window_bench_case/passed: $(BUILD)/window_bench_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_window_fault,row_ignores_mark)
+	$(call run_window_fault,column_wraps_early)
+	$(call run_window_fault,row_stays)
+	$(call run_window_fault,mark_one_late)
+	$(call run_window_fault,project_end_early)
+	$(call run_window_fault,ingest_end_early)
+	@echo "window bench fails on every fault of $(WINDOW_CASE) as it must" && touch $@
+
 # ACCESS COUNTS AND POWER BREAKDOWN
 # Reads and writes of every memory port in the workload's peak window: the bench's workload run with the
 # monitor tests/power/access_counts.sv beside it; the bench, the RTL and the models are unchanged.
@@ -295,7 +322,7 @@ function-check:
 early-ci: ci-flow equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
-ci: model-check function-check early-ci bank-bench power-breakdown-case
+ci: model-check function-check early-ci bank-bench window-bench power-breakdown-case
 
 # BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
 include flow/backend.mk
@@ -310,7 +337,7 @@ FINAL_SPEF := --spef slow=$(VIEWS)/slow/$(TOP)_slow.spef --spef fast=$(VIEWS)/fa
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
 OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract final-channel feed-points \
   layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed reset-x \
-  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/fill_margin_case/passed
+  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/fill_margin_case/passed bank-bench window-bench
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
 signoff: views

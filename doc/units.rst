@@ -86,12 +86,15 @@ first start of frame, and pixels after the 19,200th of a frame, are accepted and
    * - port
      - direction
      - meaning
-   * - ``win_valid``, ``win_row[5:0]``, ``win_col[5:0]``, ``win_data[13:0]``
+   * - ``win_valid``, ``win_data[13:0]``
      - out
-     - a window pixel, registered
+     - a window pixel, registered; a frame's window pixels come in raster order, row by row
+   * - ``win_first``
+     - out
+     - release 2.0: with ``win_valid``, the window's first pixel (0, 0) of a frame
    * - ``win_end``
      - out
-     - pulse after the last window pixel (63, 63) of a frame
+     - pulse after the last window pixel (63, 63) of a frame, to ``mb_seq``
    * - ``frame_start``
      - out
      - pulse when a start of frame is accepted
@@ -127,15 +130,32 @@ the half of the memory that belongs to the frame (half ``h`` holds row sums at `
 column sums at ``128 h + 64`` upwards). On ``reduce_start`` it reduces the last completed frame's sums as the
 specification says and streams the 128 tapered samples to ``mb_register``, rows (y) first.
 
+From release 2.0 the unit counts the window position of each pixel itself. The pixel that comes with
+``win_first`` is (0, 0), and each later window pixel is the next one in raster order, column 63 being followed by
+column 0 of the next row. A frame cut short inside the window leaves the count where it stopped, and the next
+frame's marked pixel is (0, 0) again. The count has no reset, because no window pixel comes before a marked one.
+One cycle after the pixel (63, 63) the unit's own end pulse switches the memory half, in the same cycle as the
+ingest's ``win_end``, so the last pixel's column write and row 63's sum keep the half of their frame. So only the
+pixel and two flags come from the ingest in spine A, 16 nets where the row, column and end took 29 through the
+vertical channel (Spines and channels in the specification).
+
+As before, the first row of a window writes its column sums without adding the old word, and the row register
+starts again at column 0, so a frame cut short leaves nothing in the sums of the next one.
+
 .. list-table::
    :header-rows: 1
 
    * - port
      - direction
      - meaning
-   * - ``win_*``, ``win_end``
+   * - ``win_valid``, ``win_first``, ``win_data[13:0]``
      - in
      - from ``mb_ingest``
+   * - ``window_end``
+     - out
+     - the unit's end pulse, one cycle after the window's last pixel; outside the unit only the assertion
+       ``window_end_agrees`` of ``microburst`` reads it, which requires it to equal ``mb_ingest``'s ``win_end`` in
+       every cycle out of reset
    * - ``reduce_start``
      - in
      - pulse from ``mb_seq``

@@ -11,8 +11,7 @@ module mb_ingest
   output logic                  pix_in_ready,
 
   output logic                  win_valid,
-  output logic [5:0]            win_row,
-  output logic [5:0]            win_col,
+  output logic                  win_first,             // the window's first pixel, (0, 0)
   output logic [13:0]           win_data,
   output logic                  win_end,
 
@@ -45,6 +44,8 @@ module mb_ingest
   logic [13:0] head_pixel;
 
   logic [6:0]  row;                     // position of the next pixel
+  logic [5:0]  win_row;                 // position of the window pixel in win_data, for win_end
+  logic [5:0]  win_col;
   logic [7:0]  column;
   logic        frame_active;
   logic        frame_write;
@@ -159,9 +160,12 @@ module mb_ingest
   end
 
   // WINDOW OUTPUT
+  // The window's pixels go out in raster order with the first of each window marked; the projection counts
+  // their position itself, so that only the pixel and two flags cross to it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
+      win_first <= 1'b0;
       win_row <= 6'd0;
       win_col <= 6'd0;
       win_data <= 14'd0;
@@ -169,6 +173,7 @@ module mb_ingest
       frame_start <= 1'b0;
     end else begin
       win_valid <= skid_pop & frame_pixel & in_window;
+      win_first <= skid_pop & frame_pixel & (row == 7'(WIN_ROW0)) & (column == 8'(WIN_COL0));
       if (skid_pop) begin
         win_row <= 6'(row - 7'(WIN_ROW0));
         win_col <= 6'(column - 8'(WIN_COL0));

@@ -5,10 +5,9 @@ module mb_project
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  win_valid,
-  input  logic [5:0]            win_row,
-  input  logic [5:0]            win_col,
+  input  logic                  win_first,
   input  logic [13:0]           win_data,
-  input  logic                  win_end,
+  output logic                  window_end,        // the window's end as counted here, for the top's check
   input  logic                  reduce_start,
   output logic                  prep_valid,
   output logic                  prep_axis,
@@ -28,6 +27,13 @@ module mb_project
     TAPER,
     FLUSH
   } state_t;
+
+  // window position
+  logic [5:0]  next_row;           // position of the window's next pixel
+  logic [5:0]  next_col;
+  logic [5:0]  win_row;            // position of the pixel in win_data
+  logic [5:0]  win_col;
+  logic        win_end;            // pulse after the window's last pixel (63, 63)
 
   // accumulation
   logic        window_half;        // half that the current window writes
@@ -79,6 +85,30 @@ module mb_project
   logic        b_men;
   logic [7:0]  b_addr;
   logic [19:0] b_din;
+
+  // WINDOW POSITION
+  // The ingest sends a window's pixels in raster order and marks its first pixel, which a frame cut short
+  // inside the window cannot skip, so the position is counted here. The count needs no reset: every window
+  // starts with its first pixel.
+  assign win_row = win_first ? 6'd0 : next_row;
+  assign win_col = win_first ? 6'd0 : next_col;
+
+  always_ff @(posedge clk) begin
+    if (win_valid) begin
+      next_col <= win_col + 6'd1;
+      next_row <= (win_col == 6'd63) ? win_row + 6'd1 : win_row;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_end <= 1'b0;
+    end else begin
+      win_end <= win_valid & (win_row == 6'd63) & (win_col == 6'd63);
+    end
+  end
+
+  assign window_end = win_end;
 
   // WINDOW HALVES
   always_ff @(posedge clk or negedge rst_n) begin
@@ -381,6 +411,8 @@ module mb_project
   );
 
   // CHECKS
+  first_is_valid: assert property (@(posedge clk) disable iff (!rst_n) win_first |-> win_valid);
+
   // The next window starts thousands of cycles after the last one ends, so the reduction has the read port.
   window_after_reduction: assert property (@(posedge clk) disable iff (!rst_n) (state != IDLE) |-> !win_valid);
 

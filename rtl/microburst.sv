@@ -92,10 +92,10 @@ module microburst
 
   // INGEST
   logic        win_valid;
-  logic [5:0]  win_row;
-  logic [5:0]  win_col;
+  logic        win_first;
   logic [13:0] win_data;
   logic        win_end;
+  logic        window_end;
   logic        frame_start;
   logic        frame_cut;
   logic        roi_end;
@@ -116,8 +116,7 @@ module microburst
     .pix_in_sof      (pix_in_sof),
     .pix_in_ready    (pix_in_ready),
     .win_valid       (win_valid),
-    .win_row         (win_row),
-    .win_col         (win_col),
+    .win_first       (win_first),
     .win_data        (win_data),
     .win_end         (win_end),
     .frame_start     (frame_start),
@@ -146,10 +145,9 @@ module microburst
     .clk          (clk),
     .rst_n        (core_rst_n),
     .win_valid    (win_valid),
-    .win_row      (win_row),
-    .win_col      (win_col),
+    .win_first    (win_first),
     .win_data     (win_data),
-    .win_end      (win_end),
+    .window_end   (window_end),
     .reduce_start (reduce_start),
     .prep_valid   (prep_valid),
     .prep_axis    (prep_axis),
@@ -348,5 +346,10 @@ module microburst
   // SCAN
   // The chains are stitched in the layout flow, which reconnects these outputs.
   assign scan_out = 8'h00;
+
+  // CHECKS
+  // The projection counts the window's position from the first pixel's mark; the end of the window that it
+  // counts is the ingest's in every cycle.
+  window_end_agrees: assert property (@(posedge clk) disable iff (!core_rst_n) window_end == win_end);
 
 endmodule
