@@ -101,8 +101,11 @@ set spine_units {
   {^u_project\.} P
 }
 # Gates that feed only the data pins of these registers stand with them (pattern, levels of gates). The
-# select ahead of the readout's word and the projection's carry chains read both sides of the channel.
+# select ahead of the readout's word and the projection's carry chains read both sides of the channel. The
+# load enable of the window pixel's registers reads their outputs, whose loads are in the projection channel,
+# and the vote put it there, so each pixel bit crossed the channel three times.
 set spine_register_inputs {
+  {^u_ingest\.win_} 2
   {^u_accum\.g_bank\[[5-8]\]\.u_bank\.(first|second|mem|clear)_} 4
   {^u_readout\.word\[} 2
   {^u_seq\.scatter_shift_} 2
