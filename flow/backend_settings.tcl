@@ -55,10 +55,12 @@ set decap_share 0.045               ;# of the standard-cell area, with room for 
 # adjustment the global route of run R10 left 4 gcells over capacity, at 0.05 on every layer 922, and at
 # the stock 0.65 on Metal2 the channel kept half the tracks it needed (run R5).
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-# The gcells over capacity lie west of the channel's mouth, where the ring's status bus turns from the south
-# stretch into spine A, and their number follows the placement: 79 in run R25, 142 and 114 on the two placements
-# of run R26, each of which detailed routing closed with no violation.
-set most_global_route_overflow 150  ;# gcells over capacity by a track or two, which detailed routing resolves locally
+# Most gcells over capacity lie west of the channel's mouth, where the ring's status bus turns from the south
+# stretch into spine A, and the rest under single nets that the global route takes straight over a macro, such
+# as a clock branch from spine A to the projection channel over the frame buffer. Their number follows the
+# placement: 79 in run R25, 114 to 256 on the four placements of run R26, each of which detailed routing closed
+# with no violation.
+set most_global_route_overflow 300  ;# gcells over capacity, which detailed routing resolves locally or round a macro
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the rule's ratio
 set route_time_limit 3600           ;# s of detailed routing before it stops with what is left

@@ -65,34 +65,6 @@ foreach inst $gates {
 # floorplan's soft blockage keeps the channel open to repair afterwards.
 set narrow [odb::dbBlockage_create $block [$frame xMax] [$row_2 yMin] [$row_2 xMin] [$frame yMax]]
 
-# Each gate of spine A drives the registers of spine B through a buffer of its own at the channel's north end,
-# so that its tree crosses the channel once, as one trunk.
-set row_3 [[spine_macro $block {g_bank[5]}] getBBox]
-set north_y [expr {[$row_3 yMax] + round($clock_gate_depth * $dbu)}]
-set offset [expr {-([llength $gates] - 1) / 2.0}]
-foreach inst $gates {
-  set gated [[$inst findITerm GCLK] getNet]
-  set pins {}
-  foreach pin [get_pins -of_objects [get_nets [$gated getName]]] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getInst] eq $inst} continue
-    if {[[[$iterm getInst] getBBox] yMin] > [$row_2 yMin]} {
-      lappend pins $pin
-    }
-  }
-  set name [$inst getName]
-  insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -buffer_name "${name}_north" \
-    -net_name "${name}_north"
-  set buffer [$block findInst "${name}_north"]
-  if {$buffer eq "NULL"} {
-    set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-  }
-  $buffer setLocation [expr {$channel_middle + round($offset * $clock_gate_pitch * $dbu)}] $north_y
-  set offset [expr {$offset + 1}]
-  puts "clock tree: gate $name drives [llength $pins] pins of spine B through [$buffer getName]"
-}
-detailed_placement
-
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
