@@ -484,3 +484,66 @@ path to the write port. The bank bench, the bench's runs and the layout runs of 
      - Pairs are columns ``2k`` and ``2k + 1``; the expected counts are given for shift 0 and for the window's
        frame; taps of weight 0 are still read and written.
      - Bank bench (every slot at the macro's pins, counts per pair and frame); access counts of the window.
+
+Review of the window position
+-----------------------------
+
+Later in release 2.0 the projection unit counts the window's position itself, so that the position no longer
+crosses the vertical channel (units, Projection; specification, Spines and channels). The changed documents
+were reviewed from the requirements alone, with frames cut short before, in and after the window, core and ring
+resets, BIST, stalls and bursts. The window bench, the bench's runs and the top's assertion cover the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - The text did not say whether the marked pixel itself is (0, 0). Read the other way, a window after a frame
+       cut short inside the last one would start a pixel late, its end would never come and the reduction would
+       take the last frame's sums.
+     - S
+     - The units document now says that the pixel with ``win_first`` is (0, 0) and each later window pixel the
+       next in raster order.
+     - Window bench: 21 to 31 cut windows a seed, cut in the window's first and last rows, every position
+       compared; bench run ``short_frames`` with assertion ``window_end_agrees``.
+   * - Nothing said how a frame's sums start in its half, so a cut frame's partial sums might carry into the
+       next.
+     - S
+     - Unchanged from release 1.2 and now stated: the first window row writes its column sums without adding,
+       and the row register restarts at column 0.
+     - Bench run ``short_frames``, whose shifts and image are compared with the model.
+   * - The last pixel's column write and row 63's sum land after the half has switched, and nothing said which
+       half they take.
+     - S
+     - Each write keeps the half of its own pixel, as in release 1.2, since the end pulse comes in the same cycle
+       as the ingest's; the text says so.
+     - Assertion ``window_end_agrees`` in every bench run; every run's projections reach the compared shifts.
+   * - The equality of the two window ends is checked only in simulation and was not defined in the documents.
+     - M
+     - The assertion is defined in the port table. No formal proof was made, and netlist runs do not hold the
+       assertion, since ``window_end`` has no load there.
+     - Window bench (both ends against the bench's own reference in every cycle); six faulty copies, each
+       failing it.
+   * - The count relies on exactly one valid cycle per window pixel, with the mark in the same stage.
+     - M
+     - Both come from one register stage of the ingest, loaded only when a pixel leaves its skid buffer.
+     - Window bench with random gaps on every pixel; bench run ``stalls``.
+   * - No reset values were given for the count, the end pulse and the half.
+     - M
+     - The count has none, because no window pixel comes before a marked one and every use is qualified by
+       ``win_valid``; the end pulse and the half are reset. The text says so.
+     - Own check ``reset-x`` (four-state simulation of the RTL and the netlist from reset); window bench with core
+       resets inside windows.
+   * - The specification gave 39 and 29 nets for the window, and its prediction counted a clock change that had
+       not been kept.
+     - M
+     - 39 nets run into the projection unit, 29 of them for the window; the prediction now gives each change's
+       share, and the routed channel is measured.
+     - Own check ``final-channel`` on the release layout.
+   * - The Releases section did not list the change.
+     - M
+     - It does now.
+     - Not applicable.

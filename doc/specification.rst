@@ -417,7 +417,7 @@ towards the middle of its registers, put them into the vertical channel: the clo
 them and their branches came back down. The clock tree stage therefore sets these three gates at the
 channel's mouth in spine A, 12 um below the strip kept free of logic and 20 um apart, next to the root of
 ``clk``, and fixes them there. While the tree is built the channel's narrow part is closed to the tree's own
-buffers, so that only trunks cross it; repair may use it afterwards.
+buffers, so that only trunks cross it. Repair may use it afterwards.
 
 The bounds on the tree come from the tightest budget that it shares, the bank read. The macro's clock to
 output of up to 7.6 ns, 7.98 ns with the 5% derate, the read register's setup of up to 0.34 ns and the setup
@@ -562,14 +562,20 @@ The routed channel of release 2.0 (run R25, 317 counted nets) keeps 65 free trac
 375 signal, 16 clock, 12 supply), 6 short of the least margin and the reserve. The clock gates at the channel's
 mouth (Clock tree) took the clock from 21 tracks to 16, and the counted nets stay 39 under their budget, but the
 wires that the count does not see took 58 tracks there, and between 46 and 58 on other placements of the same
-netlist. Most of them are the 39 nets that carry the window's pixels from the ingest in spine A to the projection
-unit in the projection channel, which lies north of the narrow part and is reached only through it, and the rest
-are the router's jogs. The budget above counts 18 tracks for them, so it holds only on the best of those placements.
+netlist. Most of them are the 39 nets from spine A to the projection unit in the projection channel, 29 of which
+carry the window's pixels with their row, column and end from the ingest. The projection channel lies north of
+the narrow part and is reached only through it. The rest are the router's jogs. The budget above counts 18 tracks for them, so it holds only on the best of those placements.
 Of the 8 clock nets at that row, 3 are the roots of the gated trees, which the builder takes to a buffer north of
 the narrow part, and 3 are branches from those buffers back down to spine A. A trial that gave each gate of spine A
 a buffer of its own at the channel's north end for its registers of spine B took the clock at the busiest row
 from 16 tracks to 12, but the signal wires there rose to 376 on its placement, so the routed channel kept 68 free
-tracks before the ECO (run R25's record); it was not kept.
+tracks before the ECO (run R25's record). It was not kept, and a second form of it failed the skew bound (run
+R26).
+
+Release 2.0 therefore takes the window's position off the channel. The ingest marks the first pixel of each
+window, and the projection unit counts the row and column itself (units, Projection), so the pixel, its valid
+flag and the mark cross, 16 nets where the window took 29 at the busiest row of R25. From R25's figures we
+predicted 13 signal tracks more room, 78 free on a placement like R25's.
 
 Outline
 ~~~~~~~
@@ -781,5 +787,6 @@ Releases
 Release 1.2 built the short-frame flag into release 1.1's masks from the spare groups, as a metal-only change
 (its commit keeps the ECO script, the spare cells taken and the masks that changed). Release 2.0 is a full-mask
 respin: the flag is part of the RTL, its three registers are scan flops on the chains like every other
-register, and the banks write a shared word once (Bank schedule). The outline, the pins' edges, the macro
+register, the banks write a shared word once (Bank schedule), and the projection unit counts the window's
+position itself, so that the position no longer crosses the vertical channel (Spines and channels). The outline, the pins' edges, the macro
 arrangement, the grid and the feed points are those of release 1.1.
