@@ -5,6 +5,7 @@ set out $::env(FLOW_OUT)
 set_thread_count $layout_threads
 set eco_route_time_limit 1200       ;# s for each detailed route of the change
 set eco_slew_margin 15              ;# percent, over the 12% more wire capacitance of sign-off's slow corner
+set eco_hold_margin 0.05            ;# ns, on extracted wires, where the route stage needs 0.10 on estimates
 
 load_corners
 read_db $::env(FLOW_IN)
@@ -20,10 +21,10 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $rc_rules -for_timing
 report_scenes "eco, before"
 
-# Ends that still miss setup or hold in some scene
-proc failing_ends {} {
+# Ends that still miss setup (max), hold (min) or either in some scene
+proc failing_ends {{sides {max min}}} {
   set count 0
-  foreach side {max min} {
+  foreach side $sides {
     incr count [llength [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
       -slack_max 0]]
   }
@@ -138,12 +139,13 @@ global_route -start_incremental
 dict for {net pins} $early_pins {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
 }
-if {[failing_ends] > 0} {
-  repair_timing -setup -setup_margin 0.0
-  repair_timing -hold -hold_margin $hold_margin
-}
+# Each side is repaired only where it fails, and hold to a margin for extracted wires. A hold repair to the
+# route stage's margin after the pads put in 788 hold buffers (run R26), and their routes left markers beside
+# bank 0's north-east corner, where the ring's status bus turns west into spine A.
+if {[failing_ends max] > 0} { repair_timing -setup -setup_margin 0.0 }
+if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-if {[failing_ends] > 0} { repair_timing -hold -hold_margin $hold_margin }
+if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
 set changes 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
