@@ -6,6 +6,7 @@ set_thread_count $layout_threads
 set eco_route_time_limit 1200       ;# s for each detailed route of the change
 set eco_slew_margin 15              ;# percent, over the 12% more wire capacitance of sign-off's slow corner
 set eco_hold_margin 0.05            ;# ns, on extracted wires, where the route stage needs 0.10 on estimates
+set eco_clock_slew 0.27             ;# ns at a clock load, slow corner, under the constraints' 0.30
 
 load_corners
 read_db $::env(FLOW_IN)
@@ -59,6 +60,33 @@ proc clock_arrivals {} {
 set failing [failing_ends]
 set limits [limit_pins]
 puts "eco: $failing failing ends, $limits pins over a slew or capacitance limit"
+
+# Every cell as it stands before the round, to find what the round changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# CLOCK SLEW
+# A branch of the tree that the router takes round a macro, such as one from spine A to the projection
+# channel round the frame buffer, can break the clock slew limit at its loads (run R26: 0.315 ns against
+# 0.300 ns at two buffers). Its driver becomes the largest clock buffer before the arrivals are measured.
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [pin_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ni $clock_buffers} continue
+  if {[[$driver getMaster] getName] eq $clock_root_buffer} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  if {$worst > $eco_clock_slew} {
+    replace_cell $driver $clock_root_buffer
+    incr upsized
+  }
+}
+puts "eco: $upsized clock buffers made $clock_root_buffer for the slew at their loads"
 
 # CLOCK SKEW
 # The tree builder balances clk on its own wire estimate, and on extracted wires its earliest pins, mostly
@@ -131,10 +159,6 @@ puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [
 # (run R17: four pins of one 430 um net at 2.54 ns against 2.51 ns), and the slew and capacitance repair
 # runs with that margin in every round. Cells it leaves as they were are locked through legalization, so
 # that only new and resized cells move, and the change is routed only where some cell changed.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 global_route -start_incremental
 dict for {net pins} $early_pins {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
