@@ -17,7 +17,7 @@ else, with no via down from them inside it. Chip routing may cross the corner on
 straps on TopMetal1. The block meets the kit's densities with the corner empty, so the fuse bank's layout can
 only add to them.
 
-The pins sit on the edges as follows (run R25; the pin placer keeps the order from run to run only as long as the
+The pins sit on the edges as follows (run R27; the pin placer keeps the order from run to run only as long as the
 netlist and floorplan stay):
 
 .. list-table::
@@ -34,12 +34,12 @@ netlist and floorplan stay):
    * - east
      - ``pix_out_data[15:0]``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_ready`` (19)
      - Metal3
-     - y = 1,250.3 to 1,310.8 um, beside spine B and below the keep-out
+     - y = 1,254.5 to 1,309.1 um, beside spine B and below the keep-out
    * - south
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring data and framing (20), ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_mode``, ``bist_done``, ``bist_fail`` (45)
      - Metal2
-     - x = 796.3 to 840.5 um, under the vertical channel
+     - x = 796.3 to 851.0 um, under the vertical channel
 
 The LEF abstract gives each pin's exact place.
 
@@ -92,13 +92,13 @@ loads:
      - slow
      - fast
    * - ``clk`` insertion delay
-     - 2.46 ns
-     - 1.00 ns
+     - 2.70 ns
+     - 1.12 ns
    * - ``ring_clk`` insertion delay
      - 0.50 ns
      - 0.21 ns
 
-These figures are from the clock check of run R25 and rest on the kit's SRAM models for the memories' clock pins.
+These figures are from the clock check of run R27 and rest on the kit's SRAM models for the memories' clock pins.
 Both must run while either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles.
 Resets may be asserted asynchronously; each is released inside the block by its own synchronizer. In scan,
 ``test_mode`` bypasses both synchronizers, so the tester drives the resets directly.
@@ -137,17 +137,17 @@ on ``bist_done``, ``bist_fail`` and the BIST_FLAGS register. Scan uses ``test_mo
 separately or with a tester that keeps them apart.
 
 BIST runs March C- over every memory in about 13,000 ``clk`` cycles after the reset ends. The scan chains hold
-859 flops on ``clk`` in each of chains 0 to 5 and 856 in chain 6, and 248 on ``ring_clk`` (chain 7), so a load
-takes 859 shift cycles, 34 us at 25 MHz (run R25). Every one of the block's 6,258 registers is on a chain, the
+861 flops on ``clk`` in each of chains 0 to 5 and 858 in chain 6, and 248 on ``ring_clk`` (chain 7), so a load
+takes 861 shift cycles, 34 us at 25 MHz (run R27). Every one of the block's 6,272 registers is on a chain, the
 three of the short-frame flag included.
 
 Power
 -----
 
-At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 91.8 mW at the
-typical corner, 52.6 mW of it in the memories (run R25, from the bench's activity and the kit's SRAM models, so an
-estimate). Release 1.2 took 117.3 mW in the same window (run R21). The static drop at 91.8 mW is 0.31% (3.7 mV) of
-each rail with the supply ideal at the four feed points of each net. The specification allows the block 2% at 1.25
+At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 91.6 mW at the
+typical corner, 52.6 mW of it in the memories (run R27, from the bench's activity and the kit's SRAM models, so an
+estimate). Release 1.2 took 117.3 mW in the same window (run R21). The static drop at 91.6 mW is 0.36% (4.3 mV) of
+VDD and 0.28% (3.4 mV) of VSS with the supply ideal at the four feed points of each net. The specification allows the block 2% at 1.25
 times that power, so the chip must budget its own drop up to the feed points on top of the block's.
 
 What was not checked
@@ -218,7 +218,7 @@ capacitance scaled to the corner at which timing is signed off. Each corner's SP
 The arcs count from the edge at the ``clk`` or ``ring_clk`` pin and include the block's clock tree, whose insertion
 delay is given on the clock pins. The constraints' 5% derates are in the arcs and the clock uncertainty is not, so
 the chip adds its own uncertainty but should not derate the block's arcs again. The port budgets (Interfaces) count
-from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R25 give,
+from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R27 give,
 at the smallest input slew and load of their tables (the insertion range is the own clock check's):
 
 .. list-table::
@@ -228,31 +228,32 @@ at the smallest input slew and load of their tables (the insertion range is the 
      - slow
      - fast
    * - ``clk`` insertion delay, earliest to latest register or memory clock pin
-     - 2.21 to 2.46 ns
-     - 0.89 to 1.00 ns
+     - 2.44 to 2.70 ns
+     - 0.98 to 1.12 ns
    * - pixel input setup, worst bit (``pix_in_valid``)
-     - 0.53 ns
-     - 0.23 ns
-   * - pixel input hold, worst bit (``pix_in_data[10]``)
-     - 1.50 ns
-     - 0.60 ns
+     - -0.11 ns
+     - -0.05 ns
+   * - pixel input hold, worst bit (``pix_in_valid`` at slow, ``pix_in_sof`` at fast)
+     - 1.73 ns
+     - 0.70 ns
    * - clock to ``pix_in_ready`` and to the latest ``pix_out_data`` bit
-     - 2.92 and 2.87 ns
-     - 1.16 and 1.19 ns
+     - 3.48 and 3.36 ns
+     - 1.42 and 1.36 ns
 
 Sign-off checks every port against its budget at every corner and mode on the same layout, and they pass (run
-R25). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
+R27). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
 platform's copy of them, an older revision. The slow view's own worst setup slack reads 0.29 ns where sign-off
-reads 0.39 ns, so the slow view is the more pessimistic of the two. The fast view's worst hold slack likewise reads
-0.00 ns against sign-off's 0.012 ns.
+reads 0.35 ns, so the slow view is the more pessimistic of the two. The fast view's worst hold slack likewise reads
+0.05 ns against sign-off's 0.042 ns.
 
 No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
 memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
 estimates: every slack of a path into or out of a memory, and the block's worst slacks where they lie on such a
-path. The least hold slack, 0.012 ns at fast, is on the frame buffer's write enable. The least setup slack, 0.39 ns
-at slow, runs from bank 0's read data register to its pending register and rests on the standard cells (run R25).
+path. The least hold slack, 0.042 ns at fast, runs from bank 0's ``last_written`` flag to the sequencer and rests
+on the standard cells. The least setup slack, 0.35 ns at slow, runs from bank 0's read data register to the macro's
+write data pin and so rests on the SRAM model (run R27).
 
-Every cell of release 2.0 was placed anew, so its arcs moved against release 1.2's views (run R21). At slow the
-setup of ``pix_in_valid`` rose from -0.003 to 0.53 ns, the clock to ``pix_in_ready`` from 2.64 to 2.92 ns and to
-the latest ``pix_out_data`` bit from 2.65 to 2.87 ns. The setup of the ring inputs fell by up to 2.25 ns at slow
-(0.83 ns at fast). Each stays inside its budget (Interfaces).
+Every cell of release 2.0 was placed anew, and its ``clk`` insertion delay is 2.70 ns at slow where release 1.2's
+was 2.39 ns, so its arcs moved against release 1.2's views (run R21). At slow the setup of ``pix_in_valid`` went from -0.003 to -0.11 ns, the clock to
+``pix_in_ready`` from 2.64 to 3.48 ns and to the latest ``pix_out_data`` bit from 2.65 to 3.36 ns. The setup of the
+ring inputs fell by up to 2.26 ns at slow (0.74 ns at fast). Each stays inside its budget (Interfaces).

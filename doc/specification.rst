@@ -355,6 +355,9 @@ RTL in the window are 12,837 reads and 12,837 writes, and the respin's layout dr
      - 117.3
      - 91.8
 
+The release layout after the window change (Spines and channels) draws 91.6 mW in the same window, 52.6 mW of it in
+the twelve memories (run R27).
+
 The other measures that we weighed, with their figures from run R22:
 
 - Taps of weight 0 left out: none in the window, whose frame has phase indices 7 (x) and 4 (y), so no saving
@@ -410,7 +413,10 @@ placement with buffers no more than 500 um apart. It reaches the free registers,
 clock gates, and behind each gate a tree of its own is balanced against the rest. The builder balances on
 its own wire estimate, so the ECO stage measures the arrivals on extracted wires and puts a buffer in front
 of the pins that arrive early. Such a pad's delay depends on where it lands, 0.11 to 0.30 ns in run R23, so a
-pad whose pins end up after the tree's latest pin is taken out again in the next round.
+pad whose pins end up after the tree's latest pin is taken out again in the next round. Before it measures, the
+ECO makes the driver of any clock net whose loads see more than 0.27 ns of slew the largest clock buffer, because
+the builder joins some branches straight over a macro (from spine A to the projection channel over the frame
+buffer) and the router takes them round it.
 
 The bank, readout and scatter gates drive registers in both spines, and the builder, which moves each gate
 towards the middle of its registers, put them into the vertical channel: the clock climbed the channel to
@@ -575,7 +581,10 @@ R26).
 Release 2.0 therefore takes the window's position off the channel. The ingest marks the first pixel of each
 window, and the projection unit counts the row and column itself (units, Projection), so the pixel, its valid
 flag and the mark cross, 16 nets where the window took 29 at the busiest row of R25. From R25's figures we
-predicted 13 signal tracks more room, 78 free on a placement like R25's.
+predicted 13 signal tracks more room, 78 free on a placement like R25's. The release layout (run R27, 317 counted
+nets) keeps 82 free tracks at its busiest row (544.32 um, the foot of the narrow part: 360 signal, 14 clock, 12
+supply), 11 over the least margin and the reserve. On four placements of the changed netlist the count ran from 82
+to 84 before the ECO (run R26).
 
 Outline
 ~~~~~~~

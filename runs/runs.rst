@@ -318,3 +318,23 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 791,285
      - ``r25_release.rst``
+   * - R26 window position off the channel: four placements of the changed netlist, ECO fixes
+     - 8f43f1b to 1729449
+     - filled GDS and views of the last trial; own channel and clock checks pass
+     - -0.045 after route, 0 after the ECO
+     - 0.00
+     - passes after the ECO
+     - 114 to 256 gcells
+     - 0 markers after route; 15 after the ECO until its repairs changed, then 0
+     - 797,318
+     - ``r26_window_position.rst``
+   * - R27 release run of 2.0, ``make signoff`` from a fresh clone
+     - 1729449
+     - SIGNOFF OPEN (mutants); every own check passes, the channel's reserve with 82 free tracks against 71
+     - +0.346
+     - 0.00
+     - +0.042 fast
+     - 256 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 797,318
+     - ``r27_release.rst``
