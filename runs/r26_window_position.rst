@@ -8,6 +8,11 @@ projection unit counts the position itself (units, Projection), so 16 nets are l
 and the mark. Every trial below starts from that netlist, 36,816 cells with 6,272 registers (R25: 36,693 and
 6,258), and runs the flow to the routed and ECO'd database; the channel is counted with the flow's own check.
 
+The new assertion ``window_end_agrees`` of ``microburst`` (the projection's end pulse equals the ingest's
+``win_end`` in every cycle) was seen to fail once under the locked bench, on a copy of the projection whose row
+count ignores the first-pixel mark: the run ``test=short_frames,seed=8`` stopped with it, and the real RTL passes
+all 16 runs. The window bench (``make window-bench``) passes three seeds and fails on each of its six faulty copies.
+
 Window registers
 ----------------
 
