@@ -570,7 +570,8 @@ mouth (Clock tree) took the clock from 21 tracks to 16, and the counted nets sta
 wires that the count does not see took 58 tracks there, and between 46 and 58 on other placements of the same
 netlist. Most of them are the 39 nets from spine A to the projection unit in the projection channel, 29 of which
 carry the window's pixels with their row, column and end from the ingest. The projection channel lies north of
-the narrow part and is reached only through it. The rest are the router's jogs. The budget above counts 18 tracks for them, so it holds only on the best of those placements.
+the narrow part and is reached only through it. The rest are the router's jogs. The budget above counts 18
+tracks for them, so it holds only on the best of those placements.
 Of the 8 clock nets at that row, 3 are the roots of the gated trees, which the builder takes to a buffer north of
 the narrow part, and 3 are branches from those buffers back down to spine A. A trial that gave each gate of spine A
 a buffer of its own at the channel's north end for its registers of spine B took the clock at the busiest row
@@ -583,8 +584,8 @@ window, and the projection unit counts the row and column itself (units, Project
 flag and the mark cross, 16 nets where the window took 29 at the busiest row of R25. From R25's figures we
 predicted 13 signal tracks more room, 78 free on a placement like R25's. The release layout (run R27, 317 counted
 nets) keeps 82 free tracks at its busiest row (544.32 um, the foot of the narrow part: 360 signal, 14 clock, 12
-supply), 11 over the least margin and the reserve. On four placements of the changed netlist the count ran from 82
-to 84 before the ECO (run R26).
+supply), 11 over the least margin and the reserve. On the three placements of the changed netlist with the window
+pixel's registers and their load enable in spine A, the count ran from 82 to 84 before the ECO (run R26).
 
 Outline
 ~~~~~~~
