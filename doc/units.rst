@@ -20,7 +20,7 @@ Hierarchy
      - ``mb_reset_sync``
      - ``clk``, ``ring_clk``
      -
-   * - ``u_cg_reg``, ``u_cg_scatter``, ``u_cg_bank``, ``u_cg_readout``
+   * - ``u_cg_reg``, ``u_cg_scatter``, ``u_cg_readout``
      - ``mb_clock_gate``
      - ``clk``
      - the kit's gating cell
@@ -38,7 +38,7 @@ Hierarchy
      - ``u_fft``, ``u_xpower``, ``u_peak``, transform memory ``u_fftmem``
    * - ``u_accum``
      - ``mb_accum``
-     - gated ``scatter`` and ``bank``
+     - gated ``scatter``, and ``clk`` behind the gates of the lanes, the crossbar and the banks
      - ``u_scatter`` with ``g_lane[l].u_lane``, ``u_xbar``, ``g_bank[i].u_bank`` with ``u_mem``
    * - ``u_readout``
      - ``mb_readout``
@@ -59,6 +59,66 @@ Hierarchy
 
 All resets inside the core are ``core_rst_n`` from ``u_rst_core``; those of the ring node are ``ring_core_rst_n``
 from ``u_rst_ring``. Both are asynchronous in assertion. Pulses below are one cycle long.
+
+Clock gates
+-----------
+
+Every gate is an ``mb_clock_gate``, the kit's gating cell with its test enable on ``scan_en``, so that every
+register shifts in mode shift and the chains are those of an ungated design. A register behind a gate loads at
+every edge of its gated clock and has no enable of its own. Three unit gates at the top, on enables that the
+sequencer registers, open a unit for the whole of its phase. The gates inside the units take ``clk`` and the
+unit's enable together with the cycles in which a register group loads, so that no gated clock passes a second
+gate. The banks' unit gate of release 2.0 is split into one gate per bank (``u_cg_control``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - registers behind it
+   * - ``u_cg_reg``, ``u_cg_readout``, ``u_cg_scatter``
+     - ``cg_reg_enable``, ``cg_readout_enable``, ``cg_scatter_enable`` of ``mb_seq``
+     - registration, readout, and the scatter with the crossbar's pixel controls
+   * - ``u_accum.u_scatter.u_cg_lane_weight``
+     - ``cg_scatter_enable & valid1``
+     - every lane's weight product (72)
+   * - ``u_accum.u_scatter.u_cg_lane_tap``
+     - ``cg_scatter_enable & valid2``
+     - every lane's tap weight and value (270)
+   * - ``u_accum.u_xbar.u_cg_tap``
+     - ``cg_scatter_enable & pixel_valid``
+     - the banks' tap weights and values (270)
+   * - ``g_bank[i].u_bank.u_cg_control``
+     - ``cg_bank_enable``
+     - the bank's schedule, port registers, read flag and macro
+   * - ``g_bank[i].u_bank.u_cg_first``
+     - ``cg_bank_enable & pixel_valid & ~pixel_slot``
+     - ``first_*`` (41)
+   * - ``g_bank[i].u_bank.u_cg_second``
+     - ``cg_bank_enable & pixel_valid & pixel_slot``
+     - ``second_*`` (43)
+   * - ``g_bank[i].u_bank.u_cg_pending``
+     - ``cg_bank_enable & pending_load``
+     - the pending sum (64)
+   * - ``u_mem.u_cg_read`` of each single-port wrapper
+     - the unit's enable and ``read_issued``
+     - ``dout`` (64)
+   * - ``u_mem.u_cg_bist`` of each single-port wrapper
+     - the unit's enable and BIST activity
+     - the BIST request register, compare pipeline and ``bist_fail`` (20)
+
+``pending_load`` is the next value of ``select_pending``: the carry in the first three slots of a pair and the
+forward in the first write. The pending sum is therefore loaded exactly at the edges after which it is selected.
+BIST activity is ``bist_mode`` or any BIST register of the wrapper that is not zero. Once all of them are zero
+outside BIST mode, their next values equal what they hold, so the gate stays shut until the next test. The frame
+buffer's wrapper runs on ``clk`` with its unit enable tied high.
+
+A closed gate must never withhold a load, in any mode. The lane and tap gates open on the valid flag of the stage
+that feeds them, so a stall, a row's or frame's end or a reset leaves them shut with nothing lost. All registers
+with a reset behind the new gates reset asynchronously, so a shut gate never keeps one out of reset. In the RTL,
+shadow copies on the free clock, loaded under the conditions above, are compared with the gated registers
+wherever these are read, and the pending sum is checked against the sum written at the edge before it is
+selected. Every run of the bench evaluates these assertions.
 
 Memory wrappers
 ---------------

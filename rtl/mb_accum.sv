@@ -2,8 +2,11 @@
 module mb_accum
   import mb_pkg::*;
 (
-  input  logic                  clk_scatter,     // gated clock of scatter, lanes and crossbar
-  input  logic                  clk_bank,        // gated clock of the banks
+  input  logic                  clk,             // free clock, ahead of every gate of the unit
+  input  logic                  clk_scatter,     // gated clock of the scatter and the crossbar's controls
+  input  logic                  scatter_enable,  // enable of the scatter's gate
+  input  logic                  bank_enable,     // enable of the banks' gates
+  input  logic                  scan_en,
   input  logic                  rst_n,
   input  logic                  scatter_start,
   input  logic [10:0]           shift_x,
@@ -53,6 +56,9 @@ module mb_accum
   // SCATTER AND LANES
   mb_scatter u_scatter (
     .clk            (clk_scatter),
+    .clk_free       (clk),
+    .enable         (scatter_enable),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .scatter_start  (scatter_start),
     .shift_x        (shift_x),
@@ -80,6 +86,9 @@ module mb_accum
   // CROSSBAR
   mb_xbar u_xbar (
     .clk              (clk_scatter),
+    .clk_free         (clk),
+    .enable           (scatter_enable),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .pixel_valid      (pixel_valid),
     .pixel_slot       (pixel_slot),
@@ -107,7 +116,9 @@ module mb_accum
       .COLUMN (i % 3),
       .ROW    (i / 3)
     ) u_bank (
-      .clk           (clk_bank),
+      .clk           (clk),
+      .enable        (bank_enable),
+      .scan_en       (scan_en),
       .rst_n         (rst_n),
       .pixel_valid   (bank_pixel_valid[i / 5]),
       .pixel_slot    (bank_pixel_slot[i / 5]),
@@ -140,7 +151,7 @@ module mb_accum
   int unsigned latency_min;
   int unsigned latency_max;
 
-  lockstep: assert property (@(posedge clk_bank) disable iff (!rst_n)
+  lockstep: assert property (@(posedge clk) disable iff (!rst_n)
     ((pixel_written == '0) || (pixel_written == '1)) && ((last_written == '0) || (last_written == '1)));
 
   initial begin
@@ -149,16 +160,24 @@ module mb_accum
     latency_max = 0;
   end
 
-  // Latency counts from the edge that loads a pixel into the scatter to the edge of its write slot in the banks.
-  always @(posedge clk_bank or negedge rst_n) begin
+  // Latency counts cycles of the free clock from the edge that loads a pixel into the scatter to the edge of
+  // its write slot in the banks. A flag of the scatter or of a bank is new at an edge only if that unit's clock
+  // ran at the edge before.
+  logic scatter_ran;
+  logic bank_ran;
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accept_cycles.delete();
+      scatter_ran <= 1'b0;
+      bank_ran <= 1'b0;
     end else begin
       cycle <= cycle + 1;
-      if (pixel_accept) begin
+      scatter_ran <= scatter_enable;
+      bank_ran <= bank_enable;
+      if (pixel_accept && scatter_ran) begin
         accept_cycles.push_back(cycle);
       end
-      if (pixel_written[0]) begin
+      if (pixel_written[0] && bank_ran) begin
         written_after_accept: assert (accept_cycles.size() > 0);
         latency_limit: assert (cycle - accept_cycles[0] <= 10);
         if ((latency_max == 0) || (cycle - accept_cycles[0] < latency_min)) begin

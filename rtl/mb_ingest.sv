@@ -3,6 +3,7 @@ module mb_ingest
   import mb_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  scan_en,          // test enable of the frame buffer's clock gates
   input  logic                  rst_n,
 
   input  logic [15:0]           pix_in_data,
@@ -244,6 +245,9 @@ module mb_ingest
 
   mb_sram_1p1024x64 u_fbmem (
     .clk       (clk),
+    .clk_free  (clk),
+    .enable    (1'b1),
+    .scan_en   (scan_en),
     .rst_n     (rst_n),
     .men       (memory_enable),
     .wen       (memory_write),

@@ -1,8 +1,12 @@
-// ROI reader, grid position, tent weights and the lanes of the scatter.
+// ROI reader, grid position, tent weights and the lanes of the scatter. The lanes' two stages stand behind
+// clock gates of their own on the free clock, open in the cycles in which a pixel enters the stage.
 module mb_scatter
   import mb_pkg::*;
 (
-  input  logic                   clk,
+  input  logic                   clk,            // the scatter's gated clock
+  input  logic                   clk_free,       // the clock ahead of the scatter's gate
+  input  logic                   enable,         // the scatter's gate enable, on whenever clk runs
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   scatter_start,
   input  logic [10:0]            shift_x,
@@ -77,6 +81,8 @@ module mb_scatter
   logic [1:0]       remainder_x2;
   logic [6:0]       quotient_y2;
   logic [1:0]       remainder_y2;
+  logic             clk_lane_weight;
+  logic             clk_lane_tap;
 
   // Tent weights by phase index (phase + 4), taps {+1, 0, -1}.
   function automatic logic [2:0][3:0] tent_weights(input logic [2:0] phase_index);
@@ -280,9 +286,26 @@ module mb_scatter
   end
 
   // LANES
+  // The weight product loads as a pixel leaves stage 1, the tap as it leaves stage 2: one cycle in two at full
+  // rate.
+  mb_clock_gate u_cg_lane_weight (
+    .clk         (clk_free),
+    .enable      (enable & valid1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lane_weight)
+  );
+
+  mb_clock_gate u_cg_lane_tap (
+    .clk         (clk_free),
+    .enable      (enable & valid2),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lane_tap)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     mb_lane u_lane (
-      .clk        (clk),
+      .clk_weight (clk_lane_weight),
+      .clk_tap    (clk_lane_tap),
       .weight_x   (weight_x1[l % 3]),
       .weight_y   (weight_y1[l / 3]),
       .pixel      (pixel2),
@@ -322,6 +345,14 @@ module mb_scatter
   word_held: assert property (@(posedge clk) disable iff (!rst_n) word_full && !fb_rd_valid |-> $stable(fb_rd_data));
 
   start_idle: assert property (@(posedge clk) disable iff (!rst_n) scatter_start |-> !word_full && !fb_rd_req);
+
+  // A shut lane gate never withholds a load: wherever a pixel leaves the lanes, each lane's tap is the product
+  // of the weights that the pixel had in stage 1 and its value in stage 2.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_check
+    lane_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+      pixel_valid |-> lane_weight[l] == 8'($past(weight_x1[l % 3], 2) * $past(weight_y1[l / 3], 2))
+                      && lane_value[l] == 22'($past(pixel2) * lane_weight[l]));
+  end
 `endif
 
 endmodule

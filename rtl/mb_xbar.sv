@@ -1,8 +1,13 @@
-// Rotating crossbar from the scatter lanes to the accumulator banks, registered per bank.
+// Rotating crossbar from the scatter lanes to the accumulator banks, registered per bank. The banks' tap
+// registers stand behind a clock gate of their own on the free clock, open in the cycles in which a pixel
+// leaves the lanes.
 module mb_xbar
   import mb_pkg::*;
 (
-  input  logic                   clk,
+  input  logic                   clk,              // the scatter's gated clock
+  input  logic                   clk_free,         // the clock ahead of the scatter's gate
+  input  logic                   enable,           // the scatter's gate enable, on whenever clk runs
+  input  logic                   scan_en,
   input  logic                   rst_n,
   input  logic                   pixel_valid,
   input  logic                   pixel_slot,
@@ -40,6 +45,7 @@ module mb_xbar
   logic                   spine_b_pixel_row_start;
   logic                   spine_b_pixel_last;
   logic [13:0]            spine_b_base;
+  logic                   clk_tap;
 
   // Lane tap index (0 to 2) that lands in bank column m for a base with this remainder.
   function automatic logic [1:0] lane_index(input int unsigned bank_index, input logic [1:0] remainder);
@@ -123,6 +129,17 @@ module mb_xbar
     spine_b_pixel_row_start <= pixel_row_start;
     spine_b_pixel_last <= pixel_last;
     spine_b_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
+  end
+
+  // The taps load at every edge of their gated clock: one in two at full rate.
+  mb_clock_gate u_cg_tap (
+    .clk         (clk_free),
+    .enable      (enable & pixel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_tap)
+  );
+
+  always_ff @(posedge clk_tap) begin
     for (int b = 0; b < BANKS; b++) begin
       tap_weight[b] <= bank_tap[b][29:22];
       tap_value[b] <= bank_tap[b][21:0];
@@ -134,5 +151,15 @@ module mb_xbar
   assign bank_pixel_row_start = {spine_b_pixel_row_start, spine_a_pixel_row_start};
   assign bank_pixel_last = {spine_b_pixel_last, spine_a_pixel_last};
   assign bank_base = {spine_b_base, spine_a_base};
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // A shut tap gate never withholds a load: wherever a pixel reaches the banks, each bank's tap is the one
+  // that the rotation chose at the edge before.
+  for (genvar b = 0; b < BANKS; b++) begin : g_tap_check
+    tap_loaded: assert property (@(posedge clk) disable iff (!rst_n)
+      spine_a_pixel_valid |-> {tap_weight[b], tap_value[b]} == $past(bank_tap[b]));
+  end
+`endif
 
 endmodule

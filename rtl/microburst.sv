@@ -54,7 +54,6 @@ module microburst
   logic cg_readout_enable;
   logic clk_reg;
   logic clk_scatter;
-  logic clk_bank;
   logic clk_readout;
 
   mb_clock_gate u_cg_reg (
@@ -69,13 +68,6 @@ module microburst
     .enable      (cg_scatter_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_scatter)
-  );
-
-  mb_clock_gate u_cg_bank (
-    .clk         (clk),
-    .enable      (cg_bank_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_bank)
   );
 
   mb_clock_gate u_cg_readout (
@@ -109,6 +101,7 @@ module microburst
 
   mb_ingest u_ingest (
     .clk             (clk),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .bist_mode       (bist_mode),
     .pix_in_data     (pix_in_data),
@@ -202,7 +195,10 @@ module microburst
 
   mb_accum u_accum (
     .clk_scatter    (clk_scatter),
-    .clk_bank       (clk_bank),
+    .clk            (clk),
+    .scatter_enable (cg_scatter_enable),
+    .bank_enable    (cg_bank_enable),
+    .scan_en        (scan_en),
     .rst_n          (core_rst_n),
     .scatter_start  (scatter_start),
     .shift_x        (scatter_shift_x),

@@ -42,6 +42,8 @@ module bank_tb;
   for (genvar i = 0; i < NB; i++) begin : g_bank
     mb_bank #(.COLUMN(COLUMNS[i]), .ROW(ROWS[i])) u_bank (
       .clk           (clk),
+      .enable        (1'b1),
+      .scan_en       (1'b0),
       .rst_n         (rst_n),
       .pixel_valid   (pixel_valid),
       .pixel_slot    (pixel_slot),

@@ -54,6 +54,7 @@ module window_tb;
 
   mb_ingest u_ingest (
     .clk             (clk),
+    .scan_en         (1'b0),
     .rst_n           (rst_n),
     .pix_in_data     (pix_in_data),
     .pix_in_valid    (pix_in_valid),

@@ -7,8 +7,10 @@ from pathlib import Path
 # The port register block's memory enables of the four slots: R2 (tap_valid), R1 and W1 (first_valid) and W2
 # (second_valid), each with the condition that leaves its slot out.
 SLOT_ENABLE = r"mem_enable <= (tap_valid|first_valid|second_valid) & ~[^;]*;"
-# The next pair's first write selects the carried sum instead of the read data.
-CARRY_SELECT = r"(select_read <= )~carry;(\s*\n\s*select_pending <= )carry;"
+# The next pair's first write selects the carried sum instead of the read data: the read select in the port
+# registers, and the pending select's next value, which also opens the pending sum's clock gate.
+CARRY_SELECT = r"(select_read <= )~carry;"
+CARRY_PENDING = r"(end else if \(reading_second\) begin\s*\n\s*pending_load = )carry;"
 CARRY_READ = r"mem_enable <= first_valid & ~carry;"
 
 # Each fault is a few substitutions, each of which must match the stated number of times, so that a change of
@@ -18,7 +20,7 @@ FAULTS = {
     "carry_lost": (
         "the sum carried over from the pair ahead is lost: the next pair's first write selects neither the "
         "read data nor the pending sum, so the word gets that tap only",
-        [(CARRY_SELECT, r"\g<1>~carry;\g<2>1'b0;", 1)],
+        [(CARRY_PENDING, r"\g<1>1'b0;", 1)],
         "readout of word [0-9]+ in cycle [0-9]+: acc_data",
     ),
     "no_skip": (
@@ -41,7 +43,8 @@ FAULTS = {
     ),
     "stale_read": (
         "the next pair reads the word whose sum was left unwritten and adds its tap to what it read there",
-        [(CARRY_READ, "mem_enable <= first_valid;", 1), (CARRY_SELECT, r"\g<1>1'b1;\g<2>1'b0;", 1)],
+        [(CARRY_READ, "mem_enable <= first_valid;", 1), (CARRY_SELECT, r"\g<1>1'b1;", 1),
+         (CARRY_PENDING, r"\g<1>1'b0;", 1)],
         "macro read word [0-9]+ before the sum left unwritten in it",
     ),
 }
