@@ -70,12 +70,30 @@ define run_access_counts
 	cat $(2)/log.txt
 endef
 
+# LOAD SHARES
+# The bench's workload run with tests/power/load_shares.sv compiled after it: probes bound into the banks, their
+# memory wrappers, the scatter, the crossbar and the sequencer log at every edge whether each register group
+# must load. $(1) is the folder of the sources, in which the bench runs, and $(2) the work folder. A non-empty
+# $(3) takes the sources as release 2.0's, whose units see only their gated clocks.
+LOAD_SIMULATOR := poppy sim --top microburst_tb --top mb_load_shares --timescale 1ns/1ps --seed 1 --threads 1
+
+define run_load_shares
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/load_shares.py --design $(call access_rtl,$(1)) \
+	  --models tests/scan/sg13g2_slgcp_1.v $(addprefix $(1)/,$(MEMORY_MODELS)) --bench $(1)/tb/microburst_tb.sv \
+	  --probe tests/power/load_shares.sv --run '$(LOAD_RUN)' --cwd $(1) --work $(2) $(if $(3),--unit-clocks) \
+	  --simulator '$(LOAD_SIMULATOR)$(if $(3), +define+LOAD_SHARES_UNIT_CLOCKS)' > $(2)/log.txt \
+	  || { cat $(2)/log.txt; exit 1; }
+	cat $(2)/log.txt
+endef
+
 # BANK BENCH
 # The unit bench of one accumulator bank takes the bank, its memory wrapper and the macro model, whose package
 # counts the macro's accesses. Each seed draws other random frames.
 BANK_SIMULATOR := poppy sim --top bank_tb --threads 1
 BANK_SEEDS := 1 2 3
-BANK_BENCH_SOURCES := rtl/mb_pkg.sv tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv rtl/mb_sram_1p1024x64.sv
+BANK_BENCH_SOURCES := rtl/mb_pkg.sv tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv rtl/mb_sram_1p1024x64.sv \
+  rtl/mb_clock_gate.sv tests/scan/sg13g2_slgcp_1.v
 BANK_BENCH := tests/bank/bank_tb.sv
 
 # $(1) is the bank's source, $(2) the work folder. Every seed must pass; the summary of each is shown.
@@ -104,7 +122,8 @@ endef
 # whose order MEMORY_MODELS keeps. Each seed draws other frames, cuts and resets.
 WINDOW_SIMULATOR := poppy sim --top window_tb --threads 1
 WINDOW_SEEDS := 1 2 3
-WINDOW_BENCH_SOURCES := rtl/mb_pkg.sv $(MEMORY_MODELS) rtl/mb_sram_1p1024x64.sv rtl/mb_sram_2p256x32.sv
+WINDOW_BENCH_SOURCES := rtl/mb_pkg.sv $(MEMORY_MODELS) rtl/mb_sram_1p1024x64.sv rtl/mb_sram_2p256x32.sv \
+  rtl/mb_clock_gate.sv tests/scan/sg13g2_slgcp_1.v
 WINDOW_BENCH := tests/window/window_tb.sv
 
 # $(1) is the folder that holds mb_ingest.sv and mb_project.sv, $(2) the work folder. A seed passes on exit
@@ -129,4 +148,30 @@ define run_window_fault
 	grep -m 2 -E "$$(python3 tests/cases/window_faults/make_rtl.py --fault $(1) --pattern)" $(@D)/$(1)/log.txt
 	grep -E '^window bench: [0-9]+ checks, [1-9][0-9]* errors' $(@D)/$(1)/log.txt
 	grep -qx 'BENCH FAIL' $(@D)/$(1)/log.txt
+endef
+
+# GATE FAULTS
+# The block's bench, run in the checkout, where it reads its case data from tests/cases/. Only the RTL's files
+# change between the good run and the faulty copies.
+GATE_SIMULATOR := poppy sim --top microburst_tb --timescale 1ns/1ps --seed 1 --threads 1
+GATE_BENCH_SOURCES := tests/scan/sg13g2_slgcp_1.v $(MEMORY_MODELS) tb/microburst_tb.sv
+
+# $(1) holds the run's plusargs. The unchanged RTL passes on exit status 0 and a last line of BENCH PASS.
+define run_gate_bench
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(GATE_SIMULATOR) $(RTL) $(GATE_BENCH_SOURCES) $(1) > $(@D)/log.txt 2>&1 \
+	  && tail -1 $(@D)/log.txt | grep -qx 'BENCH PASS' \
+	  || { tail -40 $(@D)/log.txt; echo "the bench run $(1) failed on the unchanged RTL"; exit 1; }
+	grep -E '^[a-z_]+: [0-9]+ checks, 0 errors' $(@D)/log.txt
+endef
+
+# A copy of the RTL with fault $(1) (tests/cases/gate_faults) must fail the bench run $(2), and the assertion
+# that the fault's pattern names must be among the failed ones. The simulator prints the failing assertion's
+# scope on the line after its report.
+define run_gate_fault
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 tests/cases/gate_faults/make_rtl.py --fault $(1) --rtl rtl --out $(@D)/rtl
+	python3 tests/cases/gate_faults/make_rtl.py --fault $(1) --pattern > $(@D)/pattern.txt
+	$(GATE_SIMULATOR) $(addprefix $(@D)/,$(RTL)) $(GATE_BENCH_SOURCES) $(2) > $(@D)/log.txt 2>&1; test $$? -ne 0
+	grep -A 1 '\[ProcAssertFail\]' $(@D)/log.txt | grep -m 2 -E -f $(@D)/pattern.txt
 endef
