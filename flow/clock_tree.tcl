@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK GATES AT THE CHANNEL MOUTH
-# The builder moves each clock gate towards the middle of its registers. The bank, readout and scatter
-# branches reach both spines, so their gates went into the vertical channel, and the clock climbed to them
-# while their branches ran back down to spine A. The gates of spine A are therefore set at the channel's
-# mouth, below the strip kept free of logic, next to the root of clk, and fixed there.
+# The builder moves each clock gate towards the middle of its registers. The readout and scatter branches
+# reach both spines, so their gates went into the vertical channel, and the clock climbed to them while their
+# branches ran back down to spine A. The units' gates of spine A, those at the top of the netlist, are
+# therefore set at the channel's mouth, below the strip kept free of logic, next to the root of clk, and
+# fixed there. The gates inside the units serve registers of one spine, and the builder places them.
 set dbu [$block getDefUnits]
 set frame [[spine_macro $block u_fbmem] getBBox]
 set row_2 [[spine_macro $block {g_bank[3]}] getBBox]
@@ -44,7 +45,11 @@ set channel_middle [expr {([$frame xMax] + [$row_2 xMin]) / 2}]
 set gate_y [expr {[$row_2 yMin] - round(($mouth_depth + $clock_gate_depth) * $dbu)}]
 set names {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [spine_rule [$inst getName]] eq "A"} { lappend names [$inst getName] }
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [regexp {^u_cg_[a-z]+\.u_cell$} $name]
+      && [spine_rule $name] eq "A"} {
+    lappend names $name
+  }
 }
 set gates [lmap name [lsort $names] { $block findInst $name }]
 set offset [expr {-([llength $gates] - 1) / 2.0}]
