@@ -261,6 +261,42 @@ $(BUILD)/window_bench_case/passed: $(BUILD)/window_bench_case.stamp
 	$(call run_window_fault,ingest_end_early)
 	@echo "window bench fails on every fault of $(WINDOW_CASE) as it must" && touch $@
 
+# GATE FAULTS
+# The RTL's clock gate assertions (units, Clock gates) under the block's bench. The unchanged RTL passes each
+# run used here first. Then every copy of the RTL with one wrong gate enable (tests/cases/gate_faults) must fail
+# its run with the assertion of that gate. The copies run side by side under make -j.
+.PHONY: gate-faults
+gate-faults: $(BUILD)/gate_faults/passed
+GATE_CASE := tests/cases/gate_faults
+GATE_WORKLOAD := +test=workload +case=tremor4
+GATE_BIST := +test=bist
+GATE_WORKLOAD_FAULTS := first_at_second second_without_valid pending_forward_only read_at_request weight_on_valid2 \
+  tap_late
+GATE_BIST_FAULTS := bist_without_mode
+$(BUILD)/gate_faults.stamp: $(RTL) $(GATE_BENCH_SOURCES) $(GATE_CASE)/make_rtl.py tools/checks.mk FORCE
+	$(call stamp,$(GATE_SIMULATOR) $(GATE_WORKLOAD) $(GATE_BIST))
+
+$(BUILD)/gate_faults/good_workload/passed: $(BUILD)/gate_faults.stamp
+	$(call run_gate_bench,$(GATE_WORKLOAD))
+	touch $@
+
+$(BUILD)/gate_faults/good_bist/passed: $(BUILD)/gate_faults.stamp
+	$(call run_gate_bench,$(GATE_BIST))
+	touch $@
+
+$(GATE_WORKLOAD_FAULTS:%=$(BUILD)/gate_faults/%/passed): $(BUILD)/gate_faults/%/passed: \
+  $(BUILD)/gate_faults/good_workload/passed
+	$(call run_gate_fault,$*,$(GATE_WORKLOAD))
+	touch $@
+
+$(GATE_BIST_FAULTS:%=$(BUILD)/gate_faults/%/passed): $(BUILD)/gate_faults/%/passed: \
+  $(BUILD)/gate_faults/good_bist/passed
+	$(call run_gate_fault,$*,$(GATE_BIST))
+	touch $@
+
+$(BUILD)/gate_faults/passed: $(patsubst %,$(BUILD)/gate_faults/%/passed,$(GATE_WORKLOAD_FAULTS) $(GATE_BIST_FAULTS))
+	@echo "the clock gate assertions fail on every fault of $(GATE_CASE) as they must" && touch $@
+
 # ACCESS COUNTS AND POWER BREAKDOWN
 # Reads and writes of every memory port in the workload's peak window: the bench's workload run with the
 # monitor tests/power/access_counts.sv beside it; the bench, the RTL and the models are unchanged.
@@ -272,20 +308,57 @@ ACCESS_RUN ?= +test=workload +case=tremor4
 access-counts:
 	$(call run_access_counts,$(ACCESS_SOURCES),$(BUILD)/access_counts)
 
-# Where the power of a sign-off run goes, by unit and by kind, from the power check's per-instance table and
-# the run's netlist, held to the run's own total. POWER_RUN is the sign-off command's folder of that run.
+# Edges of the same window at which each register group of the accumulation unit must load, beside the edges
+# at which its unit's clock runs, from the probes of tests/power/load_shares.sv. LOAD_SOURCES is a folder of
+# rtl/, tb/ and tests/cases/ as for the access counts. Release 2.0's sources (commit 1729449) also take
+# LOAD_UNIT_CLOCKS=1, because their units have no clock ahead of the unit's gate.
+LOAD_SOURCES ?= .
+LOAD_RUN ?= +test=workload +case=tremor4
+LOAD_UNIT_CLOCKS ?=
+.PHONY: load-shares load-shares-case
+load-shares:
+	$(call run_load_shares,$(LOAD_SOURCES),$(BUILD)/load_shares,$(LOAD_UNIT_CLOCKS))
+
+# The load shares pass a small good log, and fail a bench log without the window, a probe log with a line
+# that they do not read and one without the crossbar's probe.
+LOAD_SHARES := python3 scripts/load_shares.py
+LOAD_SHARES_CASE := tests/cases/load_shares_bad
+$(BUILD)/load_shares_case.stamp: scripts/load_shares.py $(wildcard $(LOAD_SHARES_CASE)/*) FORCE
+	$(call stamp,$(LOAD_SHARES))
+$(BUILD)/load_shares_case/passed: $(BUILD)/load_shares_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_load_shares_case,sim,loads,0,^load shares: passed. 8 groups in 52 probe slots$$)
+	$(call run_load_shares_case,sim_no_window,loads,1,^FAILED the run prints no FIGURE window_start_ns)
+	$(call run_load_shares_case,sim,loads_unparsed,1,^FAILED .*loads_unparsed.log: unparsed line 7: C 57.904$$)
+	$(call run_load_shares_case,sim,loads_no_xbar,1,^FAILED no probe of the crossbar taps (0 instances)$$)
+	@echo "load shares pass the good case and fail each faulty one as they must" && touch $@
+load-shares-case: $(BUILD)/load_shares_case/passed
+
+# $(1) names the bench log, $(2) the probe log, $(3) is the exit status that it must give and $(4) a line that
+# its output must hold.
+define run_load_shares_case
+	$(LOAD_SHARES) --sim-log $(LOAD_SHARES_CASE)/$(1).log --load-log $(LOAD_SHARES_CASE)/$(2).log \
+	  > $(@D)/$(1)_$(2).log; test $$? -eq $(3)
+	grep '$(4)' $(@D)/$(1)_$(2).log
+endef
+
+# Where the power of a sign-off run goes, by unit, by kind and by clock gate, from the power check's
+# per-instance table, the run's netlist and the activity that the power was computed with, held to the run's
+# own total. POWER_RUN is the sign-off command's folder of that run.
 POWER_RUN ?= build/signoff/$(TOP)
 POWER_BREAKDOWN := python3 scripts/power_breakdown.py
 POWER_TOTAL := python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])'
 power-breakdown:
 	@mkdir -p $(BUILD)/power_breakdown
 	$(POWER_BREAKDOWN) --instances $(POWER_RUN)/power/instances.tsv --netlist $(POWER_RUN)/layout/final.v \
+	  --activity $(POWER_RUN)/activity/activity.tcl \
 	  --expect-mw "$$($(POWER_TOTAL) $(POWER_RUN)/report.json)" --tables $(BUILD)/power_breakdown/tables.tsv \
 	  > $(BUILD)/power_breakdown/log.txt || { cat $(BUILD)/power_breakdown/log.txt; exit 1; }
 	cat $(BUILD)/power_breakdown/log.txt
 
-# The breakdown passes a small good table, and fails it against another total, a table with a broken line
-# and one with a row whose total is not the sum of its parts.
+# The breakdown passes a small good table, and fails it against another total, a table with a broken line,
+# one with a row whose total is not the sum of its parts, an activity file with a broken line, one without the
+# GATE pin of a gate, and a netlist in which a gated clock's buffer hangs off a data input.
 POWER_BREAKDOWN_CASE := tests/cases/power_breakdown_bad
 $(BUILD)/power_breakdown_case.stamp: scripts/power_breakdown.py $(wildcard $(POWER_BREAKDOWN_CASE)/*) FORCE
 	$(call stamp,$(POWER_BREAKDOWN))
@@ -295,15 +368,24 @@ $(BUILD)/power_breakdown_case/passed: $(BUILD)/power_breakdown_case.stamp
 	$(call run_power_breakdown_case,good,10.1,1,^FAILED total 10.000 mW differs from the expected 10.100 mW)
 	$(call run_power_breakdown_case,broken_line,10.0,1,^FAILED unparsed line 4 of)
 	$(call run_power_breakdown_case,parts_differ,10.0,1,^FAILED line 5 of .*: hold4 total 0.0006 W is not the sum)
+	$(call run_power_breakdown_case,good,10.0,1,^FAILED unparsed line 9 of .*activity_broken,activity_broken_line)
+	$(call run_power_breakdown_case,good,10.0,1,^FAILED no activity for the GATE pin of u_cg_readout,activity_no_gate)
+	$(call run_power_breakdown_case,good,10.0,1,^FAILED 1 clock pin is reached by no clock,,netlist_unclocked)
+	grep '^FAILED BY CLOCK GATE holds 3.100 mW of registers (3) and BY KIND 3.600 mW of sequential .* low' \
+	  $(@D)/good_10.0_netlist_unclocked.log
+	grep '^FAILED BY CLOCK GATE holds 2.200 mW of tree cells (2) and BY KIND 2.600 mW of clock tree .* low' \
+	  $(@D)/good_10.0_netlist_unclocked.log
 	@echo "power breakdown passes the good case and fails each faulty one as it must" && touch $@
 power-breakdown-case: $(BUILD)/power_breakdown_case/passed
 
 # $(1) names the table, $(2) is the expected total in mW, $(3) the exit status that it must give and $(4) a
-# line that its log must hold.
+# line that its log must hold. $(5) names another activity file than activity.tcl, $(6) another netlist.
 define run_power_breakdown_case
-	$(POWER_BREAKDOWN) --instances $(POWER_BREAKDOWN_CASE)/$(1).tsv --netlist $(POWER_BREAKDOWN_CASE)/netlist.v \
-	  --expect-mw $(2) > $(@D)/$(1)_$(2).log; test $$? -eq $(3)
-	grep '$(4)' $(@D)/$(1)_$(2).log
+	$(POWER_BREAKDOWN) --instances $(POWER_BREAKDOWN_CASE)/$(1).tsv \
+	  --netlist $(POWER_BREAKDOWN_CASE)/$(or $(6),netlist).v \
+	  --activity $(POWER_BREAKDOWN_CASE)/$(or $(5),activity).tcl \
+	  --expect-mw $(2) > $(@D)/$(1)_$(2)$(if $(5),_$(5))$(if $(6),_$(6)).log; test $$? -eq $(3)
+	grep '$(4)' $(@D)/$(1)_$(2)$(if $(5),_$(5))$(if $(6),_$(6)).log
 endef
 
 # MODEL

@@ -388,6 +388,200 @@ def clock_of(netlist, name, drivers, cache):
     return clock
 
 
+# ACTIVITY
+ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+
+
+def read_activity(path):
+    """Name of a net, port or pin (INSTANCE.PIN) -> (toggles per second, duty)."""
+    activity = {}
+    block = []
+    depth = 0
+    with open(path) as source:
+        lines = source.read().split('\n')
+    for number, line in enumerate(lines, 1):
+        # The file ends with the loop that hands the array to the power analysis. It holds no values.
+        if depth or line.startswith('foreach '):
+            block.append(line)
+            depth += line.count('{') - line.count('}')
+            if depth <= 0:
+                if not any('::so::activity(' in text for text in block):
+                    raise Failed('unparsed line %d of %s: a foreach block that does not read the activity'
+                                 % (number, path))
+                block, depth = [], 0
+            continue
+        if not line.strip():
+            continue
+        match = ACTIVITY_LINE.match(line)
+        try:
+            if not match:
+                raise ValueError
+            toggles, duty = float(match.group(2)), float(match.group(3))
+            if not (math.isfinite(toggles) and math.isfinite(duty)) or toggles < 0 or not 0 <= duty <= 1:
+                raise ValueError
+        except ValueError:
+            raise Failed('unparsed line %d of %s: %r' % (number, path, line))
+        name = re.sub(r'\\(.)', r'\1', match.group(1))
+        if name in activity:
+            raise Failed('line %d of %s: %s a second time' % (number, path, name))
+        activity[name] = (toggles, duty)
+    if depth:
+        raise Failed('%s ends inside the block that begins with foreach' % path)
+    if not activity:
+        raise Failed('%s holds no activity' % path)
+    return activity
+
+
+# CLOCK GATES
+BUFFER_CELL = re.compile(r'sg13g2_(buf|inv|dlygate)')
+BANK = re.compile(r'g_bank\[\d+\]')
+
+
+def clock_pins(name, cell, netlist):
+    if cell.startswith('RM_'):
+        return [pin for pin in netlist.pins[name] if pin.endswith('CLK')]
+    if re.match(r'sg13g2_s?dll', cell):
+        return ['GATE_N']
+    if re.match(r'sg13g2_s?dl', cell):
+        return ['GATE']
+    return ['CLK']
+
+
+def trace_clocks(netlist, ports):
+    """Walk each clock port, and each gate that it reaches, through buffers and inverters. Returns the source of
+    every tree cell and of every clock pin reached, the gates in the order found, and the logic pins on clock nets
+    that the walk does not pass."""
+    sinks = defaultdict(list)
+    for name, pins in netlist.pins.items():
+        for pin, nets in pins.items():
+            if pin not in OUTPUT_PINS:
+                for net in nets:
+                    if net is not None:
+                        sinks[net].append((name, pin))
+    tree = {}
+    reached = {}
+    logic = []
+    gates = []
+    sources = [(port, port) for port in ports]
+    while sources:
+        source, net = sources.pop(0)
+        stack = [net]
+        while stack:
+            for name, pin in sinks[stack.pop()]:
+                cell = netlist.cells[name]
+                if BUFFER_CELL.match(cell) and pin == 'A':
+                    if name in tree:
+                        continue
+                    tree[name] = source
+                    stack.extend(net for pin, nets in netlist.pins[name].items() if pin in OUTPUT_PINS
+                                 for net in nets if net is not None)
+                elif (GATE_CELL.match(cell) or SEQUENTIAL_CELL.match(cell) or cell.startswith('RM_')) \
+                        and pin in clock_pins(name, cell, netlist):
+                    reached[(name, pin)] = source
+                    if GATE_CELL.match(cell) and name not in gates:
+                        gates.append(name)
+                        sources.extend((name, net) for net in netlist.pins[name].get('GCLK', []) if net is not None)
+                else:
+                    logic.append('%s.%s' % (name, pin))
+    return tree, reached, gates, logic
+
+
+def gate_label(name):
+    return name.rsplit('.', 1)[0] if '.' in name else name
+
+
+def clock_gate_table(netlist, rows, kinds, activity, ports):
+    """(rows of the table, sums by kind for the check, problems, notes)."""
+    for port in ports:
+        if port not in netlist.inputs:
+            raise Failed('clock %s is not an input of the netlist' % port)
+        if port not in activity:
+            raise Failed('no activity for the clock port %s' % port)
+    free_toggles = activity[ports[0]][0]
+    if free_toggles <= 0:
+        raise Failed('the clock port %s does not toggle in the activity' % ports[0])
+
+    tree, reached, gates, logic = trace_clocks(netlist, ports)
+    power = {row[0]: row[5] for row in rows}
+    problems = []
+    notes = []
+
+    # enable and clock of each gate
+    rates = {}
+    for gate in gates:
+        for pin in ('GATE', 'GCLK'):
+            if '%s.%s' % (gate, pin) not in activity:
+                raise Failed('no activity for the %s pin of %s' % (pin, gate))
+        rates[gate] = (activity[gate + '.GATE'][1], activity[gate + '.GCLK'][0] / free_toggles)
+
+    # every clock pin on a clock
+    unclocked = []
+    source_of = {}
+    split = []
+    for name, cell, *_ in rows:
+        if name not in netlist.pins:
+            continue
+        group = kinds[name][0]
+        if not (GATE_CELL.match(cell) or SEQUENTIAL_CELL.match(cell) or group == 'macros'):
+            continue
+        pins = clock_pins(name, cell, netlist)
+        found = [reached.get((name, pin)) for pin in pins]
+        unclocked.extend('%s.%s' % (name, pin) for pin, source in zip(pins, found) if source is None)
+        if not pins:
+            unclocked.append('%s (no clock pin)' % name)
+        if len({source for source in found if source is not None}) > 1:
+            split.append(name)
+        if found and found[0] is not None:
+            source_of[name] = found[0]
+    if unclocked:
+        problems.append('%d clock %s reached by no clock (%s)'
+                        % (len(unclocked), 'pin is' if len(unclocked) == 1 else 'pins are',
+                           ' '.join(unclocked[:5]) + (' ...' if len(unclocked) > 5 else '')))
+    if split:
+        notes.append('%d macros have clock pins on more than one clock and count with the clock of their first pin'
+                     ' (%s)' % (len(split), split[0]))
+    if logic:
+        notes.append('%d logic pins on clock nets are not followed (%s)' % (len(logic), logic[0]))
+
+    # sums per gate or port
+    slots = {'sequential': 0, 'macros': 2, 'spare cells': 4}
+    entries = {source: [0, 0.0, 0, 0.0, 0, 0.0, 0, 0.0] for source in list(ports) + gates}
+    for name, source in source_of.items():
+        slot = slots.get(kinds[name][0])
+        if slot is not None:
+            entries[source][slot] += 1
+            entries[source][slot + 1] += power[name]
+    for name, source in tree.items():
+        entries[source][6] += 1
+        entries[source][7] += power[name]
+
+    # bank gates of one name share a row
+    members = defaultdict(list)
+    for gate in gates:
+        members[BANK.sub('g_bank[*]', gate_label(gate))].append(gate)
+    table = []
+    for label, group in members.items():
+        if len(group) == 1:
+            label = gate_label(group[0])
+        columns = [sum(entries[gate][index] for gate in group) for index in range(8)]
+        own = sum(power[gate] for gate in group)
+        duty = sum(rates[gate][0] for gate in group) / len(group)
+        rate = sum(rates[gate][1] for gate in group) / len(group)
+        table.append((label, [len(group), '%.3f' % duty, '%.3f' % rate, *columns, own], sum(columns[1::2]) + own))
+    table.sort(key=lambda row: (-row[2], row[0]))
+    for port in ports:
+        columns = entries[port]
+        rate = activity[port][0] / free_toggles
+        table.append(('%s, no gate' % port, ['', '', '%.3f' % rate, *columns, 0.0], sum(columns[1::2])))
+
+    # count and watts of each kind, for the check against BY KIND
+    sums = {}
+    for index, what in enumerate(['registers', 'macros', 'spare flops', 'tree cells']):
+        sums[what] = (sum(row[1][3 + 2 * index] for row in table), sum(row[1][4 + 2 * index] for row in table))
+    sums['gates'] = (sum(row[1][0] for row in table if row[1][0] != ''), sum(row[1][11] for row in table))
+    return table, sums, problems, notes
+
+
 # REPORT
 def print_table(title, header, rows, total_w):
     width = max([len(header[0])] + [len(row[0]) for row in rows] + [5])
@@ -397,11 +591,13 @@ def print_table(title, header, rows, total_w):
             + '%12s%9s' % tuple(header[-2:]))
     print(line)
     print('  ' + '-' * (len(line) - 2))
-    sums = [0 if rows and isinstance(value, int) else 0.0 for value in (rows[0][1] if rows else [0.0] * len(extra))]
+    sums = [('' if isinstance(value, str) else 0 if isinstance(value, int) else 0.0)
+            for value in (rows[0][1] if rows else [0.0] * len(extra))]
     for label, columns, watts in rows:
         print('  %-*s' % (width, label) + ''.join(format_cell(value) for value in columns)
               + '%12.3f%8.1f%%' % (watts * 1e3, 100.0 * watts / total_w if total_w else 0.0))
-        sums = [total + (value if isinstance(value, (int, float)) else 0) for total, value in zip(sums, columns)]
+        sums = [total + value if not isinstance(total, str) and isinstance(value, (int, float)) else total
+                for total, value in zip(sums, columns)]
     print('  ' + '-' * (len(line) - 2))
     print('  %-*s' % (width, 'total') + ''.join(format_cell(value) for value in sums)
           + '%12.3f%8.1f%%' % (sum(row[2] for row in rows) * 1e3, 100.0 * sum(row[2] for row in rows) / total_w))
@@ -438,7 +634,14 @@ def main():
     parser.add_argument('--expect-mw', type=float, help='the total that the run reports, in mW')
     parser.add_argument('--tolerance', type=float, default=0.5, help='percent allowed against --expect-mw')
     parser.add_argument('--tables', help='also write the tables as tab-separated lines to this file')
+    parser.add_argument('--activity', help="the activity that the power run took (activity.tcl); adds BY CLOCK GATE")
+    parser.add_argument('--clocks', nargs='+', default=['clk', 'ring_clk'],
+                        help='clock ports, the free clock first (default: clk ring_clk)')
+    parser.add_argument('--gate-tolerance', type=float, default=0.5,
+                        help='percent allowed between BY CLOCK GATE and BY KIND')
     args = parser.parse_args()
+    if args.activity and not args.netlist:
+        parser.error('--activity needs --netlist')
 
     try:
         rows = read_table(args.instances)
@@ -456,6 +659,7 @@ def main():
             extra = sum(1 for name in netlist.cells if name not in listed)
             if extra:
                 raise Failed('the netlist holds %d instances that the table does not list' % extra)
+        activity = read_activity(args.activity) if args.activity else None
     except Failed as error:
         print('FAILED %s' % error)
         print('power breakdown: FAILED')
@@ -542,6 +746,46 @@ def main():
         print_table('CLOCK TREE BY CLOCK (share of the clock tree)', ['clock', 'cells', 'mW', 'share'], clock_rows,
                     clock_total)
 
+    problems = []
+    gate_rows = []
+    if activity is not None:
+        try:
+            gate_rows, gate_sums, gate_problems, notes = clock_gate_table(netlist, rows, kinds, activity, args.clocks)
+        except Failed as error:
+            print('FAILED %s' % error)
+            print('power breakdown: FAILED')
+            sys.exit(1)
+        print_table('BY CLOCK GATE (enable: duty of the GATE pin; clock: GCLK toggles over those of %s; both the'
+                    ' mean over the gates of a row)' % args.clocks[0],
+                    ['gate', 'gates', 'enable', 'clock', 'registers', 'reg. mW', 'macros', 'macro mW', 'spare flops',
+                     'spare mW', 'tree cells', 'tree mW', 'gate mW', 'mW', 'share'], gate_rows, total_w)
+        for note in notes:
+            print('note: %s' % note)
+        problems.extend(gate_problems)
+
+        # against BY KIND
+        kind_sums = {
+            'registers': ('sequential cells', lambda key: key[0] == 'sequential'),
+            'macros': ('macros', lambda key: key[0] == 'macros'),
+            'spare flops': ('unused spare flops', lambda key: key[1] == 'spare cells, unused (flops)'),
+            'tree cells': ('clock tree buffers', lambda key: key[0] == 'clock tree buffers'),
+            'gates': ('clock gates', lambda key: key[0] == 'clock gates'),
+        }
+        for what, (kind, chosen) in kind_sums.items():
+            count, watts = gate_sums[what]
+            kind_count = sum(by_kind[key][0] for key in by_kind if chosen(key))
+            kind_watts = sum(by_kind[key][1] for key in by_kind if chosen(key))
+            differs = watts - kind_watts
+            if abs(differs) > args.gate_tolerance / 100.0 * abs(kind_watts) + 1e-15:
+                percent = 100.0 * abs(differs) / abs(kind_watts) if kind_watts else 100.0
+                problems.append('BY CLOCK GATE holds %.3f mW of %s (%d) and BY KIND %.3f mW of %s (%d): the clock gate'
+                                ' table is %s by %.2f%%' % (watts * 1e3, what, count, kind_watts * 1e3, kind,
+                                                            kind_count, 'high' if differs > 0 else 'low', percent))
+            else:
+                print('%s: %.3f mW (%d) within %g%% of BY KIND %s %.3f mW (%d)'
+                      % (what, watts * 1e3, count, args.gate_tolerance, kind, kind_watts * 1e3, kind_count))
+        print()
+
     if args.tables:
         with open(args.tables, 'w') as out:
             out.write('table\trow\tinstances\tmw\tshare\n')
@@ -549,8 +793,10 @@ def main():
                                            ('clock', clock_rows, sum(row[2] for row in clock_rows) or 1.0)):
                 for label, columns, watts in table_rows:
                     out.write('%s\t%s\t%d\t%.6f\t%.6f\n' % (table, label, columns[0], watts * 1e3, watts / base))
+            for label, columns, watts in gate_rows:
+                cells = sum(value for value in columns[3:11:2]) + (columns[0] or 0)
+                out.write('gate\t%s\t%d\t%.6f\t%.6f\n' % (label, cells, watts * 1e3, watts / total_w))
 
-    problems = []
     for table, table_rows in (('unit', unit_rows), ('kind', kind_rows)):
         summed = sum(row[2] for row in table_rows)
         if abs(summed - total_w) > 1e-9 * abs(total_w) + 1e-15:
