@@ -20,7 +20,7 @@ Hierarchy
      - ``mb_reset_sync``
      - ``clk``, ``ring_clk``
      -
-   * - ``u_cg_reg``, ``u_cg_scatter``, ``u_cg_readout``
+   * - ``u_cg_reg``, ``u_cg_scatter``, ``u_cg_readout``, ``u_cg_readout_spine_b``
      - ``mb_clock_gate``
      - ``clk``
      - the kit's gating cell
@@ -42,7 +42,7 @@ Hierarchy
      - ``u_scatter`` with ``g_lane[l].u_lane``, ``u_xbar``, ``g_bank[i].u_bank`` with ``u_mem``
    * - ``u_readout``
      - ``mb_readout``
-     - gated ``readout``
+     - gated ``readout``, in spine A and in spine B
      - divider and output buffer
    * - ``u_seq``
      - ``mb_seq``
@@ -68,7 +68,9 @@ register shifts in mode shift and the chains are those of an ungated design. A r
 every edge of its gated clock and has no enable of its own. Three unit gates at the top, on enables that the
 sequencer registers, open a unit for the whole of its phase. The gates inside the units take ``clk`` and the
 unit's enable together with the cycles in which a register group loads, so that no gated clock passes a second
-gate. The banks' unit gate of release 2.0 is split into one gate per bank (``u_cg_control``).
+gate. The banks' unit gate of release 2.0 is split into one gate per bank (``u_cg_control``), and no gate drives
+registers on both sides of the vertical channel: the readout's registers in spine B and the crossbar's copy of
+the pixel controls for banks 5 to 8 have gates of their own.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +78,13 @@ gate. The banks' unit gate of release 2.0 is split into one gate per bank (``u_c
    * - gate
      - enable
      - registers behind it
-   * - ``u_cg_reg``, ``u_cg_readout``, ``u_cg_scatter``
-     - ``cg_reg_enable``, ``cg_readout_enable``, ``cg_scatter_enable`` of ``mb_seq``
-     - registration, readout, and the scatter with the crossbar's pixel controls
+   * - ``u_cg_reg``, ``u_cg_scatter``
+     - ``cg_reg_enable``, ``cg_scatter_enable`` of ``mb_seq``
+     - registration, and the scatter with the crossbar's tap flags
+   * - ``u_cg_readout``, ``u_cg_readout_spine_b``
+     - ``cg_readout_enable``
+     - the readout in spine A (grid walk, read issue, credits, word of banks 0 to 4), and in spine B (word of
+       banks 5 to 8, word register, divider, point buffer, output stage)
    * - ``u_accum.u_scatter.u_cg_lane_weight``
      - ``cg_scatter_enable & valid1``
      - every lane's weight product (72)
@@ -88,6 +94,9 @@ gate. The banks' unit gate of release 2.0 is split into one gate per bank (``u_c
    * - ``u_accum.u_xbar.u_cg_tap``
      - ``cg_scatter_enable & pixel_valid``
      - the banks' tap weights and values (270)
+   * - ``u_accum.u_xbar.u_cg_spine_a``, ``u_cg_spine_b``
+     - ``cg_scatter_enable & (pixel_valid | spine_a_pixel_valid)``, and ``spine_b_`` alike
+     - each copy of the pixel controls and base with its valid flag (18)
    * - ``g_bank[i].u_bank.u_cg_control``
      - ``cg_bank_enable``
      - the bank's schedule, port registers, read flag and macro
@@ -113,6 +122,7 @@ BIST activity is ``bist_mode`` or any BIST register of the wrapper that is not z
 outside BIST mode, their next values equal what they hold, so the gate stays shut until the next test. The frame
 buffer's wrapper runs on ``clk`` with its unit enable tied high.
 
+A copy of the crossbar's pixel controls stays open for the cycle after a pixel, so that its valid flag falls.
 A closed gate must never withhold a load, in any mode. The lane and tap gates open on the valid flag of the stage
 that feeds them, so a stall, a row's or frame's end or a reset leaves them shut with nothing lost. All registers
 with a reset behind the new gates reset asynchronously, so a shut gate never keeps one out of reset. In the RTL,

@@ -2,7 +2,8 @@
 module mb_readout
   import mb_pkg::*;
 (
-  input  logic         clk,
+  input  logic         clk,            // the readout's gated clock in spine A
+  input  logic         clk_spine_b,    // the same enable's gated clock in spine B
   input  logic         rst_n,
 
   input  logic         clear_start,
@@ -215,20 +216,25 @@ module mb_readout
     end
   end
 
+  // The word of banks 5 to 8, the word register, the divider, the point buffer and the output stage stand in
+  // spine B, on that spine's copy of the readout's gate.
   always_ff @(posedge clk) begin
     near_word <= near_selected;
+  end
+
+  always_ff @(posedge clk_spine_b) begin
     spine_word <= spine_selected;
   end
 
   assign selected = (bank_tag[3][8:SPINE_BANK0] != 4'd0) ? spine_word : near_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_spine_b) begin
     word <= selected;
   end
 
   // DIVIDER
   mb_divider u_divider (
-    .clk          (clk),
+    .clk          (clk_spine_b),
     .rst_n        (rst_n),
     .in_valid     (word_valid),
     .in_value     (word[39:0]),
@@ -242,13 +248,13 @@ module mb_readout
   assign buffer_pop = (buffer_count != '0) & ~spare_valid;
   assign buffer_head = buffer_entry[buffer_read_index];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_spine_b) begin
     if (quotient_valid) begin
       buffer_entry[buffer_write_index] <= quotient;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_spine_b or negedge rst_n) begin
     if (!rst_n) begin
       buffer_write_index <= '0;
       buffer_read_index <= '0;
@@ -275,7 +281,7 @@ module mb_readout
   // the spare is empty, so that decision waits for no input.
   assign output_load = ~pix_out_valid | pix_out_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_spine_b or negedge rst_n) begin
     if (!rst_n) begin
       pix_out_valid <= 1'b0;
       pix_out_data <= 16'd0;

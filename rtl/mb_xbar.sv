@@ -46,6 +46,8 @@ module mb_xbar
   logic                   spine_b_pixel_last;
   logic [13:0]            spine_b_base;
   logic                   clk_tap;
+  logic                   clk_spine_a;
+  logic                   clk_spine_b;
 
   // Lane tap index (0 to 2) that lands in bank column m for a base with this remainder.
   function automatic logic [1:0] lane_index(input int unsigned bank_index, input logic [1:0] remainder);
@@ -104,14 +106,12 @@ module mb_xbar
   // Banks 0 to 4 and banks 5 to 8 lie on either side of the vertical channel. Each group has its own copy of
   // the pixel controls and base, named for its spine so that the layout places the copy beside its banks.
   // The base then crosses the channel once, and the address and pair logic of banks 5 to 8 stays north of it.
+  // Each copy stands behind a gate of its own, open while a pixel arrives or the copy still shows one, so that
+  // the valid flag falls after the pixel. The controls and base are read only with the flag.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      spine_a_pixel_valid <= 1'b0;
-      spine_b_pixel_valid <= 1'b0;
       tap_valid <= '0;
     end else begin
-      spine_a_pixel_valid <= pixel_valid;
-      spine_b_pixel_valid <= pixel_valid;
       for (int n = 0; n < 3; n++) begin
         for (int m = 0; m < 3; m++) begin
           tap_valid[3 * n + m] <= pixel_valid & column_inside[m] & row_inside[n];
@@ -120,11 +120,44 @@ module mb_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  mb_clock_gate u_cg_spine_a (
+    .clk         (clk_free),
+    .enable      (enable & (pixel_valid | spine_a_pixel_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_spine_a)
+  );
+
+  mb_clock_gate u_cg_spine_b (
+    .clk         (clk_free),
+    .enable      (enable & (pixel_valid | spine_b_pixel_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (clk_spine_b)
+  );
+
+  always_ff @(posedge clk_spine_a or negedge rst_n) begin
+    if (!rst_n) begin
+      spine_a_pixel_valid <= 1'b0;
+    end else begin
+      spine_a_pixel_valid <= pixel_valid;
+    end
+  end
+
+  always_ff @(posedge clk_spine_a) begin
     spine_a_pixel_slot <= pixel_slot;
     spine_a_pixel_row_start <= pixel_row_start;
     spine_a_pixel_last <= pixel_last;
     spine_a_base <= {quotient_y[4:0], remainder_y, quotient_x[4:0], remainder_x};
+  end
+
+  always_ff @(posedge clk_spine_b or negedge rst_n) begin
+    if (!rst_n) begin
+      spine_b_pixel_valid <= 1'b0;
+    end else begin
+      spine_b_pixel_valid <= pixel_valid;
+    end
+  end
+
+  always_ff @(posedge clk_spine_b) begin
     spine_b_pixel_slot <= pixel_slot;
     spine_b_pixel_row_start <= pixel_row_start;
     spine_b_pixel_last <= pixel_last;
@@ -160,6 +193,19 @@ module mb_xbar
     tap_loaded: assert property (@(posedge clk) disable iff (!rst_n)
       spine_a_pixel_valid |-> {tap_weight[b], tap_value[b]} == $past(bank_tap[b]));
   end
+
+  // After every edge at which the scatter's clock ran, both copies show the flag of that edge, and the
+  // pixel's controls and base where the flag is set.
+  spine_copies_loaded: assert property (@(posedge clk_free) disable iff (!rst_n)
+    $past(enable) |-> spine_a_pixel_valid == $past(pixel_valid) && spine_b_pixel_valid == $past(pixel_valid)
+                      && (!spine_a_pixel_valid
+                          || {spine_a_pixel_slot, spine_a_pixel_row_start, spine_a_pixel_last, spine_a_base}
+                             == $past({pixel_slot, pixel_row_start, pixel_last, quotient_y[4:0], remainder_y,
+                                       quotient_x[4:0], remainder_x}))
+                      && (!spine_b_pixel_valid
+                          || {spine_b_pixel_slot, spine_b_pixel_row_start, spine_b_pixel_last, spine_b_base}
+                             == $past({pixel_slot, pixel_row_start, pixel_last, quotient_y[4:0], remainder_y,
+                                       quotient_x[4:0], remainder_x})));
 `endif
 
 endmodule

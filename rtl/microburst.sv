@@ -55,6 +55,7 @@ module microburst
   logic clk_reg;
   logic clk_scatter;
   logic clk_readout;
+  logic clk_readout_spine_b;
 
   mb_clock_gate u_cg_reg (
     .clk         (clk),
@@ -75,6 +76,15 @@ module microburst
     .enable      (cg_readout_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_readout)
+  );
+
+  // The readout's registers in spine B take a gate of their own, so that neither branch crosses the vertical
+  // channel.
+  mb_clock_gate u_cg_readout_spine_b (
+    .clk         (clk),
+    .enable      (cg_readout_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_readout_spine_b)
   );
 
   // BIST BUS AND FLAGS
@@ -229,6 +239,7 @@ module microburst
 
   mb_readout u_readout (
     .clk           (clk_readout),
+    .clk_spine_b   (clk_readout_spine_b),
     .rst_n         (core_rst_n),
     .clear_start   (clear_start),
     .clear_done    (clear_done),
