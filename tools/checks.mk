@@ -150,6 +150,41 @@ define run_window_fault
 	grep -qx 'BENCH FAIL' $(@D)/$(1)/log.txt
 endef
 
+# MEMORY BENCH
+# The unit bench of the single-port memory wrapper takes the wrapper, the unit's clock gate with the scan check's
+# cell model, and the macro model with its fault hook. Each seed draws other data, addresses and clock stops.
+MEMORY_SIMULATOR := poppy sim --top memory_tb --threads 1
+MEMORY_SEEDS := 1 2 3
+MEMORY_BENCH_SOURCES := rtl/mb_pkg.sv tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv rtl/mb_clock_gate.sv \
+  tests/scan/sg13g2_slgcp_1.v
+MEMORY_BENCH := tests/memory/memory_tb.sv
+
+# $(1) is the wrapper's source, $(2) the work folder. A seed passes on exit status 0 and a last line of
+# BENCH PASS; the summary of each is shown.
+define run_memory_bench
+	rm -rf $(2) && mkdir -p $(2)
+	for seed in $(MEMORY_SEEDS); do \
+	  $(MEMORY_SIMULATOR) --seed $$seed $(MEMORY_BENCH_SOURCES) $(1) $(MEMORY_BENCH) > $(2)/seed_$$seed.txt 2>&1 \
+	    && tail -1 $(2)/seed_$$seed.txt | grep -qx 'BENCH PASS' \
+	    || { grep -v '^exit' $(2)/seed_$$seed.txt | tail -40; echo "memory bench failed with seed $$seed"; exit 1; }; \
+	  echo "seed $$seed:" && grep -E '^memory bench: [0-9]+ checks' $(2)/seed_$$seed.txt || exit 1; \
+	done
+endef
+
+# A copy of the RTL with the BIST activity fault $(1) (tests/cases/gate_faults) must make the bench fail, with
+# the wrapper's gate assertion among the failed ones and errors of the bench's own. The simulator prints the
+# failing assertion's scope on the line after its report.
+define run_memory_fault
+	rm -rf $(@D)/$(1) && mkdir -p $(@D)/$(1)
+	python3 tests/cases/gate_faults/make_rtl.py --fault $(1) --rtl rtl --out $(@D)/$(1)/rtl
+	python3 tests/cases/gate_faults/make_rtl.py --fault $(1) --pattern > $(@D)/$(1)/pattern.txt
+	$(MEMORY_SIMULATOR) --seed 1 $(MEMORY_BENCH_SOURCES) $(@D)/$(1)/rtl/mb_sram_1p1024x64.sv $(MEMORY_BENCH) \
+	  > $(@D)/$(1)/log.txt 2>&1; test $$? -ne 0
+	grep -A 1 '\[ProcAssertFail\]' $(@D)/$(1)/log.txt | grep -m 2 -E -f $(@D)/$(1)/pattern.txt
+	grep -E '^memory bench: [0-9]+ checks, [1-9][0-9]* errors' $(@D)/$(1)/log.txt
+	grep -qx 'BENCH FAIL' $(@D)/$(1)/log.txt
+endef
+
 # GATE FAULTS
 # The block's bench, run in the checkout, where it reads its case data from tests/cases/. Only the RTL's files
 # change between the good run and the faulty copies.
