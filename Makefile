@@ -261,6 +261,32 @@ $(BUILD)/window_bench_case/passed: $(BUILD)/window_bench_case.stamp
 	$(call run_window_fault,ingest_end_early)
 	@echo "window bench fails on every fault of $(WINDOW_CASE) as it must" && touch $@
 
+# MEMORY BENCH
+# The unit bench of the single-port memory wrapper (tests/memory), which leaves BIST mode without a reset at
+# every stage of the compare pipeline, on the wrapper's RTL, and on copies of the RTL whose BIST activity lacks
+# one of the wrapper's BIST registers (tests/cases/gate_faults), each of which it must fail.
+.PHONY: memory-bench memory-bench-case
+memory-bench: $(BUILD)/memory_bench/passed $(BUILD)/memory_bench_case/passed
+memory-bench-case: $(BUILD)/memory_bench_case/passed
+MEMORY_BENCH_INPUTS := rtl/mb_sram_1p1024x64.sv $(MEMORY_BENCH_SOURCES) $(MEMORY_BENCH) tools/checks.mk
+$(BUILD)/memory_bench.stamp: $(MEMORY_BENCH_INPUTS) FORCE
+	$(call stamp,$(MEMORY_SIMULATOR) $(MEMORY_SEEDS))
+$(BUILD)/memory_bench/passed: $(BUILD)/memory_bench.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_memory_bench,rtl/mb_sram_1p1024x64.sv,$(@D)/run)
+	touch $@
+
+$(BUILD)/memory_bench_case.stamp: $(MEMORY_BENCH_INPUTS) tests/cases/gate_faults/make_rtl.py FORCE
+	$(call stamp,$(MEMORY_SIMULATOR))
+$(BUILD)/memory_bench_case/passed: $(BUILD)/memory_bench_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	$(call run_memory_fault,bist_without_q)
+	$(call run_memory_fault,bist_without_check_read)
+	$(call run_memory_fault,bist_without_check_data)
+	$(call run_memory_fault,bist_without_compare_read)
+	$(call run_memory_fault,bist_without_compare_data)
+	@echo "memory bench fails on every BIST activity fault of tests/cases/gate_faults as it must" && touch $@
+
 # GATE FAULTS
 # The RTL's clock gate assertions (units, Clock gates) under the block's bench. The unchanged RTL passes each
 # run used here first. Then every copy of the RTL with one wrong gate enable (tests/cases/gate_faults) must fail
@@ -271,7 +297,7 @@ GATE_CASE := tests/cases/gate_faults
 GATE_WORKLOAD := +test=workload +case=tremor4
 GATE_BIST := +test=bist
 GATE_WORKLOAD_FAULTS := first_at_second second_without_valid pending_forward_only read_at_request weight_on_valid2 \
-  tap_late
+  tap_late spine_flag_kept
 GATE_BIST_FAULTS := bist_without_mode
 $(BUILD)/gate_faults.stamp: $(RTL) $(GATE_BENCH_SOURCES) $(GATE_CASE)/make_rtl.py tools/checks.mk FORCE
 	$(call stamp,$(GATE_SIMULATOR) $(GATE_WORKLOAD) $(GATE_BIST))
@@ -404,7 +430,8 @@ function-check:
 early-ci: ci-flow equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
-ci: model-check function-check early-ci bank-bench window-bench power-breakdown-case
+ci: model-check function-check early-ci bank-bench window-bench memory-bench gate-faults power-breakdown-case \
+  load-shares-case
 
 # BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
 include flow/backend.mk
@@ -419,7 +446,8 @@ FINAL_SPEF := --spef slow=$(VIEWS)/slow/$(TOP)_slow.spef --spef fast=$(VIEWS)/fa
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
 OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract final-channel feed-points \
   layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed reset-x \
-  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/fill_margin_case/passed bank-bench window-bench
+  $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/fill_margin_case/passed bank-bench window-bench \
+  memory-bench gate-faults
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
 
 signoff: views

@@ -15,6 +15,15 @@ def gate_enable(instance, enable, faulty_enable):
 BIST_BUSY = (r"(assign bist_busy = )bist_mode \| "
              r"(\(\|bist_q\) \| check_read \| check_data \| compare_read \| compare_data;)")
 
+BIST_TERMS = ["bist_mode", "(|bist_q)", "check_read", "check_data", "compare_read", "compare_data"]
+
+
+# BIST activity without one of its terms
+def bist_busy_without(term):
+    pattern = r"assign bist_busy = " + r" \| ".join(re.escape(name) for name in BIST_TERMS) + ";"
+    return pattern, "assign bist_busy = " + " | ".join(name for name in BIST_TERMS if name != term) + ";"
+
+
 # Each fault is a few substitutions in one file of the RTL, each of which must match the stated number of times,
 # so that a change of the RTL that moves the faulted lines stops the case instead of testing a good copy.
 # fault: (what it does, file, [(pattern, replacement, matches)], the failing assertion as the simulator names it)
@@ -51,6 +60,41 @@ FAULTS = {
         [(BIST_BUSY, r"\1\2", 1)],
         r"\.u_(mem|fbmem)\.bist_gate_rest",
     ),
+    "bist_without_q": (
+        "the BIST activity of every single-port wrapper leaves out the request register, so a request registered "
+        "just before bist_mode falls stays in it",
+        "mb_sram_1p1024x64.sv",
+        [(*bist_busy_without("(|bist_q)"), 1)],
+        r"memory_tb\.u_mem\.bist_gate_rest",
+    ),
+    "bist_without_check_read": (
+        "the BIST activity of every single-port wrapper leaves out check_read, so a read flag on its way to the "
+        "compare stays set when bist_mode falls",
+        "mb_sram_1p1024x64.sv",
+        [(*bist_busy_without("check_read"), 1)],
+        r"memory_tb\.u_mem\.bist_gate_rest",
+    ),
+    "bist_without_check_data": (
+        "the BIST activity of every single-port wrapper leaves out check_data, so a background bit on its way to "
+        "the compare stays set when bist_mode falls",
+        "mb_sram_1p1024x64.sv",
+        [(*bist_busy_without("check_data"), 1)],
+        r"memory_tb\.u_mem\.bist_gate_rest",
+    ),
+    "bist_without_compare_read": (
+        "the BIST activity of every single-port wrapper leaves out compare_read, so a compare due after bist_mode "
+        "falls is never made and its flag stays set",
+        "mb_sram_1p1024x64.sv",
+        [(*bist_busy_without("compare_read"), 1)],
+        r"memory_tb\.u_mem\.bist_gate_rest",
+    ),
+    "bist_without_compare_data": (
+        "the BIST activity of every single-port wrapper leaves out compare_data, so the background bit of the "
+        "last stage stays set when bist_mode falls",
+        "mb_sram_1p1024x64.sv",
+        [(*bist_busy_without("compare_data"), 1)],
+        r"memory_tb\.u_mem\.bist_gate_rest",
+    ),
     "weight_on_valid2": (
         "the lanes' weight gate opens on valid2 instead of valid1, together with the tap gate",
         "mb_scatter.sv",
@@ -62,6 +106,13 @@ FAULTS = {
         "mb_xbar.sv",
         [(*gate_enable("u_cg_tap", "enable & pixel_valid", "enable & spine_a_pixel_valid"), 1)],
         r"g_tap_check\[[0-8]\]\.tap_loaded",
+    ),
+    "spine_flag_kept": (
+        "the gate of the crossbar's copy for banks 5 to 8 opens only at a pixel, so the copy's valid flag stays "
+        "set after it",
+        "mb_xbar.sv",
+        [(*gate_enable("u_cg_spine_b", "enable & (pixel_valid | spine_b_pixel_valid)", "enable & pixel_valid"), 1)],
+        r"u_xbar\.spine_copies_loaded",
     ),
 }
 
