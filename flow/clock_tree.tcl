@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # reach both spines, so their gates went into the vertical channel, and the clock climbed to them while their
 # branches ran back down to spine A. The units' gates of spine A, those at the top of the netlist, are
 # therefore set at the channel's mouth, below the strip kept free of logic, next to the root of clk, and
-# fixed there. The gates inside the units serve registers of one spine, and the builder places them.
+# fixed there.
 set dbu [$block getDefUnits]
 set frame [[spine_macro $block u_fbmem] getBBox]
 set row_2 [[spine_macro $block {g_bank[3]}] getBBox]
@@ -56,6 +56,26 @@ set offset [expr {-([llength $gates] - 1) / 2.0}]
 foreach inst $gates {
   $inst setLocation [expr {$channel_middle + round($offset * $clock_gate_pitch * $dbu)}] $gate_y
   set offset [expr {$offset + 1}]
+}
+
+# GATES INSIDE THE UNITS
+# Each stands at the middle of the clock pins that it drives, where the builder puts the first buffer of its
+# branch. A bank's BIST gate left 90 um from that buffer gave it 0.342 ns of slew at the slow corner (run R28).
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || $inst in $gates} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr pins
+  }
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($sum_x / $pins - $width / 2.0)}] [expr {round($sum_y / $pins - $height / 2.0)}]
 }
 detailed_placement
 foreach inst $gates {

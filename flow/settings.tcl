@@ -84,7 +84,7 @@ set spine_units {
   {^u_readout\.near_word} X
   {^u_readout\.} A
   {^u_accum\.g_bank\[[5-8]\]\.} B
-  {^u_accum\.u_xbar\.spine_b_} B
+  {^u_accum\.u_xbar\.(spine_b_|u_cg_spine_b\.)} B
   {^u_accum\.u_xbar\.} X
   {^u_accum\.} A
   {^u_ingest\.} A
@@ -93,7 +93,7 @@ set spine_units {
   {^u_ring\.} S
   {^u_rst_ring\.} S
   {^u_rst_} A
-  {^u_cg_reg\.} B
+  {^u_cg_(reg|readout_spine_b)\.} B
   {^u_cg_} A
   {^u_register\.} B
   {^u_bist\.} S
