@@ -210,3 +210,35 @@ define run_gate_fault
 	$(GATE_SIMULATOR) $(addprefix $(@D)/,$(RTL)) $(GATE_BENCH_SOURCES) $(2) > $(@D)/log.txt 2>&1; test $$? -ne 0
 	grep -A 1 '\[ProcAssertFail\]' $(@D)/log.txt | grep -m 2 -E -f $(@D)/pattern.txt
 endef
+
+# WINDOW DUMP
+# The bench prints the workload's peak window only after the burst, so the run is made twice with one seed:
+# the first finds the window, and the second, with tests/power/window_dump.sv beside the bench, dumps the
+# block's values over it and must print the same window. Arrays are dumped too, because the readout's buffer
+# and the divider's stages are registers of the layout. The clock gate takes the scan check's model. $(1) is
+# the folder of the sources (rtl/, tb/ and tests/cases/), in which the bench runs, and $(2) the work folder.
+DUMP_SIMULATOR := poppy sim --timescale 1ns/1ps --seed 1 --threads 1 +vcd_arrays
+dump_sources = $(abspath $(call access_rtl,$(1)) tests/scan/sg13g2_slgcp_1.v $(addprefix $(1)/,$(MEMORY_MODELS)) \
+  $(1)/tb/microburst_tb.sv)
+
+define run_window_dump
+	rm -rf $(2) && mkdir -p $(2)
+	cd $(1) && $(DUMP_SIMULATOR) --top microburst_tb $(call dump_sources,$(1)) $(DUMP_RUN) \
+	  > $(abspath $(2))/bench.log 2>&1 && tail -1 $(abspath $(2))/bench.log | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(abspath $(2))/bench.log; echo "the bench run $(DUMP_RUN) failed"; exit 1; }
+	grep -E '^FIGURE window_(start|end)_ns ' $(2)/bench.log > $(2)/bench_window.txt \
+	  || { echo "the bench run $(DUMP_RUN) prints no window"; exit 1; }
+	awk '{ print $$3 }' $(2)/bench_window.txt | paste -s -d ' ' - > $(2)/window.txt
+	test "$$(wc -w < $(2)/window.txt)" -eq 2 || { echo "the bench run $(DUMP_RUN) prints one bound of its window"; exit 1; }
+	cd $(1) && $(DUMP_SIMULATOR) --top microburst_tb --top mb_window_dump $(call dump_sources,$(1)) \
+	  $(abspath tests/power/window_dump.sv) $(DUMP_RUN) +dump_file=$(abspath $(2))/window.vcd \
+	  +dump_start_ns=$$(cut -d ' ' -f 1 $(abspath $(2))/window.txt) \
+	  +dump_end_ns=$$(cut -d ' ' -f 2 $(abspath $(2))/window.txt) \
+	  > $(abspath $(2))/dump.log 2>&1 && tail -1 $(abspath $(2))/dump.log | grep -qx 'BENCH PASS' \
+	  || { tail -20 $(abspath $(2))/dump.log; echo "the dump run $(DUMP_RUN) failed"; exit 1; }
+	grep -E '^FIGURE window_(start|end)_ns ' $(2)/dump.log | cmp -s - $(2)/bench_window.txt \
+	  || { echo "the dump run's window differs from the first run's"; exit 1; }
+	test "$$(grep -E '^DUMP (start|end)_ns ' $(2)/dump.log | awk '{ print $$3 }' | paste -s -d ' ' -)" = \
+	  "$$(cat $(2)/window.txt)" || { echo "the dump does not span the window $$(cat $(2)/window.txt) ns"; exit 1; }
+	@echo "window dump: $$(sed 's/ / to /' $(2)/window.txt) ns, $$(du -h $(2)/window.vcd | cut -f 1) in $(2)/window.vcd"
+endef

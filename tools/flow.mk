@@ -72,3 +72,20 @@ define run_equivalence
 	grep Verdict $(@D)/log.txt
 endef
 comma := ,
+
+# POWER ESTIMATE
+# $(1) is the database, $(2) the folder of the window's dump and $(3) the work folder.
+define run_power_estimate
+	rm -rf $(3) && mkdir -p $(3)
+	FLOW_IN=$(1) FLOW_OUT=$(3) FLOW_VCD=$(2)/window.vcd FLOW_WINDOW="$$(cat $(2)/window.txt)" \
+	  $(LAYOUT) -log $(3)/log.txt flow/power_estimate.tcl > /dev/null || { tail -30 $(3)/log.txt; exit 1; }
+	grep '^power estimate' $(3)/log.txt
+endef
+
+# $(1) is the database, $(2) the folder of a faulty dump, which the estimate must refuse, and $(3) a line that
+# its log must hold.
+define run_power_estimate_case
+	FLOW_IN=$(1) FLOW_OUT=$(2) FLOW_VCD=$(2)/window.vcd FLOW_WINDOW="$$(cat $(2)/window.txt)" \
+	  $(LAYOUT) -log $(2)/log.txt flow/power_estimate.tcl > /dev/null; test $$? -ne 0
+	grep -E "$(strip $(3))" $(2)/log.txt
+endef
