@@ -414,6 +414,46 @@ define run_power_breakdown_case
 	grep '$(4)' $(@D)/$(1)_$(2)$(if $(5),_$(5))$(if $(6),_$(6)).log
 endef
 
+# POWER ESTIMATE
+# The power of a layout before routing, to judge a change early: a stage's database at the typical corner,
+# with wires estimated from the placement and the activity of the bench's workload over its peak window, as
+# the RTL's values dumped by window-dump. POWER_DB is the database, the clock tree stage's unless named.
+# DUMP_SOURCES is the folder of rtl/, tb/ and tests/cases/ whose bench gives the dump, as for the access
+# counts, and must hold the RTL of the database's netlist.
+POWER_DB ?= $(BUILD)/clock_tree/clock_tree.odb
+DUMP_SOURCES ?= .
+DUMP_RUN ?= +test=workload +case=tremor4
+.PHONY: window-dump power-estimate
+window-dump: $(BUILD)/window_dump/window.vcd
+
+$(BUILD)/window_dump.stamp: $(call access_rtl,$(DUMP_SOURCES)) $(DUMP_SOURCES)/tb/microburst_tb.sv \
+  $(addprefix $(DUMP_SOURCES)/,$(MEMORY_MODELS)) $(wildcard $(DUMP_SOURCES)/tests/cases/tremor4/*) \
+  tests/scan/sg13g2_slgcp_1.v tests/power/window_dump.sv tools/checks.mk FORCE
+	$(call stamp,$(DUMP_SIMULATOR) $(DUMP_RUN) $(abspath $(DUMP_SOURCES)))
+$(BUILD)/window_dump/window.vcd: $(BUILD)/window_dump.stamp
+	$(call run_window_dump,$(DUMP_SOURCES),$(@D))
+
+POWER_ESTIMATE := $(BUILD)/power_estimate/$(basename $(notdir $(POWER_DB)))
+power-estimate: $(POWER_DB) $(BUILD)/window_dump/window.vcd
+	$(call run_power_estimate,$(POWER_DB),$(BUILD)/window_dump,$(POWER_ESTIMATE))
+
+# The estimate stops on a copy of the dump without the clock gates' enables and on a window that the dump does
+# not start at.
+POWER_ESTIMATE_CASE := $(BUILD)/power_estimate_case
+.PHONY: power-estimate-case
+power-estimate-case: $(POWER_DB) $(BUILD)/window_dump/window.vcd
+	rm -rf $(POWER_ESTIMATE_CASE) && mkdir -p $(POWER_ESTIMATE_CASE)/no_enable $(POWER_ESTIMATE_CASE)/late_window
+	grep -v ' GATE \$$end$$' $(BUILD)/window_dump/window.vcd > $(POWER_ESTIMATE_CASE)/no_enable/window.vcd
+	cp $(BUILD)/window_dump/window.txt $(POWER_ESTIMATE_CASE)/no_enable/
+	$(call run_power_estimate_case,$(POWER_DB),$(POWER_ESTIMATE_CASE)/no_enable,\
+	  power estimate: the dump holds no enable of clock gate )
+	ln -s $(abspath $(BUILD)/window_dump/window.vcd) $(POWER_ESTIMATE_CASE)/late_window/window.vcd
+	awk '{ printf "%.1f %s\n", $$1 + 0.1, $$2 }' $(BUILD)/window_dump/window.txt \
+	  > $(POWER_ESTIMATE_CASE)/late_window/window.txt
+	$(call run_power_estimate_case,$(POWER_DB),$(POWER_ESTIMATE_CASE)/late_window,\
+	  power estimate: the dump starts at '#[0-9]+'$(comma) not at the window's start #[0-9]+)
+	@echo "power estimate stops on a dump without the gates' enables and on one that misses the window, as it must"
+
 # MODEL
 .PHONY: model-check
 model-check:
