@@ -37,10 +37,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The specification's power target of release 2.0, in the peak window below.
+# The specification's power target of release 2.1, in the peak window below.
 [[goal]]
 figure = "power_mw"
-max = 100
+max = 85
 
 # The peak window is full-rate scatter while the next frame streams in; the bench prints its bounds.
 # The four feed points of each net are where the chip's TopMetal2 lands, over macro rows 1 and 3 in the
