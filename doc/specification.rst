@@ -300,8 +300,8 @@ buffer, so registration and scatter of frame ``n`` fit with room to spare. When 
 Power
 -----
 
-From release 2.0 on the block must draw at most 100 mW in the peak window of the sustained workload, the bench's
-run ``test=workload`` on case ``tremor4``. The window is the full-rate scatter of frame 2 while frame 3 streams in,
+From release 2.1 on the block must draw at most 85 mW in the peak window of the sustained workload, the bench's
+run ``test=workload`` on case ``tremor4`` (release 2.0: 100 mW). The window is the full-rate scatter of frame 2 while frame 3 streams in,
 4,324 core cycles from the bench's ``window_start_ns`` to its ``window_end_ns``. The figure is sign-off's power of
 the final netlist with its extracted parasitics, at the typical corner in mode ``func``, with the activity of that
 run on the final netlist. The static analysis costs a memory's clock edge by the signal probabilities of its
@@ -364,18 +364,59 @@ The other measures that we weighed, with their figures from run R22:
   against the target. The average over all shifts would be about 8% of the bank power.
 - Enable-based gating of register groups that hold, such as the banks' pair registers (about 150 flops a bank,
   loaded one cycle in four): about 4.6 mW, at the price of 18 more gates on the scan enable and their trees. Not
-  needed for the target.
+  needed for release 2.0's target; release 2.1 takes it up for every such group (below).
 - Memories idle in the window are already idle: the projection memory is not enabled, the transform memory's
   clock is gated and the frame buffer reads 540 times.
 - The spare flops stay on clock leaves (0.5 mW), because a tied clock pin would cost a metal change at the next
   metal-only change, as release 1.2 showed.
 
+In release 2.0 the banks' and the scatter's gates are open in every cycle of the window, so their 3,182 registers
+are clocked in every cycle, whether they load or hold; a flop that holds still draws its clock pin's power (4.5 uW
+at every edge). Release 2.1 puts each register group that loads in a quarter to a half of the window's cycles
+behind a gate on its load condition (Clocks, resets and modes). The bench's probes count the share of edges at
+which each group loads (run R28): 25% for each bank's first and second pair, 32.3% for the pending sum, 33.0% for
+the memories' read registers, 50% for the lanes' and the crossbar's taps, and none for the BIST registers. We
+predicted 9.6 mW less, 82.0 mW, and the first gated layout draws 81.4 mW (run R28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 2.0 (mW)
+     - first gated layout (mW)
+   * - twelve memories
+     - 52.6
+     - 52.6
+   * - scan flops
+     - 21.9
+     - 14.4
+   * - clock tree and gates
+     - 10.0
+     - 9.0
+   * - logic, repair and hold buffers
+     - 6.6
+     - 5.1
+   * - spare flops and the rest
+     - 0.5
+     - 0.3
+   * - total
+     - 91.6
+     - 81.4
+
+The load enables' multiplexers go with the gates, which takes 1.5 mW of logic and repair buffers and 3,199 cells.
+
 
 Clocks, resets and modes
 ------------------------
 
-``clk`` drives everything but the ring node, through four clock gates (registration, scatter, banks,
-readout) built on the kit's gating cell, whose test enable is ``scan_en``. ``ring_clk`` drives the ring node. The two
+``clk`` drives everything but the ring node. Release 2.0 gated it for four units (registration, scatter, banks,
+readout). From release 2.1 on, the register groups of the banks, the memory wrappers, the lanes and the crossbar,
+which load in a quarter to a half of the window's cycles, stand behind gates of their own, whose enable is the
+unit's enable and the group's load condition (units document, Clock gates). There are 65 gates, each on ``clk``
+itself, so that no clock passes two gates: four at the top on the units' enables and 61 inside the units. Every
+gate is the kit's gating cell with its test enable on ``scan_en``, so every register shifts in mode ``shift`` and
+the chains are those of an ungated design. The timer checks each enable's setup and hold at its gate (gating
+checks) in every mode and corner. ``ring_clk`` drives the ring node. The two
 clocks are asynchronous; every crossing ends on a two-flop synchronizer or on a held bundle qualified by one, and
 the constraints bound each crossing to one core period. Each reset has its own synchronizer, bypassed by
 ``test_mode``.
@@ -800,3 +841,8 @@ respin: the flag is part of the RTL, its three registers are scan flops on the c
 register, the banks write a shared word once (Bank schedule), and the projection unit counts the window's
 position itself, so that the position no longer crosses the vertical channel (Spines and channels). The outline, the pins' edges, the macro
 arrangement, the grid and the feed points are those of release 1.1.
+
+Release 2.1 is a full-mask respin for power, with release 2.0's function at the ports, its bank schedule and its
+bench. Register groups that hold in most cycles stand behind 61 new clock gates (Clocks, resets and modes), the
+banks' unit gate becomes one gate per bank, and the ECO pads the clock tree's early branches (Clock tree). The
+outline, the pins, the macros, the grid and the feed points are those of release 2.0.

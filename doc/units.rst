@@ -64,13 +64,15 @@ Clock gates
 -----------
 
 Every gate is an ``mb_clock_gate``, the kit's gating cell with its test enable on ``scan_en``, so that every
-register shifts in mode shift and the chains are those of an ungated design. A register behind a gate loads at
-every edge of its gated clock and has no enable of its own. Three unit gates at the top, on enables that the
-sequencer registers, open a unit for the whole of its phase. The gates inside the units take ``clk`` and the
-unit's enable together with the cycles in which a register group loads, so that no gated clock passes a second
-gate. The banks' unit gate of release 2.0 is split into one gate per bank (``u_cg_control``), and no gate drives
+register shifts in mode shift and the chains are those of an ungated design. Four gates at the top, on three
+enables that the sequencer registers, open a unit for the whole of its phase, and the registers behind them keep
+their own load enables. The 61 gates inside the units serve register groups that load in few cycles of the
+window. Each takes ``clk`` itself and the unit's enable together with the cycles in which its group loads, so that
+no clock passes two gates, and a register behind it loads at every edge of its gated clock with no enable of its
+own. The banks' unit gate of release 2.0 is split into one gate per bank (``u_cg_control``), and no gate drives
 registers on both sides of the vertical channel: the readout's registers in spine B and the crossbar's copy of
-the pixel controls for banks 5 to 8 have gates of their own.
+the pixel controls for banks 5 to 8 have gates of their own. In all there are 65 gates: 4 at the top, 2 for the
+lanes, 3 in the crossbar, 4 in each bank and 2 in each of the ten single-port wrappers.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +101,7 @@ the pixel controls for banks 5 to 8 have gates of their own.
      - each copy of the pixel controls and base with its valid flag (18)
    * - ``g_bank[i].u_bank.u_cg_control``
      - ``cg_bank_enable``
-     - the bank's schedule, port registers, read flag and macro
+     - the bank's schedule, port registers and address, and the macro with the wrapper's read flag
    * - ``g_bank[i].u_bank.u_cg_first``
      - ``cg_bank_enable & pixel_valid & ~pixel_slot``
      - ``first_*`` (41)
@@ -109,26 +111,43 @@ the pixel controls for banks 5 to 8 have gates of their own.
    * - ``g_bank[i].u_bank.u_cg_pending``
      - ``cg_bank_enable & pending_load``
      - the pending sum (64)
-   * - ``u_mem.u_cg_read`` of each single-port wrapper
+   * - ``u_cg_read`` of each single-port wrapper
      - the unit's enable and ``read_issued``
      - ``dout`` (64)
-   * - ``u_mem.u_cg_bist`` of each single-port wrapper
+   * - ``u_cg_bist`` of each single-port wrapper
      - the unit's enable and BIST activity
      - the BIST request register, compare pipeline and ``bist_fail`` (20)
 
-``pending_load`` is the next value of ``select_pending``: the carry in the first three slots of a pair and the
-forward in the first write. The pending sum is therefore loaded exactly at the edges after which it is selected.
-BIST activity is ``bist_mode`` or any BIST register of the wrapper that is not zero. Once all of them are zero
-outside BIST mode, their next values equal what they hold, so the gate stays shut until the next test. The frame
-buffer's wrapper runs on ``clk`` with its unit enable tied high.
+The wrappers are ``u_mem`` in each bank and ``u_ingest.u_fbmem``, the frame buffer's, whose unit enable is tied
+high. ``read_issued`` is set at the edge after a read is performed: a functional read outside BIST mode, a BIST
+read request of the wrapper's port in BIST mode. The read register therefore loads exactly where the compare or
+the bank's select reads it next.
+
+``pending_load`` is the next value of ``select_pending``. It is the carry in the cycles of a pair's second
+pixel, first read and second read, and the forward in the cycle of the first write (W1), so that the pending sum
+holds the first pixel's sum when W2 selects it. The pending sum is therefore loaded exactly at the edges after
+which it is selected, with the adder's output of that edge, whether the macro write of that slot was made or left
+out.
+
+BIST activity is ``bist_mode`` or any of the wrapper's BIST registers (request register, compare pipeline) that is
+not zero. Each has an asynchronous reset. Outside BIST mode the request register loads zero whatever the bus
+holds, and the compare pipeline empties behind it within three edges, after which every next value equals the
+value held, so the gate stays shut until the next test. ``bist_fail`` changes only on a compare or a clear, both
+of which need the pipeline or the request register.
 
 A copy of the crossbar's pixel controls stays open for the cycle after a pixel, so that its valid flag falls.
 A closed gate must never withhold a load, in any mode. The lane and tap gates open on the valid flag of the stage
 that feeds them, so a stall, a row's or frame's end or a reset leaves them shut with nothing lost. All registers
-with a reset behind the new gates reset asynchronously, so a shut gate never keeps one out of reset. In the RTL,
-shadow copies on the free clock, loaded under the conditions above, are compared with the gated registers
-wherever these are read, and the pending sum is checked against the sum written at the edge before it is
-selected. Every run of the bench evaluates these assertions.
+with a reset behind the new gates reset asynchronously, so a shut gate never keeps one out of reset. In RTL
+simulation (the assertions are left out of synthesis), shadow copies on the free clock, loaded under the
+conditions above, are compared with the gated registers wherever these are read, and the pending sum with the
+adder's output at the edge before it is selected. Every RTL run of the bench evaluates them. Netlist runs check
+the function at the ports only.
+
+Registers that still load in nearly every cycle of the window stay behind their unit's gate or on ``clk``: the
+ingest, the projection, the sequencer, the ring's core side and BIST controller, and the scatter's pipeline
+stages. Together they draw 5.8 mW in the window (run R28: 4.3 mW on ``clk``, 1.5 mW behind the scatter's gate),
+and the target holds without gating them further.
 
 Memory wrappers
 ---------------
@@ -323,7 +342,7 @@ Runs the burst from the applied configuration: it takes ``N`` consecutive frames
 the burst begins, starts reduction and registration at each ``win_end``, the scatter of a frame once its registration
 is done and the previous scatter has finished, and the readout after the last scatter. It drives
 ``fb_write_enable`` and ``fb_free_words`` (576 when no scatter is pending, the scatter's ``fb_read_count`` while the
-frame buffer holds an unread ROI), the four clock gate enables (registered; all on in BIST mode) and ``idle``, under
+frame buffer holds an unread ROI), the four clock gate enables (registered, set by the core reset, so all on in reset and in BIST mode: registration for its run, scatter for the scatter, banks for the scatter, the clear pass and the readout, readout for the clear pass and the readout) and ``idle``, under
 which the applied configuration may change. After reset it runs the clear pass once before the first burst.
 In release 1.2 it also collects ``frame_cut`` into ``short_frame`` for the burst in progress and gives ``in_burst``
 (``STATE_BURST``) to the ring core, which holds its status bundle's ``status_short_frame`` while a burst runs.
