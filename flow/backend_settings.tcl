@@ -35,6 +35,7 @@ set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, f
 set clock_skew_aim 0.20             ;# ns over clk
 set clock_skew_tolerance 0.03       ;# ns over the aim that the ECO leaves
 set clock_delay_buffer sg13g2_buf_2 ;# for a memory clock pin that arrives early
+set clock_branch_pad_delay 0.25   ;# ns that a copy of a branch's driver adds, at most, at the slow corner
 
 # REPAIR
 set setup_margin 0.15               ;# ns kept for the routed wires
@@ -55,11 +56,13 @@ set decap_share 0.045               ;# of the standard-cell area, with room for 
 # adjustment the global route of run R10 left 4 gcells over capacity, at 0.05 on every layer 922, and at
 # the stock 0.65 on Metal2 the channel kept half the tracks it needed (run R5).
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
-# Most gcells over capacity lie west of the channel's mouth, where the ring's status bus turns from the south
-# stretch into spine A, and the rest under single nets that the global route takes straight over a macro, such
-# as a clock branch from spine A to the projection channel over the frame buffer. Their number follows the
-# placement: 79 in run R25, 114 to 256 on the four placements of run R26, each of which detailed routing closed
-# with no violation.
+# With release 2.0's netlist most gcells over capacity lay west of the channel's mouth, where the ring's status
+# bus turns from the south stretch into spine A: 79 in run R25, 114 to 256 on the placements of run R26, and 142
+# on the first gated netlist (run R28). Once no clock gate drove registers on both sides of the channel that spot
+# was gone (run R29), and the count follows the crossbar's reach: 32 gcells at 280 um, 67 at 295 um and 151 at
+# 310 um (runs R29 to R31), nearly all at the pin rows of banks 1 to 4 under the crossbar's tap wires, which the
+# global route takes over the macros' edges. The release takes 310 um for the clock ECO's room (settings,
+# crossbar_reach), and every detailed route closed with no violation.
 set most_global_route_overflow 300  ;# gcells over capacity, which detailed routing resolves locally or round a macro
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the rule's ratio

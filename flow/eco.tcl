@@ -143,14 +143,91 @@ puts [format "eco: clk arrives %.3f to %.3f ns, skew %.3f" [lindex $arrivals 0 1
 # Pads go in on the first round alone. A round that pads again moves the latest pin later with its own pads
 # and then finds most pins early (R24: 539 more pads, skew 0.248 to 0.281 ns), so later rounds only take out
 # the pads that overshot.
+#
+# A branch of the tree whose every pin arrives early gets one pad at its top, a copy of the buffer that drives
+# it, instead of a pad on each of its leaf nets. Whole spines arrive early together: in run R29 every pin of
+# spine B came 0.1 to 0.2 ns before those of spine A, and 5,172 pins on 906 leaf nets took 1,498 new cells,
+# whose route left 1,427 markers. A branch pad adds about one stage of the tree, so a branch is padded only
+# where its latest pin stays before the tree's latest with a stage to spare.
 set early_pins {}
-if {[dict size $pad_latest] == 0} {
+set branch_pads {}
+set padded 0
+foreach inst [$block getInsts] {
+  if {[string match skew_delay* [$inst getName]]} { incr padded }
+}
+if {$padded == 0 && $skew > $clock_skew_aim + $clock_skew_tolerance} {
+  set time_of {}
+  set pin_of {}
   foreach arrival $arrivals {
     lassign $arrival pin time
-    if {$time >= $early_limit || $skew <= $clock_skew_aim + $clock_skew_tolerance} break
-    dict lappend early_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    set id [[sta::sta_to_db_pin $pin] getId]
+    dict set time_of $id $time
+    dict set pin_of $id $pin
   }
+
+  # The latest and earliest pin below each net of the tree
+  proc pins_below {net} {
+    upvar time_of time_of below below
+    set latest -1.0
+    set earliest 1e9
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set child "NULL"
+      if {$master in $::clock_buffers || $master eq $::clock_delay_buffer} {
+        set child [[$inst findITerm X] getNet]
+      } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set child [[$inst findITerm GCLK] getNet]
+      }
+      if {$child ne "NULL"} {
+        lassign [pins_below $child] child_latest child_earliest
+        set latest [expr {max($latest, $child_latest)}]
+        set earliest [expr {min($earliest, $child_earliest)}]
+      } elseif {[dict exists $time_of [$iterm getId]]} {
+        set latest [expr {max($latest, [dict get $time_of [$iterm getId]])}]
+        set earliest [expr {min($earliest, [dict get $time_of [$iterm getId]])}]
+      }
+    }
+    dict set below [$net getId] [list $latest $earliest]
+    return [list $latest $earliest]
+  }
+
+  # From the root down: a branch net all below which is early gets a pad; else its own early pins do, and
+  # its branches are looked at in turn.
+  proc plan_pads {net top} {
+    upvar below below time_of time_of pin_of pin_of early_pins early_pins branch_pads branch_pads
+    lassign [dict get $below [$net getId]] latest earliest
+    set branch 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![dict exists $time_of [$iterm getId]]} { set branch 1 }
+    }
+    if {!$top && $branch && $earliest < $::early_limit
+        && $latest + $::clock_branch_pad_delay <= $::tree_latest} {
+      lappend branch_pads $net
+      return
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $::clock_buffers || $master eq $::clock_delay_buffer} {
+        plan_pads [[$inst findITerm X] getNet] 0
+      } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        plan_pads [[$inst findITerm GCLK] getNet] 0
+      } elseif {[dict exists $time_of [$iterm getId]] && [dict get $time_of [$iterm getId]] < $::early_limit} {
+        dict lappend early_pins [$net getName] [dict get $pin_of [$iterm getId]]
+      }
+    }
+  }
+
+  set below {}
+  set root [[$block findBTerm clk] getNet]
+  set tree_latest [lindex $arrivals end 1]
+  pins_below $root
+  plan_pads $root 1
 }
+puts "eco: [llength $branch_pads] branch nets padded whole"
 puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [dict size $early_pins] nets"
 
 # CELL CHANGES
@@ -160,6 +237,20 @@ puts "eco: [llength [concat {*}[dict values $early_pins]]] early clock pins on [
 # runs with that margin in every round. Cells it leaves as they were are locked through legalization, so
 # that only new and resized cells move, and the change is routed only where some cell changed.
 global_route -start_incremental
+foreach net $branch_pads {
+  set driver [pin_driver $net]
+  set cell [expr {[[$driver getMaster] getName] in $clock_buffers ? [[$driver getMaster] getName] : $clock_root_buffer}]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} { lappend pins $pin }
+  }
+  # The pad stands beside the driver, which then drives it alone, and it drives the branch's wire in its place:
+  # left to the tool, a pad stood at its loads, and the driver's wire to it had 0.339 ns of slew (run R31).
+  set location [$driver getLocation]
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_delay_branch -net_name skew_delay_branch \
+    -location [list [expr {[lindex $location 0] / double([$block getDefUnits])}] \
+                    [expr {[lindex $location 1] / double([$block getDefUnits])}]]
+}
 dict for {net pins} $early_pins {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
 }

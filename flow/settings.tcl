@@ -113,8 +113,10 @@ set spine_register_inputs {
   {^u_project\.} 60
 }
 # At 250 um the crossbar's region held 93% of its rows with release 2.0's netlist and the global route ran 113
-# to 230 gcells over capacity; at 280 um it holds 89% and the route closes (run R23).
-set crossbar_reach 280.0            ;# um on each side of the vertical channel, spine X within spine A
+# to 230 gcells over capacity; at 280 um it held 89% and the route closed (run R23). With the gated netlist the
+# ECO's clock pads and hold buffers land at the channel's mouth, and at 280 um their route left 1,400 to 2,000
+# markers there (runs R29 and R30); at 310 um the region holds 82% and the ECO routes clean (run R30).
+set crossbar_reach 310.0            ;# um on each side of the vertical channel, spine X within spine A
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
