@@ -349,7 +349,7 @@ load-shares:
 # that they do not read and one without the crossbar's probe.
 LOAD_SHARES := python3 scripts/load_shares.py
 LOAD_SHARES_CASE := tests/cases/load_shares_bad
-$(BUILD)/load_shares_case.stamp: scripts/load_shares.py $(wildcard $(LOAD_SHARES_CASE)/*) FORCE
+$(BUILD)/load_shares_case.stamp: scripts/load_shares.py scripts/bench_probe.py $(wildcard $(LOAD_SHARES_CASE)/*) FORCE
 	$(call stamp,$(LOAD_SHARES))
 $(BUILD)/load_shares_case/passed: $(BUILD)/load_shares_case.stamp
 	@mkdir -p $(@D) && rm -f $@

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
-import shlex
-import signal
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import bench_probe
 
 MEMORY_NAMES = ['bank %d' % bank for bank in range(9)] + ['frame buffer', 'projection memory', 'transform memory']
 STATES = ['%d' % code for code in range(8)]
@@ -15,30 +16,6 @@ def name_of(slot):
     memory, port = divmod(slot, 2)
     name = MEMORY_NAMES[memory] if memory < len(MEMORY_NAMES) else 'memory %d' % memory
     return name, 'AB'[port]
-
-
-def run(command, log_path, cwd, timeout):
-    """The simulator in a session of its own, so that a timeout ends every process it started."""
-    with open(log_path, 'w') as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True)
-        try:
-            return process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            raise
-
-
-def read_figures(log_path):
-    figures = {}
-    for line in Path(log_path).read_text(errors='replace').splitlines():
-        words = line.split()
-        if len(words) == 3 and words[0] == 'FIGURE':
-            try:
-                figures[words[1]] = float(words[2])
-            except ValueError:
-                pass
-    return figures
 
 
 def count(access_log, start, end):
@@ -104,48 +81,12 @@ def main():
     args = parser.parse_args()
 
     problems = []
-
-    def give_up(problem):
-        print('FAILED %s' % problem)
-        print('access counts: FAILED')
-        sys.exit(1)
+    give_up = functools.partial(bench_probe.give_up, 'access counts')
 
     sources = [*args.design, *args.models, args.bench, args.monitor]
-    missing = [source for source in sources if not Path(source).is_file()]
-    if missing:
-        give_up('missing input %s' % ' '.join(missing))
-    if not args.simulator:
-        give_up('no simulator command (--simulator or SIMULATOR)')
-    work = Path(args.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
-    file_list = work / 'files.f'
-    file_list.write_text(''.join('%s\n' % Path(source).resolve() for source in sources))
-    access_log = work / 'access_counts.log'
-    if access_log.exists():
-        access_log.unlink()
-    command = [*shlex.split(args.simulator), '-f', str(file_list), *shlex.split(args.run),
-               '+access_log=%s' % access_log]
-    (work / 'command.txt').write_text('cd %s && %s\n' % (shlex.quote(str(Path(args.cwd).resolve())),
-                                                         ' '.join(shlex.quote(word) for word in command)))
-    log_path = work / 'sim.log'
-    try:
-        status = run(command, log_path, args.cwd, args.timeout)
-    except subprocess.TimeoutExpired:
-        give_up('simulation ran past %d s (log %s)' % (args.timeout, log_path))
-    except OSError as error:
-        give_up('simulator did not start: %s' % error)
-    text = log_path.read_text(errors='replace')
-    if status != 0 or 'BENCH PASS' not in text.splitlines():
-        tail = ' | '.join(text.splitlines()[-3:])
-        give_up('the bench run %s did not pass (exit %d, log %s): %s' % (args.run, status, log_path, tail))
-    figures = read_figures(log_path)
-    if 'window_start_ns' not in figures or 'window_end_ns' not in figures:
-        give_up('the run prints no FIGURE window_start_ns and window_end_ns (log %s)' % log_path)
-    start, end = figures['window_start_ns'], figures['window_end_ns']
-    if not end > start:
-        give_up('the window %.1f to %.1f ns is empty' % (start, end))
-    if not access_log.is_file():
-        give_up('the monitor wrote no %s' % access_log)
+    work, log_path, access_log, status = bench_probe.run_bench(give_up, args, sources, 'access_log',
+                                                               'access_counts.log')
+    start, end = bench_probe.read_window(give_up, args.run, log_path, status, access_log)
     try:
         window, whole, probes, totals, cycles, (run_cycles, unnamed) = count(access_log, start, end)
     except ValueError as error:

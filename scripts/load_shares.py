@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import re
-import shlex
-import signal
-import subprocess
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import bench_probe
 
 # Probe group, name in the tables, the unit whose clock it runs on
 GROUPS = [
@@ -23,30 +24,6 @@ CLOCKS = {'bank': 'bank_clock', 'scatter': 'scatter_clock'}
 BANKS = 9
 SINGLE = {'lane_weight': '.u_scatter.', 'lane_tap': '.u_scatter.', 'xbar_tap': '.u_xbar.'}
 BANK_PATH = re.compile(r'\.u_accum\.g_bank\[(\d+)\]\.u_bank\.(u_mem\.)?u_load_[a-z_]+$')
-
-
-def run(command, log_path, cwd, timeout):
-    """The simulator in a session of its own, so that a timeout ends every process it started."""
-    with open(log_path, 'w') as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd, start_new_session=True)
-        try:
-            return process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            raise
-
-
-def read_figures(log_path):
-    figures = {}
-    for line in Path(log_path).read_text(errors='replace').splitlines():
-        words = line.split()
-        if len(words) == 3 and words[0] == 'FIGURE':
-            try:
-                figures[words[1]] = float(words[2])
-            except ValueError:
-                pass
-    return figures
 
 
 def count(load_log, start, end):
@@ -131,11 +108,7 @@ def main():
     args = parser.parse_args()
 
     problems = []
-
-    def give_up(problem):
-        print('FAILED %s' % problem)
-        print('load shares: FAILED')
-        sys.exit(1)
+    give_up = functools.partial(bench_probe.give_up, 'load shares')
 
     if args.sim_log:
         if not args.load_log:
@@ -150,42 +123,10 @@ def main():
         if not (args.design and args.bench and args.probe and args.work):
             give_up('a run needs --design, --bench, --probe and --work')
         sources = [*args.design, *args.models, args.bench, args.probe]
-        missing = [source for source in sources if not Path(source).is_file()]
-        if missing:
-            give_up('missing input %s' % ' '.join(missing))
-        if not args.simulator:
-            give_up('no simulator command (--simulator or SIMULATOR)')
-        work = Path(args.work).resolve()
-        work.mkdir(parents=True, exist_ok=True)
-        file_list = work / 'files.f'
-        file_list.write_text(''.join('%s\n' % Path(source).resolve() for source in sources))
-        load_log = work / 'load_shares.log'
-        if load_log.exists():
-            load_log.unlink()
-        command = [*shlex.split(args.simulator), '-f', str(file_list), *shlex.split(args.run),
-                   '+load_log=%s' % load_log]
-        (work / 'command.txt').write_text('cd %s && %s\n' % (shlex.quote(str(Path(args.cwd).resolve())),
-                                                             ' '.join(shlex.quote(word) for word in command)))
-        log_path = work / 'sim.log'
-        try:
-            status = run(command, log_path, args.cwd, args.timeout)
-        except subprocess.TimeoutExpired:
-            give_up('simulation ran past %d s (log %s)' % (args.timeout, log_path))
-        except OSError as error:
-            give_up('simulator did not start: %s' % error)
+        work, log_path, load_log, status = bench_probe.run_bench(give_up, args, sources, 'load_log',
+                                                                 'load_shares.log')
 
-    text = log_path.read_text(errors='replace')
-    if status != 0 or 'BENCH PASS' not in text.splitlines():
-        tail = ' | '.join(text.splitlines()[-3:])
-        give_up('the bench run %s did not pass (exit %d, log %s): %s' % (args.run, status, log_path, tail))
-    figures = read_figures(log_path)
-    if 'window_start_ns' not in figures or 'window_end_ns' not in figures:
-        give_up('the run prints no FIGURE window_start_ns and window_end_ns (log %s)' % log_path)
-    start, end = figures['window_start_ns'], figures['window_end_ns']
-    if not end > start:
-        give_up('the window %.1f to %.1f ns is empty' % (start, end))
-    if not load_log.is_file():
-        give_up('the monitor wrote no %s' % load_log)
+    start, end = bench_probe.read_window(give_up, args.run, log_path, status, load_log)
     try:
         window, lines, probes, cycles = count(load_log, start, end)
     except ValueError as error:
