@@ -8,7 +8,7 @@ clock-tree: $(BUILD)/clock_tree/clock_tree.odb
 spares: $(BUILD)/spares_decap/spares_decap.odb
 route: $(BUILD)/route/route.odb
 fill: $(BUILD)/fill/final.odb
-eco: $(BUILD)/eco_second/eco.odb
+eco: $(BUILD)/eco_third/eco.odb
 
 # CLOCK TREE, REPAIR AT BOTH CORNERS
 $(BUILD)/clock_tree.stamp: $(BUILD)/place/placed.odb flow/clock_tree.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
@@ -32,7 +32,8 @@ $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 	grep -E '^(global route|detailed route)' $(@D)/log.txt
 
 # ECO ON THE ROUTED DATABASE
-# Two rounds of the same script, the second on the first one's routed result.
+# Three rounds of the same script, each on the routed result of the one before; the last pads the clock tree
+# only where no pad can overshoot.
 $(BUILD)/eco.stamp: $(BUILD)/route/route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
@@ -43,12 +44,18 @@ $(BUILD)/eco_second.stamp: $(BUILD)/eco/eco.odb flow/eco.tcl $(BACKEND_SETTINGS)
 $(BUILD)/eco_second/eco.odb: $(BUILD)/eco_second.stamp
 	$(call run_layout,flow/eco.tcl,$(BUILD)/eco/eco.odb)
 	grep '^eco' $(@D)/log.txt
+$(BUILD)/eco_third.stamp: $(BUILD)/eco_second/eco.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
+	$(call stamp,$(LAYOUT))
+$(BUILD)/eco_third/eco.odb: export ECO_LAST_ROUND := 1
+$(BUILD)/eco_third/eco.odb: $(BUILD)/eco_third.stamp
+	$(call run_layout,flow/eco.tcl,$(BUILD)/eco_second/eco.odb)
+	grep '^eco' $(@D)/log.txt
 
 # FILLER CELLS, METAL FILL, FINAL DATABASE AND NETLIST
-$(BUILD)/fill.stamp: $(BUILD)/eco_second/eco.odb flow/fill.tcl $(BACKEND_SETTINGS) FORCE
+$(BUILD)/fill.stamp: $(BUILD)/eco_third/eco.odb flow/fill.tcl $(BACKEND_SETTINGS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/fill/final.odb: $(BUILD)/fill.stamp
-	$(call run_layout,flow/fill.tcl,$(BUILD)/eco_second/eco.odb)
+	$(call run_layout,flow/fill.tcl,$(BUILD)/eco_third/eco.odb)
 	grep '^fill' $(@D)/log.txt
 
 # GDS

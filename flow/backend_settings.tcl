@@ -26,6 +26,13 @@ set clock_buffer_distance 500.0     ;# um at most between two cells of the tree
 # The builder's own aim, under the specification's 0.29 ns, since its skew reads about 0.1 ns low against
 # extracted wires (run R13).
 set clock_max_skew 0.25             ;# ns over each clock
+# The platform estimates clock wires at 2.49 ohm and 0.145 fF a micron, nearly Metal2's resistance, but routed
+# clock wires run 43% on Metal5 (run R29: 17% Metal2, 22% Metal3, 18% Metal4), a mix of 1.18 ohm and 0.136 fF
+# a micron. The estimates after the tree take the routed mix. The builder itself does not read it: its tree
+# came out the same to the picosecond (run R31), and the long branches to spine B still arrive 0.1 to 0.2 ns
+# early once routed, which the ECO pads.
+set clock_wire_resistance 1.18e-03  ;# kohm per um
+set clock_wire_capacitance 1.36e-04 ;# pF per um
 set clock_gate_depth 12.0           ;# um below the mouth's free strip, for the clock gates of spine A
 set clock_gate_pitch 20.0           ;# um between those gates along the row
 set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, for 150 ps at typical
@@ -35,7 +42,10 @@ set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, f
 set clock_skew_aim 0.20             ;# ns over clk
 set clock_skew_tolerance 0.03       ;# ns over the aim that the ECO leaves
 set clock_delay_buffer sg13g2_buf_2 ;# for a memory clock pin that arrives early
-set clock_branch_pad_delay 0.25   ;# ns that a copy of a branch's driver adds, at most, at the slow corner
+set clock_branch_pad_delay 0.25   ;# ns that a copy of a branch's driver mostly adds, at the slow corner
+set clock_branch_pad_span 200.0   ;# um, half the perimeter round the pins of a branch that may take a pad
+set clock_single_pad_delay 0.12   ;# ns that the pad of a net with one load mostly adds, at the slow corner
+set clock_leaf_pad_delay 0.30     ;# ns that a pad before register pins may add, at most (run R23)
 
 # REPAIR
 set setup_margin 0.15               ;# ns kept for the routed wires
@@ -59,11 +69,9 @@ set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 # With release 2.0's netlist most gcells over capacity lay west of the channel's mouth, where the ring's status
 # bus turns from the south stretch into spine A: 79 in run R25, 114 to 256 on the placements of run R26, and 142
 # on the first gated netlist (run R28). Once no clock gate drove registers on both sides of the channel that spot
-# was gone (run R29), and the count follows the crossbar's reach: 32 gcells at 280 um, 67 at 295 um and 151 at
-# 310 um (runs R29 to R31), nearly all at the pin rows of banks 1 to 4 under the crossbar's tap wires, which the
-# global route takes over the macros' edges. The release takes 310 um for the clock ECO's room (settings,
-# crossbar_reach), and every detailed route closed with no violation.
-set most_global_route_overflow 300  ;# gcells over capacity, which detailed routing resolves locally or round a macro
+# was gone: 32 gcells (run R29), nearly all at the pin rows of banks 1 to 4 under the crossbar's tap wires, which
+# the global route takes over the macros' edges. The guard is release 1.2's again.
+set most_global_route_overflow 100  ;# gcells over capacity, which detailed routing resolves locally or round a macro
 set diode_cell sg13g2_antennanp
 set antenna_margin 30               ;# percent below the rule's ratio
 set route_time_limit 3600           ;# s of detailed routing before it stops with what is left

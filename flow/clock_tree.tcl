@@ -10,6 +10,7 @@ read_db $::env(FLOW_IN)
 read_sdc constraints/layout.sdc
 read_sdc constraints/scan.sdc
 source $platform/setRC.tcl
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer
 estimate_parasitics -placement
 

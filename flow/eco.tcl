@@ -7,6 +7,8 @@ set eco_route_time_limit 1200       ;# s for each detailed route of the change
 set eco_slew_margin 15              ;# percent, over the 12% more wire capacitance of sign-off's slow corner
 set eco_hold_margin 0.05            ;# ns, on extracted wires, where the route stage needs 0.10 on estimates
 set eco_clock_slew 0.27             ;# ns at a clock load, slow corner, under the constraints' 0.30
+set eco_setup_margin 0.20           ;# ns; sign-off read a lane's product 0.07 to 0.09 ns under this extraction (runs R32, R34)
+set eco_late_margin 0.03            ;# ns below the latest clock pin, within which its leaf buffer is made larger
 
 load_corners
 read_db $::env(FLOW_IN)
@@ -23,11 +25,11 @@ extract_parasitics -ext_model_file $rc_rules -for_timing
 report_scenes "eco, before"
 
 # Ends that still miss setup (max), hold (min) or either in some scene
-proc failing_ends {{sides {max min}}} {
+proc failing_ends {{sides {max min}} {margin 0}} {
   set count 0
   foreach side $sides {
     incr count [llength [find_timing_paths -path_delay $side -group_path_count 10000 -endpoint_path_count 1 \
-      -slack_max 0]]
+      -slack_max $margin]]
   }
   return $count
 }
@@ -102,16 +104,26 @@ set arrivals [clock_arrivals]
 # so a padded pin can end up after the tree's own latest pin, and the next round then pads nearly every pin
 # again (R23: 3,219 pins and 1,416 router markers). A pad whose pins arrive after the latest pin without a
 # pad is taken out again: its pins go back to the net that drives it, which is routed again.
+# A pin counts for every pad on its way from the root, a leaf's or a branch's.
 set tree_latest 0.0
 set pad_latest {}
 foreach arrival $arrivals {
   lassign $arrival pin time
-  set driver [pin_driver [[sta::sta_to_db_pin $pin] getNet]]
-  if {$driver ne "NULL" && [string match skew_delay* [$driver getName]]} {
-    if {![dict exists $pad_latest $driver] || $time > [dict get $pad_latest $driver]} {
-      dict set pad_latest $driver $time
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set pads {}
+  for {set driver [pin_driver $net]} {$driver ne "NULL"} {set driver [pin_driver $net]} {
+    if {[string match skew_delay* [$driver getName]]} { lappend pads $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  foreach pad $pads {
+    if {![dict exists $pad_latest $pad] || $time > [dict get $pad_latest $pad]} {
+      dict set pad_latest $pad $time
     }
-  } elseif {$time > $tree_latest} {
+  }
+  if {[llength $pads] == 0 && $time > $tree_latest} {
     set tree_latest $time
   }
 }
@@ -136,26 +148,59 @@ if {[dict size $restored_nets] > 0} {
   set arrivals [clock_arrivals]
 }
 
+# LATE LEAVES
+# The latest pins set the aim of the pads below, and a few registers decide it: in runs R30 and R31 the word
+# registers of the readout at the channel's mouth, whose branch the builder lengthened to balance it. A leaf
+# buffer that drives a pin within the margin of the latest is made one size larger in place, which shortens its
+# own delay and moves no wire above it.
+set latest [lindex $arrivals end 1]
+set upsized_leaves 0
+set seen {}
+foreach arrival [lreverse $arrivals] {
+  lassign $arrival pin time
+  if {$time < $latest - $eco_late_margin} break
+  set driver [pin_driver [[sta::sta_to_db_pin $pin] getNet]]
+  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $seen $driver]} continue
+  dict set seen $driver 1
+  set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+  replace_cell $driver [lindex $clock_buffers [expr {$size + 1}]]
+  incr upsized_leaves
+}
+puts "eco: $upsized_leaves leaf buffers of the latest pins made one size larger"
+if {$upsized_leaves > 0} {
+  set arrivals [clock_arrivals]
+}
+
 set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
 set early_limit [expr {[lindex $arrivals end 1] - $clock_skew_aim}]
 puts [format "eco: clk arrives %.3f to %.3f ns, skew %.3f" [lindex $arrivals 0 1] [lindex $arrivals end 1] $skew]
 
-# Pads go in on the first round alone. A round that pads again moves the latest pin later with its own pads
-# and then finds most pins early (R24: 539 more pads, skew 0.248 to 0.281 ns), so later rounds only take out
-# the pads that overshot.
+# A round that pads again after pads that overshot finds most pins early (R24: 539 more pads, skew 0.248 to
+# 0.281 ns), so each round first takes out the pads that overshot and measures from the tree's own latest pin.
 #
 # A branch of the tree whose every pin arrives early gets one pad at its top, a copy of the buffer that drives
 # it, instead of a pad on each of its leaf nets. Whole spines arrive early together: in run R29 every pin of
 # spine B came 0.1 to 0.2 ns before those of spine A, and 5,172 pins on 906 leaf nets took 1,498 new cells,
 # whose route left 1,427 markers. A branch pad adds about one stage of the tree, so a branch is padded only
-# where its latest pin stays before the tree's latest with a stage to spare.
+# where its latest pin stays before the tree's latest with a stage to spare, and only a local branch: pads on
+# the trunks in the vertical channel and at its mouth left 2,001 markers there (run R30). A net with one load,
+# such as a gate's to the first buffer of its branch, adds less: the pad drives a single buffer beside it.
 set early_pins {}
 set branch_pads {}
-set padded 0
-foreach inst [$block getInsts] {
-  if {[string match skew_delay* [$inst getName]]} { incr padded }
+# The first rounds pad on the delays that pads mostly add, and each next round takes out those that
+# overshot. The last round pads again only where no pad can pass the tree's latest pin, at the most that a pad
+# was seen to add (run R30: 0.10 to 0.25 ns behind a gate or buffer, 0.11 to 0.30 ns before register pins).
+if {![info exists ::env(ECO_LAST_ROUND)]} {
+  set leaf_pad_delay 0.0
+  set single_pad_delay $clock_single_pad_delay
+  set branch_pad_delay $clock_branch_pad_delay
+} else {
+  set leaf_pad_delay $clock_leaf_pad_delay
+  set single_pad_delay $clock_leaf_pad_delay
+  set branch_pad_delay $clock_leaf_pad_delay
 }
-if {$padded == 0 && $skew > $clock_skew_aim + $clock_skew_tolerance} {
+if {$skew > $clock_skew_aim + $clock_skew_tolerance} {
   set time_of {}
   set pin_of {}
   foreach arrival $arrivals {
@@ -193,17 +238,36 @@ if {$padded == 0 && $skew > $clock_skew_aim + $clock_skew_tolerance} {
     return [list $latest $earliest]
   }
 
+  # Half the perimeter round a net's pins, in um
+  proc net_span {net} {
+    set x_values {}
+    set y_values {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend x_values [$box xMin] [$box xMax]
+      lappend y_values [$box yMin] [$box yMax]
+    }
+    set x_values [lsort -integer $x_values]
+    set y_values [lsort -integer $y_values]
+    return [expr {([lindex $x_values end] - [lindex $x_values 0] + [lindex $y_values end] - [lindex $y_values 0])
+                  / double([[ord::get_db_block] getDefUnits])}]
+  }
+
   # From the root down: a branch net all below which is early gets a pad; else its own early pins do, and
   # its branches are looked at in turn.
   proc plan_pads {net top} {
     upvar below below time_of time_of pin_of pin_of early_pins early_pins branch_pads branch_pads
     lassign [dict get $below [$net getId]] latest earliest
     set branch 0
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && ![dict exists $time_of [$iterm getId]]} { set branch 1 }
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {![dict exists $time_of [$iterm getId]]} { set branch 1 }
     }
-    if {!$top && $branch && $earliest < $::early_limit
-        && $latest + $::clock_branch_pad_delay <= $::tree_latest} {
+    set delay [expr {$loads == 1 ? $::single_pad_delay : $::branch_pad_delay}]
+    if {!$top && $branch && $earliest < $::early_limit && [net_span $net] <= $::clock_branch_pad_span
+        && $latest + $delay <= $::tree_latest} {
       lappend branch_pads $net
       return
     }
@@ -215,7 +279,8 @@ if {$padded == 0 && $skew > $clock_skew_aim + $clock_skew_tolerance} {
         plan_pads [[$inst findITerm X] getNet] 0
       } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
         plan_pads [[$inst findITerm GCLK] getNet] 0
-      } elseif {[dict exists $time_of [$iterm getId]] && [dict get $time_of [$iterm getId]] < $::early_limit} {
+      } elseif {[dict exists $time_of [$iterm getId]] && [dict get $time_of [$iterm getId]] < $::early_limit
+                && [dict get $time_of [$iterm getId]] + $::leaf_pad_delay <= $::tree_latest} {
         dict lappend early_pins [$net getName] [dict get $pin_of [$iterm getId]]
       }
     }
@@ -244,12 +309,7 @@ foreach net $branch_pads {
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[get_property $pin direction] eq "input"} { lappend pins $pin }
   }
-  # The pad stands beside the driver, which then drives it alone, and it drives the branch's wire in its place:
-  # left to the tool, a pad stood at its loads, and the driver's wire to it had 0.339 ns of slew (run R31).
-  set location [$driver getLocation]
-  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_delay_branch -net_name skew_delay_branch \
-    -location [list [expr {[lindex $location 0] / double([$block getDefUnits])}] \
-                    [expr {[lindex $location 1] / double([$block getDefUnits])}]]
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name skew_delay_branch -net_name skew_delay_branch
 }
 dict for {net pins} $early_pins {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
@@ -257,7 +317,7 @@ dict for {net pins} $early_pins {
 # Each side is repaired only where it fails, and hold to a margin for extracted wires. A hold repair to the
 # route stage's margin after the pads put in 788 hold buffers (run R26), and their routes left markers beside
 # bank 0's north-east corner, where the ring's status bus turns west into spine A.
-if {[failing_ends max] > 0} { repair_timing -setup -setup_margin 0.0 }
+if {[failing_ends max $eco_setup_margin] > 0} { repair_timing -setup -setup_margin $eco_setup_margin }
 if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
@@ -293,8 +353,13 @@ if {$changes} {
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
-  # The wires of every net at a new, resized or moved cell are taken up and routed again.
-  set nets $restored_nets
+  # The wires of every net at a new, resized or moved cell are taken up and routed again. A pad's input net
+  # may have gone with the pad above it, so the nets of the pads taken out are found again by name.
+  set nets {}
+  foreach name [dict keys $restored_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set nets $name $net }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

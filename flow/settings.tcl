@@ -113,10 +113,11 @@ set spine_register_inputs {
   {^u_project\.} 60
 }
 # At 250 um the crossbar's region held 93% of its rows with release 2.0's netlist and the global route ran 113
-# to 230 gcells over capacity; at 280 um it held 89% and the route closed (run R23). With the gated netlist the
-# ECO's clock pads and hold buffers land at the channel's mouth, and at 280 um their route left 1,400 to 2,000
-# markers there (runs R29 and R30); at 310 um the region holds 82% and the ECO routes clean (run R30).
-set crossbar_reach 310.0            ;# um on each side of the vertical channel, spine X within spine A
+# to 230 gcells over capacity; at 280 um it holds 89% and the route closes (run R23). With the gated netlist,
+# 310 um gave the ECO's pads more room at the channel's mouth, but the global route ran 151 gcells over capacity
+# and sign-off's timing missed by 0.27 ns on the readout's bank selects, whose wires the repair had strung out
+# (runs R30 and R33); 295 um ran 67 over (run R31).
+set crossbar_reach 280.0            ;# um on each side of the vertical channel, spine X within spine A
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
