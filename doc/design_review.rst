@@ -547,3 +547,144 @@ resets, BIST, stalls and bursts. The window bench, the bench's runs and the top'
      - M
      - It does now.
      - Not applicable.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 must draw at most 85 mW in the peak window with the function of release 2.0 at the ports, and puts
+the register groups that hold in most cycles behind clock gates of their own, 65 gates on ``clk`` (specification,
+Power and Clocks, resets and modes, and units, Clock gates). The changed documents were reviewed from the
+requirements alone, without the RTL, the tests or the runs. Each gate and its enable was worked through stalls
+at the input, the frame-buffer read and the output, a row's, a frame's and a burst's end, frames cut short, each
+reset alone and both together, BIST and leaving it, and scan shift and capture. The clock tree, the gate counts
+and names, the ports and the modes were checked against both documents and the requirements. Each row's fix and the
+test or run that covers it are given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - Nothing shows that the 85 mW target is met. The release layout draws 91.6 mW (run R27), 6.6 mW over it,
+       and the Power section's only figure for gating groups that hold is 4.6 mW for the banks' pair registers
+       (run R22), which leaves 87.0 mW. That bullet still calls the measure not needed and prices it at 18 more
+       gates, where the release adds 61, and it gives no saving for the other groups behind the new gates (lanes,
+       crossbar, read and BIST registers) and no cost for their trees.
+     - S
+     - The Power section gives the measures of release 2.1 with their predicted and measured savings (runs R28 and
+       R35), and the old bullet is replaced.
+     - Sign-off's power goal of at most 85 mW on the release layout (run R35); power breakdown by clock gate.
+   * - In BIST mode the read register ``dout`` of the nine banks and the frame buffer is behind ``u_cg_read``,
+       whose enable is the unit's enable and ``read_issued``. ``bist_mode`` does not enter that enable, and no
+       document says that a BIST read sets ``read_issued``. The compare three cycles after each BIST request then
+       sees the last functional read, or an unknown word after power-up, so BIST fails good memories and can pass
+       a bad one.
+     - S
+     - A BIST read sets ``read_issued`` at the edge after it is performed, like a functional read; the units
+       document now says so.
+     - Bench runs ``bist`` and ``bist_fault`` (March C- on every macro, an injected fault found); memory bench
+       (three seeds) with its BIST marches and injected fault.
+   * - The shadow copies that check the gated registers stand on the free clock in the RTL, and every run of the
+       bench, on RTL and on netlists, is said to evaluate them. They reach a netlist only if synthesis keeps them,
+       as up to 2,820 flops (the groups of the units table) clocked in every cycle, as many as the new gates stop.
+       Left out of synthesis, they leave the netlist runs without these checks.
+     - S
+     - The assertions are left out of synthesis, so netlist runs check the function at the ports only; the units
+       document says so.
+     - Every RTL run of the bench; gate faults (eight copies with one wrong enable, each failing its assertion);
+       memory bench's five faulty copies.
+   * - ``pending_load`` is the next value of ``select_pending``, given as the carry in the first three slots of a
+       pair and the forward in the first write, but the Bank schedule puts the forward in W2. Read as W1, a pair
+       whose second pixel shares the first pixel's word loads the pending sum at the edge before W1, before
+       ``dout`` holds R1's word, and keeps the gate shut before W2. W2 then writes R1's word plus the second tap,
+       and the first pixel's tap is lost.
+     - S
+     - ``pending_load`` is the forward in the cycle of W1, so the pending sum holds the first pixel's sum when W2
+       selects it; the units document now says which cycle.
+     - Bank bench (three seeds, every sharing case); assertion ``pending_loaded``; gate fault
+       ``pending_forward_only``; bank faults ``carry_lost`` and ``stale_read``.
+   * - The pending sum is checked against the sum written at the edge before it is selected. In both cases that
+       select it that write is left out (W1 within a pair, W2 across pairs), so the check has nothing to compare
+       with where the gate matters.
+     - M
+     - The check compares with the adder's output at that edge, which exists whether or not the macro write of the
+       slot was left out; the wording is corrected.
+     - Assertion ``pending_loaded`` in every RTL run of the bench and the bank bench.
+   * - No document says when ``cg_bank_enable`` is high. It enters all 36 bank gates and, as the banks' unit
+       enable, their wrapper gates, and the banks must be clocked in the scatter, in the clear pass after every
+       reset, in the readout and in BIST. An enable that follows the scatter phase leaves ``u_cg_control`` shut in
+       the clear pass, so a burst cut by a core reset leaves its sums in the grid, and ``u_cg_read`` shut in the
+       readout, so ``acc_data`` keeps stale words.
+     - M
+     - The Sequencer section now gives when each enable is on: the banks' for the scatter, the clear pass and the
+       readout, and all of them in reset and BIST mode.
+     - Bench runs ``core_reset``, ``both_resets`` and ``reset_sweep`` (a clear pass after each reset, every output
+       compared) and ``workload`` (readout compared).
+   * - The Bank schedule says that BIST runs in reset, and the units that it runs after the core reset ends. The
+       sequencer's gate enables are registered and all on in BIST mode, but it is not said whether ``bist_mode``
+       enters before or after the register. With BIST in reset and ``bist_mode`` before the register, the enables
+       keep their reset value, and ``u_cg_control`` and ``u_cg_reg`` leave the bank macros and the transform
+       memory unclocked through March C-. The first review required static pins to drive these enables without a
+       register.
+     - M
+     - The enables are registers set by the core reset, and ``bist_mode`` enters their next value, so every gate is
+       open through reset and BIST; the Sequencer section says so.
+     - Bench runs ``bist`` and ``bist_fault`` on every macro.
+   * - The units say that a register behind a gate loads at every edge of its gated clock and has no enable of
+       its own. Behind the unit gates, which stay open for a whole phase, that is wrong. With ``pix_out_ready`` low
+       the output stage and point buffer behind ``u_cg_readout_spine_b`` must keep their point, and the
+       registration's results must hold from one ``done`` to the next.
+     - M
+     - Registers behind the unit gates keep their load enables; only those behind the gates inside the units load at
+       every edge. The text is corrected.
+     - Bench run ``stalls`` (output ready low, every point compared).
+   * - ``u_cg_bist`` stays shut outside BIST mode only while the wrapper's BIST registers and the bus are all
+       zero, and the documents give neither a reset for these registers nor an idle bus outside BIST mode. Leaving
+       BIST mode without a core reset, with the controller's last address still on the bus, keeps the request
+       register nonzero and the gate open in the functional mode. A register without reset makes the gate's
+       enable unknown in the four-state simulation, so the register never loads and stays unknown.
+     - M
+     - Outside BIST mode the request register loads zero whatever the bus holds, every BIST register has an
+       asynchronous reset, and the pipeline empties within three edges; the units document says so.
+     - Memory bench: 25 exits from BIST mode without a reset, the registers at rest within three edges; own check
+       ``reset-x``.
+   * - The units count three unit gates at the top, the hierarchy lists four instances on three enables, and the
+       sequencer drives four enables. The specification's 65 gates come out only with the readout's two gates
+       counted apart (4 at the top, 2 lane, 3 crossbar, 36 bank and 20 wrapper gates).
+     - M
+     - Four gates at the top on three enables, 61 inside the units, 65 in all; both documents give the same count.
+     - The synthesized netlist holds 65 gating cells (run R35).
+   * - The Clock tree section still has the tree reach the memories and four clock gates, and fixes the bank,
+       readout and scatter gates at the channel's mouth in spine A because they drive registers in both spines.
+       In release 2.1 there is no bank gate, the bank macros are behind ``u_cg_control``, and 27 gates serve spine
+       B alone (``u_cg_reg``, ``u_cg_readout_spine_b``, ``u_cg_spine_b``, 16 gates of banks 5 to 8 and 8 of their
+       wrappers). Nothing places them or says that ``clk`` itself now crosses the channel to them, which changes
+       the clock's share of the channel's tracks.
+     - M
+     - The Clock tree section is rewritten for the gates inside the units, the spines' gates and the ECO's pads.
+     - Own checks ``final-clocks`` and ``final-channel`` on the release layout (run R35).
+   * - The specification says that every register group that holds in most cycles is behind a gate of its own,
+       but the ring core side's applied and pending configuration and its status bundle hold in nearly every
+       cycle on the free ``clk``, and the scatter's latched shift holds behind the open scatter gate.
+     - M
+     - The specification now names the groups that are gated, and the units document the ungated ones with their
+       power in the window.
+     - Power breakdown of the release run (run R35).
+   * - The Releases section ends at release 2.0. It does not give release 2.1, that the function at the ports is
+       that of release 2.0, or whether the 61 new gates come in a full-mask respin or a metal-only change.
+     - M
+     - The Releases section gives release 2.1: a full-mask respin with release 2.0's function, outline, pins and
+       grid.
+     - Bench on RTL and netlists; sign-off's lock against the bench of release 1.2.
+
+Cases that did not fail: the pending sum in shares within and across pairs, after a frame-buffer stall that
+delays the next pair, at a row's first pixel and at a frame's end, with W2 taken as the forward, the lane, tap
+and copy gates through stalls, row and frame ends and cut frames, as each opens on the valid flag that feeds it
+and a copy's valid flag falls in the cycle after a pixel, a core reset, a ring reset and both together, as every
+register with a reset behind the new gates resets asynchronously and the ring node has no gate, every gate of the
+units table on ``clk`` itself with no gated clock through a second gate, scan shift on all eight chains with every
+test enable on ``scan_en``, and the bank read's clock budget with the macro and its read register behind two
+gates (0.29 + 0.1 x 2.95 = 0.585 ns of the 0.59 ns).

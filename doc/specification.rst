@@ -450,23 +450,36 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on the south edge at the mouth of the vertical channel, and its tree is built after
-placement with buffers no more than 500 um apart. It reaches the free registers, the memories and the four
-clock gates, and behind each gate a tree of its own is balanced against the rest. The builder balances on
-its own wire estimate, so the ECO stage measures the arrivals on extracted wires and puts a buffer in front
-of the pins that arrive early. Such a pad's delay depends on where it lands, 0.11 to 0.30 ns in run R23, so a
-pad whose pins end up after the tree's latest pin is taken out again in the next round. Before it measures, the
-ECO makes the driver of any clock net whose loads see more than 0.27 ns of slew the largest clock buffer, because
-the builder joins some branches straight over a macro (from spine A to the projection channel over the frame
-buffer) and the router takes them round it.
+placement with buffers no more than 500 um apart. It reaches the free registers, the memories outside the banks
+and the 65 clock gates, and behind each gate a tree of its own is balanced against the rest. The builder
+balances on its own wire estimate, so the ECO stage measures the arrivals on extracted wires and pads the pins
+that arrive early. A local branch whose every pin is early by more than a stage gets one pad at its top, a copy
+of the buffer that drives it; other early pins get a pad in front of them on their leaf net. A pad's delay
+depends on where it lands, 0.10 to 0.30 ns in runs R23 and R30, so the ECO runs three rounds: each takes out the
+pads whose pins end up after the tree's latest pin, and the last pads again only where no pad can pass it. Before it measures, the ECO makes the driver of
+any clock net whose loads see more than 0.27 ns of slew the largest clock buffer, because the builder joins some
+branches straight over a macro and the router takes them round it, and it makes the leaf buffers of the pins
+within 0.03 ns of the latest one size larger, since a few registers at the channel's mouth set the latest pin.
 
-The bank, readout and scatter gates drive registers in both spines, and the builder, which moves each gate
-towards the middle of its registers, put them into the vertical channel: the clock climbed the channel to
-them and their branches came back down. The clock tree stage therefore sets these three gates at the
-channel's mouth in spine A, 12 um below the strip kept free of logic and 20 um apart, next to the root of
-``clk``, and fixes them there. While the tree is built the channel's narrow part is closed to the tree's own
-buffers, so that only trunks cross it. Repair may use it afterwards.
+The readout's and the scatter's gates in spine A drive registers on both sides of the channel's mouth, and the
+builder, which moves each gate towards the middle of its registers, put such gates into the vertical channel:
+the clock climbed the channel to them and their branches came back down. The clock tree stage therefore sets
+these two gates at the channel's mouth, 12 um below the strip kept free of logic and 20 um apart, next to the
+root of ``clk``, and fixes them there. Every other gate serves registers on one side of the channel, and the
+stage places it at the middle of the clock pins that it drives, where the builder puts the first buffer of its
+branch. While the tree is built the channel's narrow part is closed to the tree's own buffers, so that only
+trunks cross it. Repair may use it afterwards.
 
-The bounds on the tree come from the tightest budget that it shares, the bank read. The macro's clock to
+The tree's depth comes from the die and the gates. In run R33 the root buffer's trunk climbed the channel and
+reached bank 6's gates, 1.2 mm away, after seven buffer stages and 1.30 ns at the slow corner; the gate added
+0.28 ns and its branch two to three stages. The gated registers are therefore the latest, and the free registers
+near the root are balanced to them by the builder and the pads.
+
+The bounds on the tree come from the tightest budget that it shares, the bank read. Release 2.1 puts a bank's
+macro and its read register behind two gates (``u_cg_control`` and ``u_cg_read``) that hang on the same part of
+the tree, so the branches that launch and capture the read share the tree down to the gates and part only there;
+the derivation below still bounds the clock's cost by the whole insertion delay, and so holds for the new tree
+unchanged. The macro's clock to
 output of up to 7.6 ns, 7.98 ns with the 5% derate, the read register's setup of up to 0.34 ns and the setup
 uncertainty leave 9.434 - 0.28 - 7.98 - 0.34 = 0.83 ns. The select gate and wire in front of the register
 take 0.24 ns (run R12), so 0.59 ns is left for the clock. The clock costs a path its skew and the 5% OCV on the branches that
