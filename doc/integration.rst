@@ -17,7 +17,7 @@ else, with no via down from them inside it. Chip routing may cross the corner on
 straps on TopMetal1. The block meets the kit's densities with the corner empty, so the fuse bank's layout can
 only add to them.
 
-The pins sit on the edges as follows (run R27; the pin placer keeps the order from run to run only as long as the
+The pins sit on the edges as follows (run R35; the pin placer keeps the order from run to run only as long as the
 netlist and floorplan stay):
 
 .. list-table::
@@ -34,12 +34,12 @@ netlist and floorplan stay):
    * - east
      - ``pix_out_data[15:0]``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_ready`` (19)
      - Metal3
-     - y = 1,254.5 to 1,309.1 um, beside spine B and below the keep-out
+     - y = 1,237.7 to 1,302.4 um, beside spine B and below the keep-out
    * - south
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring data and framing (20), ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_mode``, ``bist_done``, ``bist_fail`` (45)
      - Metal2
-     - x = 796.3 to 851.0 um, under the vertical channel
+     - x = 796.3 to 887.5 um, under the vertical channel
 
 The LEF abstract gives each pin's exact place.
 
@@ -92,13 +92,15 @@ loads:
      - slow
      - fast
    * - ``clk`` insertion delay
-     - 2.70 ns
-     - 1.12 ns
+     - 2.76 ns
+     - 1.10 ns
    * - ``ring_clk`` insertion delay
-     - 0.50 ns
-     - 0.21 ns
+     - 0.47 ns
+     - 0.20 ns
 
-These figures are from the clock check of run R27 and rest on the kit's SRAM models for the memories' clock pins.
+These figures are from the clock check of run R35 and rest on the kit's SRAM models for the memories' clock pins.
+``clk``'s skew inside the block is 0.392 ns at slow, over the 0.29 ns that the specification gives; sign-off's
+timing of every path, the ports' included, holds it and passes.
 Both must run while either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles.
 Resets may be asserted asynchronously; each is released inside the block by its own synchronizer. In scan,
 ``test_mode`` bypasses both synchronizers, so the tester drives the resets directly.
@@ -120,6 +122,15 @@ is given in Placement and pins.
 Release 1.2 added the flag to release 1.1's masks by a metal-only change from the block's spare groups. That change
 is history, since release 2.0 builds the flag from its RTL like the rest of the block.
 
+Release 2.1
+-----------
+
+Release 2.1 is again a full-mask respin for power, with release 2.0's function, register map, port budgets and
+reset rules. Inside the block 61 more clock gates stop the clocks of register groups that hold (*Microburst-SRE
+units*, Clock gates), and each gate's test enable is ``scan_en``, so scan shifts every register as before. The
+outline, the pins' edges, the macros, the grid and the feed points are release 2.0's; the order of the pins along
+the edges and the timing views are new.
+
 Interfaces
 ----------
 
@@ -138,16 +149,16 @@ separately or with a tester that keeps them apart.
 
 BIST runs March C- over every memory in about 13,000 ``clk`` cycles after the reset ends. The scan chains hold
 861 flops on ``clk`` in each of chains 0 to 5 and 858 in chain 6, and 248 on ``ring_clk`` (chain 7), so a load
-takes 861 shift cycles, 34 us at 25 MHz (run R27). Every one of the block's 6,272 registers is on a chain, the
+takes 861 shift cycles, 34 us at 25 MHz (run R35). Every one of the block's 6,272 registers is on a chain, the
 three of the short-frame flag included.
 
 Power
 -----
 
-At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 91.6 mW at the
-typical corner, 52.6 mW of it in the memories (run R27, from the bench's activity and the kit's SRAM models, so an
-estimate). Release 1.2 took 117.3 mW in the same window (run R21). The static drop at 91.6 mW is 0.36% (4.3 mV) of
-VDD and 0.28% (3.4 mV) of VSS with the supply ideal at the four feed points of each net. The specification allows the block 2% at 1.25
+At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 80.9 mW at the
+typical corner, 52.6 mW of it in the memories (run R35, from the bench's activity and the kit's SRAM models, so an
+estimate). Release 2.0 took 91.6 mW in the same window (run R27). The static drop at 80.9 mW is 0.24% (2.9 mV) of
+VDD and 0.24% (2.9 mV) of VSS with the supply ideal at the four feed points of each net. The specification allows the block 2% at 1.25
 times that power, so the chip must budget its own drop up to the feed points on top of the block's.
 
 What was not checked
@@ -218,7 +229,7 @@ capacitance scaled to the corner at which timing is signed off. Each corner's SP
 The arcs count from the edge at the ``clk`` or ``ring_clk`` pin and include the block's clock tree, whose insertion
 delay is given on the clock pins. The constraints' 5% derates are in the arcs and the clock uncertainty is not, so
 the chip adds its own uncertainty but should not derate the block's arcs again. The port budgets (Interfaces) count
-from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R27 give,
+from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R35 give,
 at the smallest input slew and load of their tables (the insertion range is the own clock check's):
 
 .. list-table::
@@ -228,32 +239,36 @@ at the smallest input slew and load of their tables (the insertion range is the 
      - slow
      - fast
    * - ``clk`` insertion delay, earliest to latest register or memory clock pin
-     - 2.44 to 2.70 ns
-     - 0.98 to 1.12 ns
+     - 2.37 to 2.76 ns
+     - 0.94 to 1.10 ns
    * - pixel input setup, worst bit (``pix_in_valid``)
-     - -0.11 ns
-     - -0.05 ns
-   * - pixel input hold, worst bit (``pix_in_valid`` at slow, ``pix_in_sof`` at fast)
+     - 0.11 ns
+     - 0.03 ns
+   * - ``pix_out_ready`` setup
+     - 1.45 ns
+     - 0.47 ns
+   * - pixel input hold, worst bit (``pix_in_data[9]``)
      - 1.73 ns
      - 0.70 ns
    * - clock to ``pix_in_ready`` and to the latest ``pix_out_data`` bit
-     - 3.48 and 3.36 ns
-     - 1.42 and 1.36 ns
+     - 2.86 and 3.03 ns
+     - 1.16 and 1.25 ns
 
 Sign-off checks every port against its budget at every corner and mode on the same layout, and they pass (run
-R27). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
-platform's copy of them, an older revision. The slow view's own worst setup slack reads 0.29 ns where sign-off
-reads 0.35 ns, so the slow view is the more pessimistic of the two. The fast view's worst hold slack likewise reads
-0.05 ns against sign-off's 0.042 ns.
+R35). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
+platform's copy of them, an older revision. The slow view's own worst setup slack reads -0.23 ns where sign-off
+reads +0.077 ns, so the slow view is the more pessimistic of the two by 0.31 ns, much more than release 2.0's
+0.06 ns; the path behind that figure was not traced, and the chip team should time the block flat with its own
+Liberty revision. The fast view's worst hold slack reads 0.03 ns against sign-off's 0.033 ns.
 
 No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
 memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
 estimates: every slack of a path into or out of a memory, and the block's worst slacks where they lie on such a
-path. The least hold slack, 0.042 ns at fast, runs from bank 0's ``last_written`` flag to the sequencer and rests
-on the standard cells. The least setup slack, 0.35 ns at slow, runs from bank 0's read data register to the macro's
-write data pin and so rests on the SRAM model (run R27).
+path. The least hold slack, 0.033 ns at fast, runs from the ingest's memory address register to the frame
+buffer's address pin and so rests on the SRAM model. The least setup slack, 0.077 ns at slow, runs from the
+scatter's stage-2 pixel to a lane's product register and rests on the standard cells (run R35).
 
-Every cell of release 2.0 was placed anew, and its ``clk`` insertion delay is 2.70 ns at slow where release 1.2's
-was 2.39 ns, so its arcs moved against release 1.2's views (run R21). At slow the setup of ``pix_in_valid`` went from -0.003 to -0.11 ns, the clock to
-``pix_in_ready`` from 2.64 to 3.48 ns and to the latest ``pix_out_data`` bit from 2.65 to 3.36 ns. The setup of the
-ring inputs fell by up to 2.26 ns at slow (0.74 ns at fast). Each stays inside its budget (Interfaces).
+Every cell of release 2.1 was placed anew, and its ``clk`` insertion delay is 2.76 ns at slow where release 2.0's
+was 2.70 ns, so its arcs moved against release 2.0's views (run R27). At slow the setup of ``pix_in_valid`` went
+from -0.11 to +0.11 ns and that of ``pix_out_ready`` from 0.67 to 1.45 ns, the clock to ``pix_in_ready`` from 3.48
+to 2.86 ns and to the latest ``pix_out_data`` bit from 3.36 to 3.03 ns. Each stays inside its budget (Interfaces).

@@ -405,6 +405,9 @@ predicted 9.6 mW less, 82.0 mW, and the first gated layout draws 81.4 mW (run R2
 
 The load enables' multiplexers go with the gates, which takes 1.5 mW of logic and repair buffers and 3,199 cells.
 
+The release layout of 2.1 draws 80.9 mW in the window, 52.6 mW of it in the memories, 14.6 mW in the scan flops
+and 8.2 mW in the clock tree with its 65 gates, whose skew pads fell from 565 to 270 (run R35).
+
 
 Clocks, resets and modes
 ------------------------
@@ -495,6 +498,10 @@ insertion delay. We give each half:
      - 0.29 ns
    * - insertion delay, latest clock pin
      - 2.95 ns
+
+Release 2.1's layout keeps ``clk``'s insertion delay at 2.76 ns but leaves its skew at 0.392 ns (run R35), which
+stays open (the runs of R29 to R34 give the attempts). Sign-off's timing of the bank read and of every other path,
+with the real skew and OCV, passes.
 
 Hold sets no tighter bound. It is repaired at the fast corner, where the tree's delays are about 0.42 of
 the slow corner's, and the memories' input hold of up to 1.05 ns already asks about 0.7 ns of delay on the

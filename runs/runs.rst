@@ -338,3 +338,83 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 797,318
      - ``r27_release.rst``
+   * - R28 register groups behind their own gates: release 2.0's power by gate and group, the first gated layout
+     - 04bf1a6, be3f1b7
+     - sign-off power, slack, clocks and electrical pass; own clock check fails
+     - +0.394
+     - 0.00
+     - +0.072 fast
+     - 142 gcells
+     - 0 markers
+     - not recorded
+     - ``r28_register_gates.rst``
+   * - R29 one side of the channel per gate, gates at their registers
+     - 860424a, fbc2fa0
+     - ECO: 1,427 markers at the channel's mouth
+     - -2.6 after the ECO's broken route
+     -
+     - not judged
+     - 32 gcells
+     - 1,427 markers after the ECO
+     - not recorded
+     - ``r29_gated_clock_tree.rst``
+   * - R30 branch pads; crossbar's reach 310 um; builder's skew limit 0.15 ns
+     - trials on R29's netlist
+     - ECO routes clean at 310 um; own check skew 0.280 ns, slew 0.339 ns
+     - +0.044 by the ECO
+     -
+     - passes by the ECO
+     - 151 (310 um), 66 (limit 0.15)
+     - 0 to 2,001 markers
+     - not recorded
+     - ``r29_gated_clock_tree.rst``
+   * - R31 clock wire model, three ECO rounds, pads beside their driver
+     - ca83ead
+     - own check skew 0.300 ns at 310 um
+     - by the ECO only
+     -
+     - by the ECO only
+     - 32, 67 and 151 gcells
+     - 0 markers
+     - not recorded
+     - ``r29_gated_clock_tree.rst``
+   * - R32 larger leaf buffers, gates off the mouth, the readout's word flag moved (not kept)
+     - trials
+     - ECO skew 0.340 to 0.354 ns
+     - -0.071 by sign-off at 280 um
+     -
+     - passes
+     - 32 to 225 gcells
+     - 0 markers
+     - not recorded
+     - ``r29_gated_clock_tree.rst``
+   * - R33 ``make signoff`` at 310 um, from a fresh clone
+     - ca83ead
+     - SIGNOFF FAIL: slack and electrical (the scan enable's slew); 27 checks pass, 80.73 mW
+     - -0.265
+     - -0.265
+     - +0.041 fast
+     - 151 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 774,990
+     - ``r29_gated_clock_tree.rst``
+   * - R34 setup margin of the ECO at 280 um
+     - 5a1165d
+     - sign-off slack and electrical pass; own clock check skew 0.392 ns
+     - +0.077
+     - 0.00
+     - +0.033 fast
+     - 32 gcells
+     - 0 markers
+     - not recorded
+     - ``r29_gated_clock_tree.rst``
+   * - R35 release run of 2.1, ``make signoff`` from a fresh clone
+     - 5a1165d
+     - SIGNOFF PASS; every own check passes but the clock skew (0.392 ns)
+     - +0.077
+     - 0.00
+     - +0.033 fast
+     - 32 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 779,010
+     - ``r35_release.rst``
