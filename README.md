@@ -13,7 +13,8 @@ transform memories in four rows around two horizontal spines and one vertical ch
 the northeast corner with the Activ apron west of it; output pins on the east edge at the upper spine. The supply
 grid and fill are not drawn.*
 
-This is release 2.1, the design of commit 5a1165d. Release 2.1 is a full-mask respin of release 2.0 for power: at
+This is release 2.1, the design of commit 5a1165d; later commits change documents and records, not the design or
+the flow. Release 2.1 is a full-mask respin of release 2.0 for power: at
 most 85 mW in the workload's peak window, where release 2.0 took 91.6 mW. Its function at the ports, its bank
 schedule and its bench are release 2.0's. Inside, every register group of the banks, the memory wrappers, the
 lanes and the crossbar that loads in a quarter to a half of the window's cycles stands behind a clock gate of its
@@ -96,15 +97,15 @@ Open, listed in `tb/pending` with its figure and cause:
   310 um the skew met its bound (0.280 ns, run R30), but sign-off's timing and slew then failed (run R33). Sign-off's
   timing, which holds the real skew on every path, passes at every corner (`runs/r29_gated_clock_tree.rst`).
 
-Weak points: the ECO pads some 500 clock pins in three rounds, and its padding depends on where the router puts
-the pads. Its setup repair works to a margin of 0.20 ns on its own extraction, because sign-off's slow corner read
-a lane's product up to 0.09 ns worse. The readout's word flag is clocked in spine A while the spine rules place it
-in spine B. The equality of the two window ends is checked in simulation, not proved. Leaving BIST mode in the
-cycle after a read request still lets the compare three cycles later run against the last word read (the memory
-bench keeps that word equal to the background), as in release 2.0; the bench enters and leaves BIST only in reset.
-Release 2.1's power figure counts a flop's clock pin at 4.5 uW where the placement estimate's timer reads 2.2 uW
-for the same Liberty (run R28); sign-off's is the figure held to the goal. What the chip team must check is listed
-in `doc/integration.rst`.
+Weak points: the ECO pads 100 branches and 992 leaf pins in three rounds (270 pads remain), and its padding depends
+on where the router puts the pads. Its setup repair works to a margin of 0.20 ns on its own extraction, because
+sign-off's slow corner read a lane's product up to 0.09 ns worse. The readout's word flag is clocked in spine A
+while the spine rules place it in spine B. The equality of the two window ends is checked in simulation, not proved.
+Leaving BIST mode in the cycle after a read request still lets the compare three cycles later run against the last
+word read (the memory bench keeps that word equal to the background), as in release 2.0; the bench enters and leaves
+BIST only in reset. Release 2.1's power figure counts a flop's clock pin at 4.5 uW where the placement estimate's
+timer reads 2.2 uW for the same Liberty (run R28); sign-off's is the figure held to the goal. What the chip team
+must check is listed in `doc/integration.rst`.
 
 ## Building
 
