@@ -1,10 +1,11 @@
 R35: release run of 2.1
 =======================
 
-One ``make signoff`` from a fresh clone of commit 5a1165d, ``build/`` empty and the locked limits beside it. It
-took 60 minutes 8 seconds and ended with status 2, since make fails on the one own check that fails. The sign-off command ended SIGNOFF PASS, with all 29 checks passing; the own clock check then failed on ``clk``'s skew, which stands
-in the open list, and every other own check passed and failed on its cases. The final DEF is byte for byte that of
-run R34.
+One ``make signoff`` from a fresh clone of commit 5a1165d, ``build/`` empty and the locked limits beside it. It took
+60 minutes 8 seconds and ended with status 2, since make fails on the one own check that fails. The sign-off command
+ended SIGNOFF PASS, with all 29 checks passing; the own clock check then failed on ``clk``'s skew, which stands in
+the open list, and every other own check passed and failed on its cases. The final DEF is byte for byte that of run
+R34.
 
 ::
 
