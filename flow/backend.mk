@@ -32,8 +32,8 @@ $(BUILD)/route/route.odb: $(BUILD)/route.stamp
 	grep -E '^(global route|detailed route)' $(@D)/log.txt
 
 # ECO ON THE ROUTED DATABASE
-# Three rounds of the same script, each on the routed result of the one before; the last pads the clock tree
-# only where no pad can overshoot.
+# Three rounds of the same script, each on the routed result of the one before; each pads the clock tree only
+# where no pad can overshoot, and makes the latest branches' buffers larger only where that brings them earlier.
 $(BUILD)/eco.stamp: $(BUILD)/route/route.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/eco/eco.odb: $(BUILD)/eco.stamp
@@ -46,7 +46,6 @@ $(BUILD)/eco_second/eco.odb: $(BUILD)/eco_second.stamp
 	grep '^eco' $(@D)/log.txt
 $(BUILD)/eco_third.stamp: $(BUILD)/eco_second/eco.odb flow/eco.tcl $(BACKEND_SETTINGS) $(MODE_CONSTRAINTS) FORCE
 	$(call stamp,$(LAYOUT))
-$(BUILD)/eco_third/eco.odb: export ECO_LAST_ROUND := 1
 $(BUILD)/eco_third/eco.odb: $(BUILD)/eco_third.stamp
 	$(call run_layout,flow/eco.tcl,$(BUILD)/eco_second/eco.odb)
 	grep '^eco' $(@D)/log.txt

@@ -28,9 +28,8 @@ set clock_buffer_distance 500.0     ;# um at most between two cells of the tree
 set clock_max_skew 0.25             ;# ns over each clock
 # The platform estimates clock wires at 2.49 ohm and 0.145 fF a micron, nearly Metal2's resistance, but routed
 # clock wires run 43% on Metal5 (run R29: 17% Metal2, 22% Metal3, 18% Metal4), a mix of 1.18 ohm and 0.136 fF
-# a micron. The estimates after the tree take the routed mix. The builder itself does not read it: its tree
-# came out the same to the picosecond (run R31), and the long branches to spine B still arrive 0.1 to 0.2 ns
-# early once routed, which the ECO pads.
+# a micron. The builder itself does not read it: its tree came out the same to the picosecond (run R31). It reads
+# the kit's extraction rules, which the clock tree stage gives it (run R36).
 set clock_wire_resistance 1.18e-03  ;# kohm per um
 set clock_wire_capacitance 1.36e-04 ;# pF per um
 set clock_gate_depth 12.0           ;# um below the mouth's free strip, for the clock gates of spine A
@@ -42,10 +41,8 @@ set clock_max_slew 0.15             ;# ns at register clock pins, slow corner, f
 set clock_skew_aim 0.20             ;# ns over clk
 set clock_skew_tolerance 0.03       ;# ns over the aim that the ECO leaves
 set clock_delay_buffer sg13g2_buf_2 ;# for a memory clock pin that arrives early
-set clock_branch_pad_delay 0.25   ;# ns that a copy of a branch's driver mostly adds, at the slow corner
 set clock_branch_pad_span 200.0   ;# um, half the perimeter round the pins of a branch that may take a pad
-set clock_single_pad_delay 0.12   ;# ns that the pad of a net with one load mostly adds, at the slow corner
-set clock_leaf_pad_delay 0.30     ;# ns that a pad before register pins may add, at most (run R23)
+set clock_leaf_pad_delay 0.30     ;# ns that a pad may add, at most (run R23)
 
 # REPAIR
 set setup_margin 0.15               ;# ns kept for the routed wires

@@ -11,6 +11,10 @@ read_sdc constraints/layout.sdc
 read_sdc constraints/scan.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+# The builder balances the tree on the estimates, which follow the kit's extraction rules once these are read.
+# On the platform's wire values alone its routed tree spread over 0.530 ns as the own clock check reads it, bank
+# 1's read register behind the longest way of the trunk the latest (run R35); on the rules over 0.335 ns (R36).
+set_extraction_rules_file $rc_rules
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer
 estimate_parasitics -placement
 
@@ -91,10 +95,12 @@ foreach inst $gates {
 # floorplan's soft blockage keeps the channel open to repair afterwards.
 set narrow [odb::dbBlockage_create $block [$frame xMax] [$row_2 yMin] [$row_2 xMin] [$frame yMax]]
 
+# The builder spends no skew on the data paths: on the rules it otherwise skewed the tree on purpose, which read
+# 0.314 ns after the ECO against 0.273 ns without (run R36).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+  -max_skew $clock_max_skew -useful_skew 0 -max_slew $clock_max_slew -no_gate_clones
 odb::dbBlockage_destroy $narrow
 
 # TREE CHECK

@@ -9,6 +9,10 @@ set eco_hold_margin 0.05            ;# ns, on extracted wires, where the route s
 set eco_clock_slew 0.27             ;# ns at a clock load, slow corner, under the constraints' 0.30
 set eco_setup_margin 0.20           ;# ns; sign-off read a lane's product 0.07 to 0.09 ns under this extraction (runs R32, R34)
 set eco_late_margin 0.03            ;# ns below the latest clock pin, within which its leaf buffer is made larger
+set eco_room_reach 40.0             ;# um along its row within which a larger clock buffer finds room
+set eco_room_rows 2                 ;# rows above and below its own in which it may find room
+set eco_room_moved 20.0             ;# um that the legalizer may move a clock buffer made larger for the skew
+set eco_late_gain 0.005             ;# ns by which a round's larger clock buffers bring the latest pin earlier
 
 load_corners
 read_db $::env(FLOW_IN)
@@ -56,6 +60,133 @@ proc clock_arrivals {} {
   return [lsort -real -index 1 $arrivals]
 }
 
+# The latest and earliest pin below each net of the tree
+proc pins_below {net} {
+  upvar time_of time_of below below
+  set latest -1.0
+  set earliest 1e9
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set child "NULL"
+    if {$master in $::clock_buffers || $master eq $::clock_delay_buffer} {
+      set child [[$inst findITerm X] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+      set child [[$inst findITerm GCLK] getNet]
+    }
+    if {$child ne "NULL"} {
+      lassign [pins_below $child] child_latest child_earliest
+      set latest [expr {max($latest, $child_latest)}]
+      set earliest [expr {min($earliest, $child_earliest)}]
+    } elseif {[dict exists $time_of [$iterm getId]]} {
+      set latest [expr {max($latest, [dict get $time_of [$iterm getId]])}]
+      set earliest [expr {min($earliest, [dict get $time_of [$iterm getId]])}]
+    }
+  }
+  dict set below [$net getId] [list $latest $earliest]
+  return [list $latest $earliest]
+}
+
+# Makes a clock buffer one master larger where it stands. The legalizer put a buffer that outgrew its place at
+# the nearest free sites, in the packed rows beside a bank's pin edge 140 um away, and its branch came later
+# instead of earlier (bank 1's read register, run R36). So the buffer takes room in its own row or in one of the
+# nearest rows on either side of it, at the cell edge nearest its middle: the cells on each side of it make way into
+# the gaps and decap cells within the reach, which go. Where no row has the room, the legalizer places it, as
+# at the channel's mouth, where no decap cell stands near the readout's word registers. A buffer made larger for
+# the skew that the legalizer then moves further than a tolerance takes its size and place back (run R36: a leaf
+# of the readout's word registers, moved away, came 0.14 ns later).
+proc row_room {cells edge side reach} {
+  # Free sites and decap cells between the edge and the reach, going outwards from the edge
+  set room 0
+  set cursor $edge
+  foreach cell $cells {
+    lassign $cell low high - other
+    if {($side eq "right" && $high > $edge + $reach) || ($side eq "left" && $low < $edge - $reach)} break
+    if {[$other getPlacementStatus] ne "PLACED"} break
+    incr room [expr {$side eq "right" ? $low - $cursor : $cursor - $high}]
+    if {[[$other getMaster] getName] eq $::decap_cell} { incr room [expr {$high - $low}] }
+    set cursor [expr {$side eq "right" ? $high : $low}]
+  }
+  return $room
+}
+proc push_row {cells edge side amount} {
+  # The cells beyond the edge move outwards until the amount of room is made, taking the decap cells' places
+  set cursor [expr {$side eq "right" ? $edge + $amount : $edge - $amount}]
+  foreach cell $cells {
+    lassign $cell low high - other
+    if {($side eq "right" && $low >= $cursor) || ($side eq "left" && $high <= $cursor)} break
+    if {[[$other getMaster] getName] eq $::decap_cell} {
+      odb::dbInst_destroy $other
+      continue
+    }
+    lassign [$other getLocation] x y
+    $other setLocation [expr {$x + ($side eq "right" ? $cursor - $low : $cursor - $high)}] $y
+    set cursor [expr {$side eq "right" ? $cursor + $high - $low : $cursor - ($high - $low)}]
+  }
+}
+proc grow_in_place {inst master required} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::eco_room_reach * [$block getDefUnits])}]
+  set old [$inst getBBox]
+  set old_min [$old xMin]
+  set old_max [$old xMax]
+  set old_y [$old yMin]
+  set height [[$inst getMaster] getHeight]
+  set old_master [[$inst getMaster] getName]
+  replace_cell $inst $master
+  set width [[$inst getMaster] getWidth]
+  if {$width <= $old_max - $old_min} { return 1 }
+  set middle [expr {($old_min + $old_max) / 2}]
+  set nearby {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {abs([$box yMin] - $old_y) > $::eco_room_rows * $height || [$box xMax] < $old_min - 2 * $reach
+        || [$box xMin] > $old_max + 2 * $reach} continue
+    lappend nearby [list [$box xMin] [$box xMax] [$box yMin] $other]
+  }
+  set rows [list $old_y]
+  for {set step 1} {$step <= $::eco_room_rows} {incr step} {
+    lappend rows [expr {$old_y - $step * $height}] [expr {$old_y + $step * $height}]
+  }
+  foreach row_y $rows {
+    set row [lsearch -all -inline -exact -index 2 $nearby $row_y]
+    if {$row_y == $old_y} {
+      # In its own row the buffer grows on either side of where it stands.
+      set left_edge $old_min
+      set right_edge $old_max
+      set extra [expr {$width - ($old_max - $old_min)}]
+      set orient [$inst getOrient]
+    } else {
+      if {[llength $row] == 0} continue
+      set nearest [lindex [lsort -integer -index 1 [lmap cell $row {
+        list [lindex $cell 0] [expr {abs([lindex $cell 0] - $middle)}] }]] 0 0]
+      set left_edge $nearest
+      set right_edge $nearest
+      set extra $width
+      set orient [[lindex $row 0 3] getOrient]
+    }
+    set right [lsort -integer -index 0 [lmap cell $row {
+      expr {[lindex $cell 0] >= $right_edge ? $cell : [continue]} }]]
+    set left [lsort -integer -decreasing -index 1 [lmap cell $row {
+      expr {[lindex $cell 1] <= $left_edge ? $cell : [continue]} }]]
+    set to_right [expr {min($extra, [row_room $right $right_edge right $reach])}]
+    set to_left [expr {$extra - $to_right}]
+    if {$to_left > [row_room $left $left_edge left $reach]} continue
+    push_row $right $right_edge right $to_right
+    push_row $left $left_edge left $to_left
+    $inst setOrient $orient
+    $inst setLocation [expr {$left_edge - $to_left}] $row_y
+    return 1
+  }
+  if {!$required} {
+    lappend ::grown_away [list $inst $old_master [$inst getLocation] [$inst getOrient]]
+  }
+  return 1
+}
+set grown_away {}
+
 # The stage runs twice, each time on the routed database that the run before left: the second run takes
 # what the first one's new wires brought, such as a hold cell that drives a memory pin over a longer wire
 # than its estimate.
@@ -84,7 +215,7 @@ foreach net [$block getNets] {
     if {[get_property $pin direction] eq "input"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
   }
   if {$worst > $eco_clock_slew} {
-    replace_cell $driver $clock_root_buffer
+    grow_in_place $driver $clock_root_buffer 1
     incr upsized
   }
 }
@@ -156,6 +287,7 @@ if {[dict size $restored_nets] > 0} {
 set latest [lindex $arrivals end 1]
 set upsized_leaves 0
 set seen {}
+set late_grown {}
 foreach arrival [lreverse $arrivals] {
   lassign $arrival pin time
   if {$time < $latest - $eco_late_margin} break
@@ -164,12 +296,60 @@ foreach arrival [lreverse $arrivals] {
   dict set seen $driver 1
   set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
   if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
-  replace_cell $driver [lindex $clock_buffers [expr {$size + 1}]]
-  incr upsized_leaves
+  lappend late_grown $driver [[$driver getMaster] getName]
+  if {[grow_in_place $driver [lindex $clock_buffers [expr {$size + 1}]] 0]} { incr upsized_leaves }
 }
 puts "eco: $upsized_leaves leaf buffers of the latest pins made one size larger"
-if {$upsized_leaves > 0} {
+
+# LATE BRANCHES
+# A branch all of whose pins arrive within the margin of the latest is late as a whole, and its buffers are
+# made one size larger too: in run R35 the 20 latest pins, bank 1's read register behind its gate, came 0.1 ns
+# after every other pin through a buf_8 that drove 290 um of wire to three leaf buffers at 0.18 ns of slew. A
+# buffer with an earlier pin below it stays, since a larger one would make that pin earlier as well.
+set time_of {}
+set pin_of {}
+foreach arrival $arrivals {
+  lassign $arrival pin time
+  set id [[sta::sta_to_db_pin $pin] getId]
+  dict set time_of $id $time
+  dict set pin_of $id $pin
+}
+set below {}
+pins_below [[$block findBTerm clk] getNet]
+set upsized_branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![dict exists $below [$net getId]]} continue
+  lassign [dict get $below [$net getId]] branch_latest branch_earliest
+  if {$branch_latest < 0 || $branch_earliest < $latest - $eco_late_margin} continue
+  set driver [pin_driver $net]
+  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $seen $driver]} continue
+  dict set seen $driver 1
+  set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+  lappend late_grown $driver [[$driver getMaster] getName]
+  if {[grow_in_place $driver [lindex $clock_buffers [expr {$size + 1}]] 0]} { incr upsized_branches }
+}
+puts "eco: $upsized_branches buffers of late branches made one size larger"
+# Each larger buffer loads the one before it more, and where many leaves of a tight tree are late together the
+# round's larger buffers made the latest pin later (run R36: 0.259 to 0.269 ns by this extraction in a third
+# round). A round whose larger buffers do not bring the latest pin earlier by the gain below gives them back
+# their sizes; the room made for them stays empty.
+if {$upsized_leaves + $upsized_branches > 0} {
   set arrivals [clock_arrivals]
+  if {[lindex $arrivals end 1] > $latest - $eco_late_gain} {
+    foreach {driver master} $late_grown { replace_cell $driver $master }
+    puts [format "eco: the larger buffers left the latest pin at %.3f ns from %.3f, their sizes given back" \
+      [lindex $arrivals end 1] $latest]
+    set arrivals [clock_arrivals]
+  }
+  set time_of {}
+  set pin_of {}
+  foreach arrival $arrivals {
+    lassign $arrival pin time
+    set id [[sta::sta_to_db_pin $pin] getId]
+    dict set time_of $id $time
+    dict set pin_of $id $pin
+  }
 }
 
 set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
@@ -188,55 +368,13 @@ puts [format "eco: clk arrives %.3f to %.3f ns, skew %.3f" [lindex $arrivals 0 1
 # such as a gate's to the first buffer of its branch, adds less: the pad drives a single buffer beside it.
 set early_pins {}
 set branch_pads {}
-# The first rounds pad on the delays that pads mostly add, and each next round takes out those that
-# overshot. The last round pads again only where no pad can pass the tree's latest pin, at the most that a pad
-# was seen to add (run R30: 0.10 to 0.25 ns behind a gate or buffer, 0.11 to 0.30 ns before register pins).
-if {![info exists ::env(ECO_LAST_ROUND)]} {
-  set leaf_pad_delay 0.0
-  set single_pad_delay $clock_single_pad_delay
-  set branch_pad_delay $clock_branch_pad_delay
-} else {
-  set leaf_pad_delay $clock_leaf_pad_delay
-  set single_pad_delay $clock_leaf_pad_delay
-  set branch_pad_delay $clock_leaf_pad_delay
-}
+# Each round pads only where no pad can pass the tree's latest pin, at the most that a pad was seen to add (run
+# R30: 0.10 to 0.25 ns behind a gate or buffer, 0.11 to 0.30 ns before register pins). Rounds that padded on the
+# delays that pads mostly add left 1,189 router markers at the channel's mouth (run R36).
+set leaf_pad_delay $clock_leaf_pad_delay
+set single_pad_delay $clock_leaf_pad_delay
+set branch_pad_delay $clock_leaf_pad_delay
 if {$skew > $clock_skew_aim + $clock_skew_tolerance} {
-  set time_of {}
-  set pin_of {}
-  foreach arrival $arrivals {
-    lassign $arrival pin time
-    set id [[sta::sta_to_db_pin $pin] getId]
-    dict set time_of $id $time
-    dict set pin_of $id $pin
-  }
-
-  # The latest and earliest pin below each net of the tree
-  proc pins_below {net} {
-    upvar time_of time_of below below
-    set latest -1.0
-    set earliest 1e9
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set child "NULL"
-      if {$master in $::clock_buffers || $master eq $::clock_delay_buffer} {
-        set child [[$inst findITerm X] getNet]
-      } elseif {$master eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
-        set child [[$inst findITerm GCLK] getNet]
-      }
-      if {$child ne "NULL"} {
-        lassign [pins_below $child] child_latest child_earliest
-        set latest [expr {max($latest, $child_latest)}]
-        set earliest [expr {min($earliest, $child_earliest)}]
-      } elseif {[dict exists $time_of [$iterm getId]]} {
-        set latest [expr {max($latest, [dict get $time_of [$iterm getId]])}]
-        set earliest [expr {min($earliest, [dict get $time_of [$iterm getId]])}]
-      }
-    }
-    dict set below [$net getId] [list $latest $earliest]
-    return [list $latest $earliest]
-  }
 
   # Half the perimeter round a net's pins, in um
   proc net_span {net} {
@@ -351,6 +489,19 @@ if {$changes} {
     }
   }
   detailed_placement
+  set taken_back 0
+  foreach grown $grown_away {
+    lassign $grown inst old_master location orient
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) <= $eco_room_moved * [$block getDefUnits]} continue
+    replace_cell $inst $old_master
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr taken_back
+  }
+  if {$taken_back > 0} { detailed_placement }
+  puts "eco: $taken_back larger clock buffers that the legalizer moved away taken back"
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   # The wires of every net at a new, resized or moved cell are taken up and routed again. A pad's input net
