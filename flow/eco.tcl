@@ -221,6 +221,32 @@ foreach net [$block getNets] {
 }
 puts "eco: $upsized clock buffers made $clock_root_buffer for the slew at their loads"
 
+# A clock gate comes in one size, and where the builder set the first buffer of its branch far from it, the
+# gate's edge at that buffer grew slow: bank 3's BIST gate drove 120 um to a buf_16 at 0.308 ns against the
+# constraints' 0.300 ns (run R37). The buffers that such a gate drives are made one size smaller in place, which
+# takes load off the gate and moves no wire.
+set downsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [pin_driver $net]
+  if {$driver eq "NULL" || [[$driver getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input"} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  if {$worst <= $eco_clock_slew} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set size [lsearch -exact $clock_buffers [[$load getMaster] getName]]
+    if {$size > 0} {
+      replace_cell $load [lindex $clock_buffers [expr {$size - 1}]]
+      incr downsized
+    }
+  }
+}
+puts "eco: $downsized clock buffers behind a gate made one size smaller for the slew at their inputs"
+
 # CLOCK SKEW
 # The tree builder balances clk on its own wire estimate, and on extracted wires its earliest pins, mostly
 # memory clock pins, fall furthest from the rest. The early pins of each leaf net, those that arrive more
@@ -457,7 +483,30 @@ dict for {net pins} $early_pins {
 # bank 0's north-east corner, where the ring's status bus turns west into spine A.
 if {[failing_ends max $eco_setup_margin] > 0} { repair_timing -setup -setup_margin $eco_setup_margin }
 if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
+# The scan enable is a constant in every mode's constraints, and this timer then leaves the slew of its nets
+# unjudged, where sign-off judges it: a repair buffer of the scan enable's tree drove 1.35 mm of wire from bank 2
+# to bank 0's pending gate, 2.69 ns of slew against the cells' 2.51 ns (run R37). While the slew and capacitance
+# are repaired, the scan enable's case is lifted in every mode, and then set again as the constraints give it.
+set scan_enable_cases {}
+foreach mode $modes {
+  set channel [open constraints/$mode.sdc r]
+  if {[regexp {set_case_analysis\s+(\S+)\s+\[get_ports\s+scan_en\]} [read $channel] -> value]} {
+    dict set scan_enable_cases $mode $value
+  }
+  close $channel
+}
+dict for {mode value} $scan_enable_cases {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode [lindex $modes 0]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+dict for {mode value} $scan_enable_cases {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode [lindex $modes 0]
+puts "eco: slew and capacitance repaired with the scan enable's case lifted in [dict size $scan_enable_cases] modes"
 if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
 set changes 0
 foreach inst [$block getInsts] {
