@@ -405,8 +405,9 @@ predicted 9.6 mW less, 82.0 mW, and the first gated layout draws 81.4 mW (run R2
 
 The load enables' multiplexers go with the gates, which takes 1.5 mW of logic and repair buffers and 3,199 cells.
 
-The release layout of 2.1 draws 80.9 mW in the window, 52.6 mW of it in the memories, 14.6 mW in the scan flops
-and 8.2 mW in the clock tree with its 65 gates, whose skew pads fell from 565 to 270 (run R35).
+The release layout of 2.1 draws 80.0 mW in the window, 52.6 mW of it in the memories, 14.5 mW in the scan flops
+and 7.5 mW in the clock tree with its 65 gates (run R38). Its tree, built on the kit's extraction rules (Clock
+tree), needs no skew pad, where release 2.0's had 565 and the first build of 2.1 270 (run R35, 80.9 mW).
 
 
 Clocks, resets and modes
@@ -455,14 +456,26 @@ Clock tree
 ``clk`` enters on the south edge at the mouth of the vertical channel, and its tree is built after
 placement with buffers no more than 500 um apart. It reaches the free registers, the memories outside the banks
 and the 65 clock gates, and behind each gate a tree of its own is balanced against the rest. The builder
-balances on its own wire estimate, so the ECO stage measures the arrivals on extracted wires and pads the pins
-that arrive early. A local branch whose every pin is early by more than a stage gets one pad at its top, a copy
-of the buffer that drives it; other early pins get a pad in front of them on their leaf net. A pad's delay
-depends on where it lands, 0.10 to 0.30 ns in runs R23 and R30, so the ECO runs three rounds: each takes out the
-pads whose pins end up after the tree's latest pin, and the last pads again only where no pad can pass it. Before it measures, the ECO makes the driver of
-any clock net whose loads see more than 0.27 ns of slew the largest clock buffer, because the builder joins some
-branches straight over a macro and the router takes them round it, and it makes the leaf buffers of the pins
-within 0.03 ns of the latest one size larger, since a few registers at the channel's mouth set the latest pin.
+balances on its estimates, which the clock tree stage bases on the kit's extraction rules, and it spends no skew
+on the data paths: on the platform's wire values alone the routed tree spread over 0.530 ns, with bank 1's read
+register behind the longest way of the trunk the latest (run R35), and on the rules over 0.335 ns (run R36).
+
+The ECO stage then measures the arrivals on extracted wires, in three rounds, each on the routed result of the
+one before. Before it measures, it makes the driver of any clock net whose loads see more than 0.27 ns of slew
+the largest clock buffer, because the builder joins some branches straight over a macro and the router takes
+them round it; a clock gate comes in one size, so where a gate's loads see such a slew, the buffers that it drives
+are made one size smaller instead (run R37: 0.308 ns behind bank 3's BIST gate). It then makes one size larger the leaf buffers of the pins within 0.03 ns of the latest, and the
+buffers of any branch whose every pin lies that close to the latest. A larger buffer takes room in its own row or
+in the two nearest rows on either side, where the cells beside it move into the gaps and decap cells within
+40 um, which go; where no row has room, as at the channel's mouth, the legalizer places it, and takes it back to
+its size and place if it moved more than 20 um. A round whose larger buffers do not bring the latest pin 5 ps
+earlier gives them back their sizes, since in a tight tree each loads the buffer before it (run R36). Where the
+spread exceeds 0.23 ns, pins that arrive over 0.20 ns before the latest get a pad only where no pad can pass the
+latest pin, at the 0.30 ns
+that a pad was seen to add: a local branch whose every pin is early gets one pad at its top, a copy of the buffer
+that drives it, other early pins a pad on their leaf net, and each round takes out the pads whose pins end up
+after the tree's latest pin. Pads placed on the delays that pads mostly add left over a thousand router markers
+at the channel's mouth (run R36).
 
 The readout's and the scatter's gates in spine A drive registers on both sides of the channel's mouth, and the
 builder, which moves each gate towards the middle of its registers, put such gates into the vertical channel:
@@ -499,9 +512,9 @@ insertion delay. We give each half:
    * - insertion delay, latest clock pin
      - 2.95 ns
 
-Release 2.1's layout keeps ``clk``'s insertion delay at 2.76 ns but leaves its skew at 0.392 ns (run R35), which
-stays open (the runs of R29 to R34 give the attempts). Sign-off's timing of the bank read and of every other path,
-with the real skew and OCV, passes.
+Release 2.1's layout has ``clk``'s skew at 0.274 ns and its insertion delay at 2.710 ns (run R38), its tree built on
+the extraction rules; the tree of the earlier flow left the skew at 0.392 ns (run R35; the runs of R29 to R37 give
+the attempts). Sign-off's timing of the bank read and of every other path, with the real skew and OCV, passes.
 
 Hold sets no tighter bound. It is repaired at the fast corner, where the tree's delays are about 0.42 of
 the slow corner's, and the memories' input hold of up to 1.05 ns already asks about 0.7 ns of delay on the
@@ -647,6 +660,12 @@ predicted 13 signal tracks more room, 78 free on a placement like R25's. The rel
 nets) keeps 82 free tracks at its busiest row (544.32 um, the foot of the narrow part: 360 signal, 14 clock, 12
 supply), 11 over the least margin and the reserve. On the three placements of the changed netlist with the window
 pixel's registers and their load enable in spine A, the count ran from 82 to 84 before the ECO (run R26).
+
+Release 2.1's first build kept 85 free tracks (run R35). With its clock tree built on the kit's extraction rules
+the release layout keeps 69 (run R38, at 763.56 um: 384 signal, 3 clock, 12 supply), two short of the least
+margin and the reserve, which stays open. The same 350 nets cross that row and the counted nets are 325, but the
+router took 17 more of them on Metal2, and its Metal4 wires, off that layer's track grid, block 221 tracks for 187
+wires where R35's blocked 219 for 204.
 
 Outline
 ~~~~~~~

@@ -418,3 +418,33 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 779,010
      - ``r35_release.rst``
+   * - R36 clock tree on the extraction rules, late branches in the ECO (seven trials on release 2.1's placement)
+     - ccf0332 and trials
+     - ECO; skew by the check's reading 0.273 ns (from 0.392)
+     - +0.311 by the ECO's reading
+     -
+     - +0.074 fast by the ECO's reading
+     - 10 gcells
+     - 0 markers
+     - not recorded
+     - ``r36_clock_tree_rules.rst``
+   * - R37 release attempt of ccf0332, ``make signoff`` from a fresh clone (stopped during DRC)
+     - ccf0332
+     - electrical failed (the scan enable's slew, 2.76 ns against 2.51); own clock check: skew 0.275 ns met, clock slew 0.308 ns against 0.300
+     - passes
+     -
+     - passes
+     - 10 gcells
+     - 0 router markers
+     - not recorded
+     - ``r37_release_attempt.rst``
+   * - R38 release run of 2.1, ``make signoff`` from a fresh clone
+     - 3277064
+     - SIGNOFF PASS; every own check passes but the channel's (69 free tracks against 71); skew 0.274 ns
+     - +0.385
+     - 0.00
+     - +0.073 fast
+     - 10 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 771,809
+     - ``r38_release.rst``

@@ -8,28 +8,32 @@ the image out. It is one flat block, `microburst`, in IHP SG13G2 at 106 MHz, wit
 
 ![Final layout](doc/routed.png)
 
-*Final layout of release 2.1 (run R35, `make final-picture`): nine bank macros, frame buffer, projection and
+*Final layout of release 2.1 (run R38, `make final-picture`): nine bank macros, frame buffer, projection and
 transform memories in four rows around two horizontal spines and one vertical channel; the fuse-bank keep-out in
 the northeast corner with the Activ apron west of it; output pins on the east edge at the upper spine. The supply
 grid and fill are not drawn.*
 
-This is release 2.1, the design of commit 5a1165d; later commits change documents and records, not the design or
+This is release 2.1, the design of commit 3277064; later commits change documents and records, not the design or
 the flow. Release 2.1 is a full-mask respin of release 2.0 for power: at
 most 85 mW in the workload's peak window, where release 2.0 took 91.6 mW. Its function at the ports, its bank
 schedule and its bench are release 2.0's. Inside, every register group of the banks, the memory wrappers, the
 lanes and the crossbar that loads in a quarter to a half of the window's cycles stands behind a clock gate of its
 own, on the unit's enable and the group's load condition (`doc/units.rst`, Clock gates): 65 gates in all, each
 with its test enable on `scan_en`. The sign-off command ends **SIGNOFF PASS** with all 29 checks, the power goal
-of 85 mW among them, but the release is not closed: the own clock check finds `clk`'s skew at 0.392 ns against
-the specification's 0.29 ns, which stands open in `tb/pending`, and `make signoff` fails on that check.
+of 85 mW among them (80.0 mW), and the clock tree now meets the specification's bounds (skew 0.274 ns against
+0.29 ns), but the release is not closed: the own channel check finds 69 free tracks at the channel's busiest row
+against 71, which stands open in `tb/pending`, and `make signoff` fails on that check.
 
 The RTL of release 2.1 was frozen at its first full pass, run R33 on commit ca83ead, whose RTL is that of commit
 860424a; no RTL change came after it. The flow changed twice after R33, for sign-off's timing and electrical
-checks, which R33 failed (`runs/r29_gated_clock_tree.rst`).
+checks, which R33 failed (`runs/r29_gated_clock_tree.rst`), and twice after the release run R35 of commit 5a1165d,
+which missed the clock skew bound (0.392 ns): the clock tree is built on the kit's extraction rules and the ECO
+makes late branches' buffers larger (commit ccf0332, `runs/r36_clock_tree_rules.rst`), and the ECO repairs the scan
+enable's slew and the edge behind a gate (commit 3277064, `runs/r37_release_attempt.rst`).
 
 | release | design commit | built by |
 |---|---|---|
-| 2.1 | 5a1165d | `make signoff` at that commit or later |
+| 2.1 | 3277064 | `make signoff` at that commit or later (5a1165d: the build of run R35, with the skew at 0.392 ns) |
 | 2.0 | 1729449 | `make signoff` at 1729449 |
 | 1.2 | 04e6db9 | `make signoff` at 04e6db9: release 1.1 rebuilt and held to its layer digest, then the metal-only change |
 | 1.1 | 364d09e | `make signoff` at 364d09e |
@@ -44,37 +48,37 @@ today's lock. Release 2.0's power goal was 100 mW; `make signoff` at 1729449 hol
 
 ## Targets and results
 
-Every figure comes from run R35, one `make signoff` from a fresh clone of commit 5a1165d with `build/` empty and
-the locked limits beside it (`runs/r35_release.rst`; the sign-off command's figures are in `runs/signoff.csv`).
+Every figure comes from run R38, one `make signoff` from a fresh clone of commit 3277064 with `build/` empty and
+the locked limits beside it (`runs/r38_release.rst`; the sign-off command's figures are in `runs/signoff.csv`).
 Release 2.0's figures are those of its release run R27, and the power breakdown and measures are run R28.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power in the peak window | at most 85 mW (the specification's target of release 2.1) | 80.9 mW, memories 52.6 mW (release 2.0: 91.6 mW); predicted 82.0 mW from release 2.0's figures | R35 sign-off goal `power_mw`, R28 |
+| power in the peak window | at most 85 mW (the specification's target of release 2.1) | 80.0 mW, memories 52.6 mW, clock tree 7.2 mW with no skew pad (release 2.0: 91.6 mW); predicted 82.0 mW from release 2.0's figures | R38 sign-off goal `power_mw`, R28 |
 | register groups behind their own gates | each group's load condition | first and second pair 25%, pending sum 32.3%, read registers 33.0%, lanes and crossbar taps 50% of the window's edges, BIST registers none | `make load-shares` |
-| function at the ports | release 2.0's | the locked bench passes 16 of 16 runs on the RTL, and 24 of 24 on the synthesized and final netlists with BIST | R35 sign-off |
+| function at the ports | release 2.0's | the locked bench passes 16 of 16 runs on the RTL, and 24 of 24 on the synthesized and final netlists with BIST | R38 sign-off |
 | a closed gate never withholds a load | every mode | shadow and pending-sum assertions in every RTL run; eight faulty copies each fail the bench, five more the memory wrapper's bench | `make gate-faults`, `make memory-bench` |
-| core clock, slow corner with OCV | 9.434 ns (106 MHz) | setup slack +0.077 ns in func and bist, extracted; gating checks included | R35 sign-off |
-| hold, fast corner | 50 ps uncertainty | hold slack +0.033 (fast), +0.061 (typical), +0.093 (slow) ns | R35 sign-off |
-| scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | R35 bench `test=workload` |
+| core clock, slow corner with OCV | 9.434 ns (106 MHz) | setup slack +0.385 ns in func and bist, extracted; gating checks included | R38 sign-off |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.073 (fast), +0.159 (typical), +0.264 (slow) ns | R38 sign-off |
+| scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | R38 bench `test=workload` |
 | scatter latency | at most 10 cycles | 9, asserted in the RTL | every bench run |
-| cell count | about 32,000 (estimate) | 33,617 cells at the first synthesis of the gated RTL (5% over, reported, not cut), 33,329 at the release; release 2.0 had 36,804 | synthesis, R35 sign-off |
-| macros | twelve | twelve, 2,831,995 um2 | R35 |
-| outline | 1.4:1 | 2,468.16 x 1,761.48 um (4,347,614 um2), held from release 1.1 | R35 |
-| shapes inside the outline, keep-out, layers | as release 2.0 | every shape inside, nothing below TopMetal1 in the keep-out, signals on Metal1 to Metal5 | R35 own checks |
-| scan | eight chains, every register on a chain | 6,272 scan flops on eight chains; all shift on the final netlist (2,412 shift cycles) | R35 own check |
-| clock skew and insertion, slow, extracted | at most 0.29 ns and 2.95 ns (specification, Clock tree) | **clk 0.392 ns** (listed miss) and 2.757 ns; ring_clk 0.014 ns and 0.472 ns | R35 own check |
-| clock slew | 0.30 ns on clock paths, gates included | worst 0.277 ns at slow | R35 own check |
-| global route | at most 100 gcells over capacity (the flow's guard of release 1.2) | 32 | R35 |
-| routing | Metal1 to Metal5, no marker | 0 router markers | R35 sign-off |
-| channel's ECO reserve | 71 free tracks at the busiest row | 85 free | R35 own check |
-| IR drop | 2% at 1.25 times the peak window's power | 0.24% (2.9 mV) of VDD and of VSS at the measured power, fed at the four points per rail | R35 sign-off |
-| spare cells | 2% of instances, every flop within 150 um | 2.14% (970 of 45,296) | R35 own check |
-| decap | 4% of standard-cell area | 38.45% | R35 own check |
-| fill, DRC and LVS with fill | the kit's rules, no waiver | DRC clean with the main and extra rules, LVS passes | R35 sign-off |
-| equivalence, structure, crossings, size, coverage | sign-off | pass | R35 sign-off |
-| mutants | 85% general, 70% control | 26 of 30 general, 16 of 20 control | R35 sign-off |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 checks); the own clock check fails on the skew | R35 `make signoff` |
+| cell count | about 32,000 (estimate) | 33,617 cells at the first synthesis of the gated RTL (5% over, reported, not cut), 33,329 at the release; release 2.0 had 36,804 | synthesis, R38 sign-off |
+| macros | twelve | twelve, 2,831,995 um2 | R38 |
+| outline | 1.4:1 | 2,468.16 x 1,761.48 um (4,347,614 um2), held from release 1.1 | R38 |
+| shapes inside the outline, keep-out, layers | as release 2.0 | every shape inside, nothing below TopMetal1 in the keep-out, signals on Metal1 to Metal5 | R38 own checks |
+| scan | eight chains, every register on a chain | 6,272 scan flops on eight chains; all shift on the final netlist (2,412 shift cycles) | R38 own check |
+| clock skew and insertion, slow, extracted | at most 0.29 ns and 2.95 ns (specification, Clock tree) | clk 0.274 ns and 2.710 ns; ring_clk 0.012 ns and 0.455 ns (R35: clk 0.392 ns) | R38 own check |
+| clock slew | 0.30 ns on clock paths, gates included | worst 0.297 ns at slow | R38 own check |
+| global route | at most 100 gcells over capacity (the flow's guard of release 1.2) | 10 | R38 |
+| routing | Metal1 to Metal5, no marker | 0 router markers | R38 sign-off |
+| channel's ECO reserve | 71 free tracks at the busiest row | **69 free** (listed miss; R35: 85) | R38 own check |
+| IR drop | 2% at 1.25 times the peak window's power | 0.23% (2.7 mV) of VDD and 0.25% (3.0 mV) of VSS at the measured power, fed at the four points per rail | R38 sign-off |
+| spare cells | 2% of instances, every flop within 150 um | 2.17% (970 of 44,663), farthest flop 103.8 um | R38 own check |
+| decap | 4% of standard-cell area | 39.19% | R38 own check |
+| fill, DRC and LVS with fill | the kit's rules, no waiver | DRC clean with the main and extra rules, LVS passes | R38 sign-off |
+| equivalence, structure, crossings, size, coverage | sign-off | pass | R38 sign-off |
+| mutants | 85% general, 70% control | 26 of 30 general, 16 of 20 control | R38 sign-off |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 checks); the own channel check fails | R38 `make signoff` |
 
 ## Closed and open
 
@@ -82,24 +86,31 @@ Closed: the power target, with 65 clock gates on the register groups' load condi
 Power; units, Clock gates; the design review of the change in `doc/design_review.rst`, Review of release 2.1), the
 locked bench on the RTL and both netlists, the full flow from synthesis to a filled GDS that passes the kit's DRC
 and LVS with fill in place, timing met at every corner and mode with the gating checks, the grid with its drop,
-antennas, spares and decap, every register on a scan chain, the insertion delay and slew bounds, the channel's ECO
-reserve, the global route within the flow's original guard of 100 gcells (the hot spot west of the channel's
-mouth is gone now that no gate drives registers across the channel), and the hand-off views. The own checks
-(scan shift, four-state reset, floorplan and chains, spare cells and decap, GDS inside the outline with its
-keep-out and TopMetal2, abstract, channel, feed points, the GDS stage's Activ window) pass on the release layout
-and each fails on its cases; the bank, window and memory wrapper benches pass and fail on their faulty copies.
+antennas, spares and decap, every register on a scan chain, the clock tree's skew, insertion delay and slew bounds
+(the tree is built on the kit's extraction rules, `runs/r36_clock_tree_rules.rst`), the global route within the
+flow's original guard of 100 gcells, and the hand-off views. The own checks (scan shift, four-state reset,
+floorplan and chains, spare cells and decap, clocks, GDS inside the outline with its keep-out and TopMetal2,
+abstract, feed points, the GDS stage's Activ window) pass on the release layout and each fails on its cases; the
+bank, window and memory wrapper benches pass and fail on their faulty copies.
 
 Open, listed in `tb/pending` with its figure and cause:
 
-- `clk`'s skew over its register and memory clock pins, 0.392 ns at the slow corner against 0.29 ns. The gated
-  branches arrive later than the free registers, and spine B's branches earlier than spine A's once routed. The
-  ECO's pads bring the spread from 0.437 to 0.334 ns on its own extraction; where the crossbar's region reached
-  310 um the skew met its bound (0.280 ns, run R30), but sign-off's timing and slew then failed (run R33). Sign-off's
-  timing, which holds the real skew on every path, passes at every corner (`runs/r29_gated_clock_tree.rst`).
+- The channel's ECO reserve: 69 free tracks at the routed channel's busiest row against 71 (the least margin of 31
+  and the reserve of 40), where the release run of commit 5a1165d (R35) kept 85. The same 350 nets cross that row;
+  with the tree on the extraction rules the router took 17 more of them on Metal2, and its Metal4 wires, off that
+  layer's track grid, block more tracks each (`runs/r38_release.rst`). No attempt on the channel was made on this
+  layout. The build of 5a1165d meets the channel and misses the skew (0.392 ns against 0.29 ns); this one meets the
+  skew and misses the channel by two tracks.
 
-Weak points: the ECO pads 100 branches and 992 leaf pins in three rounds (270 pads remain), and its padding depends
-on where the router puts the pads. Its setup repair works to a margin of 0.20 ns on its own extraction, because
-sign-off's slow corner read a lane's product up to 0.09 ns worse. The readout's word flag is clocked in spine A
+Weak points: the ECO makes clock buffers of late branches one size larger and gives them room by moving the cells
+beside them and removing decap cells (24 in run R38); a larger buffer with no room is left to the legalizer and
+taken back if it moves over 20 um, and a round's larger buffers are taken back if they do not bring the latest pin
+earlier. The skew of 0.274 ns leaves 0.016 ns to its bound. The layout tool's timer leaves the slew of nets that the
+constraints hold constant unjudged, so the ECO lifts the scan enable's case while it repairs slew; any other
+constant net would go unseen there, while sign-off judges them all. The clock tree stage's and the ECO's changes
+after the design review of release 2.1 (runs R36 to R38) have had no design review of their own. The ECO's setup
+repair works to a margin of 0.20 ns on its own extraction, because sign-off's slow corner read a lane's product up
+to 0.09 ns worse (run R34). The readout's word flag is clocked in spine A
 while the spine rules place it in spine B. The equality of the two window ends is checked in simulation, not proved.
 Leaving BIST mode in the cycle after a read request still lets the compare three cycles later run against the last
 word read (the memory bench keeps that word equal to the background), as in release 2.0; the bench enters and leaves
