@@ -9,9 +9,10 @@ set eco_hold_margin 0.05            ;# ns, on extracted wires, where the route s
 set eco_clock_slew 0.27             ;# ns at a clock load, slow corner, under the constraints' 0.30
 set eco_setup_margin 0.20           ;# ns; sign-off read a lane's product 0.07 to 0.09 ns under this extraction (runs R32, R34)
 set eco_late_margin 0.03            ;# ns below the latest clock pin, within which its leaf buffer is made larger
-set eco_room_reach 40.0             ;# um along its row within which a larger clock buffer finds room
+set eco_room_reach 150.0            ;# um along a row within which a larger cell finds room; the rows round the
+                                    ;# latest leaves of clk in run R39 had none within 120 um of them
 set eco_room_rows 2                 ;# rows above and below its own in which it may find room
-set eco_room_moved 20.0             ;# um that the legalizer may move a clock buffer made larger for the skew
+set eco_room_moved 20.0             ;# um that the legalizer may move a cell made larger, by the repair or for the skew
 set eco_late_gain 0.005             ;# ns by which a round's larger clock buffers bring the latest pin earlier
 
 load_corners
@@ -58,6 +59,19 @@ proc clock_arrivals {} {
     lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
   }
   return [lsort -real -index 1 $arrivals]
+}
+
+# Each clock pin's arrival and name by the id of its pin in the database
+proc index_arrivals {arrivals} {
+  global time_of pin_of
+  set time_of {}
+  set pin_of {}
+  foreach arrival $arrivals {
+    lassign $arrival pin time
+    set id [[sta::sta_to_db_pin $pin] getId]
+    dict set time_of $id $time
+    dict set pin_of $id $pin
+  }
 }
 
 # The latest and earliest pin below each net of the tree
@@ -180,12 +194,44 @@ proc grow_in_place {inst master required} {
     $inst setLocation [expr {$left_edge - $to_left}] $row_y
     return 1
   }
-  if {!$required} {
-    lappend ::grown_away [list $inst $old_master [$inst getLocation] [$inst getOrient]]
-  }
+  lappend ::grown_away [list $inst $old_master [$inst getLocation] [$inst getOrient] $required]
   return 1
 }
 set grown_away {}
+
+# Legalizes the cells that grew where no row had room, with every other cell locked, and gives each one that the
+# legalizer moved further than the tolerance its size and place back, unless its size was required. Its old place
+# is then free, since no other cell moved. Left overlapping, such cells were placed by the repair, which
+# legalizes what it finds: a clock buffer went 250 um away, a gate of a lane's sum went into the place that it
+# left, and when the buffer took its place back the final legalization put that gate 258 um away, where the
+# lane's tap sum missed setup by 0.90 ns (run R39).
+proc settle_grown {} {
+  set block [ord::get_db_block]
+  set count 0
+  if {[llength $::grown_away] == 0} { return $count }
+  set movable {}
+  foreach grown $::grown_away { dict set movable [[lindex $grown 0] getName] 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach grown $::grown_away {
+    lassign $grown inst old_master location orient required
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    if {$required || abs($new_x - $x) + abs($new_y - $y) <= $::eco_room_moved * [$block getDefUnits]} continue
+    replace_cell $inst $old_master
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr count
+  }
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set ::grown_away {}
+  return $count
+}
 
 # The stage runs twice, each time on the routed database that the run before left: the second run takes
 # what the first one's new wires brought, such as a hold cell that drives a memory pin over a longer wire
@@ -314,16 +360,19 @@ set latest [lindex $arrivals end 1]
 set upsized_leaves 0
 set seen {}
 set late_grown {}
+# A clock buffer that is not a pad and not yet seen is made one size larger, and its size kept for a give-back.
+proc grow_late {driver} {
+  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $::seen $driver]} { return 0 }
+  dict set ::seen $driver 1
+  set size [lsearch -exact $::clock_buffers [[$driver getMaster] getName]]
+  if {$size < 0 || $size == [llength $::clock_buffers] - 1} { return 0 }
+  lappend ::late_grown $driver [[$driver getMaster] getName]
+  return [grow_in_place $driver [lindex $::clock_buffers [expr {$size + 1}]] 0]
+}
 foreach arrival [lreverse $arrivals] {
   lassign $arrival pin time
   if {$time < $latest - $eco_late_margin} break
-  set driver [pin_driver [[sta::sta_to_db_pin $pin] getNet]]
-  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $seen $driver]} continue
-  dict set seen $driver 1
-  set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
-  if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
-  lappend late_grown $driver [[$driver getMaster] getName]
-  if {[grow_in_place $driver [lindex $clock_buffers [expr {$size + 1}]] 0]} { incr upsized_leaves }
+  incr upsized_leaves [grow_late [pin_driver [[sta::sta_to_db_pin $pin] getNet]]]
 }
 puts "eco: $upsized_leaves leaf buffers of the latest pins made one size larger"
 
@@ -332,14 +381,7 @@ puts "eco: $upsized_leaves leaf buffers of the latest pins made one size larger"
 # made one size larger too: in run R35 the 20 latest pins, bank 1's read register behind its gate, came 0.1 ns
 # after every other pin through a buf_8 that drove 290 um of wire to three leaf buffers at 0.18 ns of slew. A
 # buffer with an earlier pin below it stays, since a larger one would make that pin earlier as well.
-set time_of {}
-set pin_of {}
-foreach arrival $arrivals {
-  lassign $arrival pin time
-  set id [[sta::sta_to_db_pin $pin] getId]
-  dict set time_of $id $time
-  dict set pin_of $id $pin
-}
+index_arrivals $arrivals
 set below {}
 pins_below [[$block findBTerm clk] getNet]
 set upsized_branches 0
@@ -347,15 +389,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![dict exists $below [$net getId]]} continue
   lassign [dict get $below [$net getId]] branch_latest branch_earliest
   if {$branch_latest < 0 || $branch_earliest < $latest - $eco_late_margin} continue
-  set driver [pin_driver $net]
-  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $seen $driver]} continue
-  dict set seen $driver 1
-  set size [lsearch -exact $clock_buffers [[$driver getMaster] getName]]
-  if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
-  lappend late_grown $driver [[$driver getMaster] getName]
-  if {[grow_in_place $driver [lindex $clock_buffers [expr {$size + 1}]] 0]} { incr upsized_branches }
+  incr upsized_branches [grow_late [pin_driver $net]]
 }
 puts "eco: $upsized_branches buffers of late branches made one size larger"
+puts "eco: [settle_grown] larger clock buffers that the legalizer moved away taken back"
 # Each larger buffer loads the one before it more, and where many leaves of a tight tree are late together the
 # round's larger buffers made the latest pin later (run R36: 0.259 to 0.269 ns by this extraction in a third
 # round). A round whose larger buffers do not bring the latest pin earlier by the gain below gives them back
@@ -368,14 +405,7 @@ if {$upsized_leaves + $upsized_branches > 0} {
       [lindex $arrivals end 1] $latest]
     set arrivals [clock_arrivals]
   }
-  set time_of {}
-  set pin_of {}
-  foreach arrival $arrivals {
-    lassign $arrival pin time
-    set id [[sta::sta_to_db_pin $pin] getId]
-    dict set time_of $id $time
-    dict set pin_of $id $pin
-  }
+  index_arrivals $arrivals
 }
 
 set skew [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
@@ -478,6 +508,11 @@ foreach net $branch_pads {
 dict for {net pins} $early_pins {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins -buffer_name skew_delay -net_name skew_delay
 }
+# Each cell's master before the repair, to find the cells that the repair makes wider
+set before_repair {}
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] [[$inst getMaster] getName]
+}
 # Each side is repaired only where it fails, and hold to a margin for extracted wires. A hold repair to the
 # route stage's margin after the pads put in 788 hold buffers (run R26), and their routes left markers beside
 # bank 0's north-east corner, where the ring's status bus turns west into spine A.
@@ -508,6 +543,28 @@ dict for {mode value} $scan_enable_cases {
 set_mode [lindex $modes 0]
 puts "eco: slew and capacitance repaired with the scan enable's case lifted in [dict size $scan_enable_cases] modes"
 if {[failing_ends min] > 0} { repair_timing -hold -hold_margin $eco_hold_margin }
+# A cell that the repair made wider takes room where it stands, as a clock buffer made larger does: the
+# legalizer put a resized gate of a lane's sum 258 um away where its row had no free site, and the lane's
+# tap sum missed setup by 0.90 ns (run R39). Where no row nearby has the room and the legalizer moves it
+# further than the tolerance, it takes its size and place back.
+set grown_by_repair 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_repair $name]} continue
+  set old_master [dict get $before_repair $name]
+  set new_master [[$inst getMaster] getName]
+  if {$new_master eq $old_master} continue
+  set new_width [[$inst getMaster] getWidth]
+  replace_cell $inst $old_master
+  if {$new_width <= [[$inst getMaster] getWidth]} {
+    replace_cell $inst $new_master
+    continue
+  }
+  grow_in_place $inst $new_master 0
+  incr grown_by_repair
+}
+puts "eco: $grown_by_repair cells that the repair made wider given room in their rows or nearby"
+puts "eco: [settle_grown] cells made wider that the legalizer moved away taken back"
 set changes 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -520,7 +577,7 @@ if {[dict size $restored_nets] > 0} {
   set changes 1
 }
 if {!$changes} {
-  global_route -end_incremental
+  global_route -end_incremental -keep_to_tracks
 }
 if {$changes} {
   set changed {}
@@ -538,19 +595,6 @@ if {$changes} {
     }
   }
   detailed_placement
-  set taken_back 0
-  foreach grown $grown_away {
-    lassign $grown inst old_master location orient
-    lassign $location x y
-    lassign [$inst getLocation] new_x new_y
-    if {abs($new_x - $x) + abs($new_y - $y) <= $eco_room_moved * [$block getDefUnits]} continue
-    replace_cell $inst $old_master
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    incr taken_back
-  }
-  if {$taken_back > 0} { detailed_placement }
-  puts "eco: $taken_back larger clock buffers that the legalizer moved away taken back"
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   # The wires of every net at a new, resized or moved cell are taken up and routed again. A pad's input net
@@ -570,7 +614,7 @@ if {$changes} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental
+  global_route -end_incremental -keep_to_tracks
   global_connect
   puts "eco: [llength $changed] new or changed cells, [dict size $nets] nets routed again"
 

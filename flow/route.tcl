@@ -11,12 +11,17 @@ load_modes
 source $platform/setRC.tcl
 
 # GLOBAL ROUTE
-# Signals and clocks route on Metal2 to Metal5; Metal1 carries only the cells' own pins and rails.
+# Signals and clocks route on Metal2 to Metal5; Metal1 carries only the cells' own pins and rails. Routes keep
+# to the tracks. Where the tracks cannot carry the wires, the router otherwise lays the upper layers off them at
+# the least pitch that their rules allow: every Metal4 wire of the vertical channel then lay at 0.415 um steps
+# instead of on the 0.48 um tracks, so that 187 wires blocked 221 tracks and left gaps that no wire on the
+# grid can take, and the channel kept 69 free tracks at its busiest row (run R38). Kept to the tracks, the
+# same netlist and placement kept 95 with 9 gcells over capacity instead of 10 (run R39).
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route -keep_to_tracks -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 set overflow [llength [regexp -all -inline -line {^violation type} [read [set report [open $out/congestion.rpt]]]]]
 close $report
 puts "global route: $overflow gcells over capacity"
@@ -40,7 +45,7 @@ detailed_placement
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -keep_to_tracks
 
 # ANTENNAS
 # Diodes go beside the gates of long nets now, so that the detailed route keeps clear of them.
