@@ -665,7 +665,8 @@ test or run that covers it are given.
        the clock's share of the channel's tracks.
      - M
      - The Clock tree section is rewritten for the gates inside the units, the spines' gates and the ECO's pads.
-     - Own checks ``final-clocks`` and ``final-channel`` on the release layout (run R35).
+     - Own checks ``final-clocks`` and ``final-channel`` on the release layout (run R40; the release runs R35 and R38
+       each failed one of them).
    * - The specification says that every register group that holds in most cycles is behind a gate of its own,
        but the ring core side's applied and pending configuration and its status bundle hold in nearly every
        cycle on the free ``clk``, and the scatter's latched shift holds behind the open scatter gate.

@@ -405,8 +405,8 @@ predicted 9.6 mW less, 82.0 mW, and the first gated layout draws 81.4 mW (run R2
 
 The load enables' multiplexers go with the gates, which takes 1.5 mW of logic and repair buffers and 3,199 cells.
 
-The release layout of 2.1 draws 80.0 mW in the window, 52.6 mW of it in the memories, 14.5 mW in the scan flops
-and 7.5 mW in the clock tree with its 65 gates (run R38). Its tree, built on the kit's extraction rules (Clock
+The release layout of 2.1 draws 80.0 mW in the window, 52.6 mW of it in the memories, 14.6 mW in the scan flops
+and 7.4 mW in the clock tree with its 65 gates (run R40). Its tree, built on the kit's extraction rules (Clock
 tree), needs no skew pad, where release 2.0's had 565 and the first build of 2.1 270 (run R35, 80.9 mW).
 
 
@@ -467,8 +467,11 @@ them round it; a clock gate comes in one size, so where a gate's loads see such 
 are made one size smaller instead (run R37: 0.308 ns behind bank 3's BIST gate). It then makes one size larger the leaf buffers of the pins within 0.03 ns of the latest, and the
 buffers of any branch whose every pin lies that close to the latest. A larger buffer takes room in its own row or
 in the two nearest rows on either side, where the cells beside it move into the gaps and decap cells within
-40 um, which go; where no row has room, as at the channel's mouth, the legalizer places it, and takes it back to
-its size and place if it moved more than 20 um. A round whose larger buffers do not bring the latest pin 5 ps
+150 um, which go: the lanes' and the readout's rows round the latest leaves had none within 120 um (run R39). Where
+no row has room, the buffer is legalized at once with every other cell locked, and takes its size and place back
+if it moved more than 20 um; left overlapping, it was moved by the repair's own legalization, which pushed a gate
+of a lane's sum into the place it left and, once the buffer came back, 258 um away (run R39). A cell that the
+repair makes wider takes room in the same way. A round whose larger buffers do not bring the latest pin 5 ps
 earlier gives them back their sizes, since in a tight tree each loads the buffer before it (run R36). Where the
 spread exceeds 0.23 ns, pins that arrive over 0.20 ns before the latest get a pad only where no pad can pass the
 latest pin, at the 0.30 ns
@@ -512,8 +515,8 @@ insertion delay. We give each half:
    * - insertion delay, latest clock pin
      - 2.95 ns
 
-Release 2.1's layout has ``clk``'s skew at 0.274 ns and its insertion delay at 2.710 ns (run R38), its tree built on
-the extraction rules; the tree of the earlier flow left the skew at 0.392 ns (run R35; the runs of R29 to R37 give
+Release 2.1's layout has ``clk``'s skew at 0.259 ns and its insertion delay at 2.674 ns (run R40), its tree built on
+the extraction rules; the tree of the earlier flow left the skew at 0.392 ns (run R35; the runs of R29 to R39 give
 the attempts). Sign-off's timing of the bank read and of every other path, with the real skew and OCV, passes.
 
 Hold sets no tighter bound. It is repaired at the fast corner, where the tree's delays are about 0.42 of
@@ -661,11 +664,14 @@ nets) keeps 82 free tracks at its busiest row (544.32 um, the foot of the narrow
 supply), 11 over the least margin and the reserve. On the three placements of the changed netlist with the window
 pixel's registers and their load enable in spine A, the count ran from 82 to 84 before the ECO (run R26).
 
-Release 2.1's first build kept 85 free tracks (run R35). With its clock tree built on the kit's extraction rules
-the release layout keeps 69 (run R38, at 763.56 um: 384 signal, 3 clock, 12 supply), two short of the least
-margin and the reserve, which stays open. The same 350 nets cross that row and the counted nets are 325, but the
-router took 17 more of them on Metal2, and its Metal4 wires, off that layer's track grid, block 221 tracks for 187
-wires where R35's blocked 219 for 204.
+Release 2.1's first build kept 85 free tracks (run R35), and the build with its clock tree on the kit's extraction
+rules 69 (run R38, at 763.56 um: 384 signal, 3 clock, 12 supply), two short of the least margin and the reserve.
+In both the global route, finding that the tracks could not carry its wires, had laid Metal4 off them at the
+least pitch of the layer's rules, 0.415 um: at R38's busiest row 185 of its 187 Metal4 wires lay off the 0.48 um
+grid and blocked 221 tracks, with gaps of one such step between them that no wire on the grid can take. The flow
+therefore keeps the global route to the tracks (run R39). The release layout keeps 96 free tracks at its busiest
+row (run R40, at 551.88 um: 358 signal, 2 clock, 12 supply), 25 over the least margin and the reserve, with the
+same 325 counted nets and 9 gcells over capacity at global route where R38 had 10.
 
 Outline
 ~~~~~~~

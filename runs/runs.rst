@@ -448,3 +448,23 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 771,809
      - ``r38_release.rst``
+   * - R39 routes kept to the tracks, the ECO's legalizer (three trials on release 2.1's placement)
+     - c7dcc64 and trials
+     - ECO; channel 96 free tracks (from 69); skew 0.259 ns by the check's reading
+     - +0.582
+     - 0.00
+     - +0.074 fast
+     - 9 gcells
+     - 0 router markers
+     - not recorded
+     - ``r39_tracks_and_legalizer.rst``
+   * - R40 release run of 2.1, ``make signoff`` from a fresh clone
+     - c7dcc64
+     - SIGNOFF PASS; every own check passes; channel 96 free tracks, skew 0.259 ns
+     - +0.582
+     - 0.00
+     - +0.074 fast
+     - 9 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 771,588
+     - ``r40_release.rst``

@@ -8,32 +8,35 @@ the image out. It is one flat block, `microburst`, in IHP SG13G2 at 106 MHz, wit
 
 ![Final layout](doc/routed.png)
 
-*Final layout of release 2.1 (run R38, `make final-picture`): nine bank macros, frame buffer, projection and
+*Final layout of release 2.1 (run R40, `make final-picture`): nine bank macros, frame buffer, projection and
 transform memories in four rows around two horizontal spines and one vertical channel; the fuse-bank keep-out in
 the northeast corner with the Activ apron west of it; output pins on the east edge at the upper spine. The supply
 grid and fill are not drawn.*
 
-This is release 2.1, the design of commit 3277064; later commits change documents and records, not the design or
+This is release 2.1, the design of commit c7dcc64; later commits change documents and records, not the design or
 the flow. Release 2.1 is a full-mask respin of release 2.0 for power: at
 most 85 mW in the workload's peak window, where release 2.0 took 91.6 mW. Its function at the ports, its bank
 schedule and its bench are release 2.0's. Inside, every register group of the banks, the memory wrappers, the
 lanes and the crossbar that loads in a quarter to a half of the window's cycles stands behind a clock gate of its
 own, on the unit's enable and the group's load condition (`doc/units.rst`, Clock gates): 65 gates in all, each
 with its test enable on `scan_en`. The sign-off command ends **SIGNOFF PASS** with all 29 checks, the power goal
-of 85 mW among them (80.0 mW), and the clock tree now meets the specification's bounds (skew 0.274 ns against
-0.29 ns), but the release is not closed: the own channel check finds 69 free tracks at the channel's busiest row
-against 71, which stands open in `tb/pending`, and `make signoff` fails on that check.
+of 85 mW among them (80.0 mW), and every own check passes: the clock tree meets the specification's bounds (skew
+0.259 ns against 0.29 ns) and the channel keeps 96 free tracks at its busiest row against 71. `make signoff` from a
+fresh clone ends with status 0, and the open list `tb/pending` is empty.
 
 The RTL of release 2.1 was frozen at its first full pass, run R33 on commit ca83ead, whose RTL is that of commit
 860424a; no RTL change came after it. The flow changed twice after R33, for sign-off's timing and electrical
 checks, which R33 failed (`runs/r29_gated_clock_tree.rst`), and twice after the release run R35 of commit 5a1165d,
 which missed the clock skew bound (0.392 ns): the clock tree is built on the kit's extraction rules and the ECO
 makes late branches' buffers larger (commit ccf0332, `runs/r36_clock_tree_rules.rst`), and the ECO repairs the scan
-enable's slew and the edge behind a gate (commit 3277064, `runs/r37_release_attempt.rst`).
+enable's slew and the edge behind a gate (commit 3277064, `runs/r37_release_attempt.rst`). The release run R38 of
+that commit left the channel two tracks short (69 against 71), since the global route had laid Metal4 off its
+tracks; routes now keep to the tracks, and the ECO legalizes the cells that it makes larger with the rest locked
+(commit c7dcc64, `runs/r39_tracks_and_legalizer.rst`).
 
 | release | design commit | built by |
 |---|---|---|
-| 2.1 | 3277064 | `make signoff` at that commit or later (5a1165d: the build of run R35, with the skew at 0.392 ns) |
+| 2.1 | c7dcc64 | `make signoff` at that commit or later (3277064: the build of run R38, with 69 free channel tracks; 5a1165d: that of run R35, with the skew at 0.392 ns) |
 | 2.0 | 1729449 | `make signoff` at 1729449 |
 | 1.2 | 04e6db9 | `make signoff` at 04e6db9: release 1.1 rebuilt and held to its layer digest, then the metal-only change |
 | 1.1 | 364d09e | `make signoff` at 364d09e |
@@ -48,37 +51,37 @@ today's lock. Release 2.0's power goal was 100 mW; `make signoff` at 1729449 hol
 
 ## Targets and results
 
-Every figure comes from run R38, one `make signoff` from a fresh clone of commit 3277064 with `build/` empty and
-the locked limits beside it (`runs/r38_release.rst`; the sign-off command's figures are in `runs/signoff.csv`).
+Every figure comes from run R40, one `make signoff` from a fresh clone of commit c7dcc64 with `build/` empty and
+the locked limits beside it (`runs/r40_release.rst`; the sign-off command's figures are in `runs/signoff.csv`).
 Release 2.0's figures are those of its release run R27, and the power breakdown and measures are run R28.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power in the peak window | at most 85 mW (the specification's target of release 2.1) | 80.0 mW, memories 52.6 mW, clock tree 7.2 mW with no skew pad (release 2.0: 91.6 mW); predicted 82.0 mW from release 2.0's figures | R38 sign-off goal `power_mw`, R28 |
+| power in the peak window | at most 85 mW (the specification's target of release 2.1) | 80.0 mW, memories 52.6 mW, clock tree 7.1 mW with no skew pad (release 2.0: 91.6 mW); predicted 82.0 mW from release 2.0's figures | R40 sign-off goal `power_mw`, R28 |
 | register groups behind their own gates | each group's load condition | first and second pair 25%, pending sum 32.3%, read registers 33.0%, lanes and crossbar taps 50% of the window's edges, BIST registers none | `make load-shares` |
-| function at the ports | release 2.0's | the locked bench passes 16 of 16 runs on the RTL, and 24 of 24 on the synthesized and final netlists with BIST | R38 sign-off |
+| function at the ports | release 2.0's | the locked bench passes 16 of 16 runs on the RTL, and 24 of 24 on the synthesized and final netlists with BIST | R40 sign-off |
 | a closed gate never withholds a load | every mode | shadow and pending-sum assertions in every RTL run; eight faulty copies each fail the bench, five more the memory wrapper's bench | `make gate-faults`, `make memory-bench` |
-| core clock, slow corner with OCV | 9.434 ns (106 MHz) | setup slack +0.385 ns in func and bist, extracted; gating checks included | R38 sign-off |
-| hold, fast corner | 50 ps uncertainty | hold slack +0.073 (fast), +0.159 (typical), +0.264 (slow) ns | R38 sign-off |
-| scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | R38 bench `test=workload` |
+| core clock, slow corner with OCV | 9.434 ns (106 MHz) | setup slack +0.582 ns in func and bist, extracted; gating checks included | R40 sign-off |
+| hold, fast corner | 50 ps uncertainty | hold slack +0.074 (fast), +0.144 (typical), +0.252 (slow) ns | R40 sign-off |
+| scatter throughput | at most 2.0 cycles per ROI pixel | 2.000 | R40 bench `test=workload` |
 | scatter latency | at most 10 cycles | 9, asserted in the RTL | every bench run |
-| cell count | about 32,000 (estimate) | 33,617 cells at the first synthesis of the gated RTL (5% over, reported, not cut), 33,329 at the release; release 2.0 had 36,804 | synthesis, R38 sign-off |
-| macros | twelve | twelve, 2,831,995 um2 | R38 |
-| outline | 1.4:1 | 2,468.16 x 1,761.48 um (4,347,614 um2), held from release 1.1 | R38 |
-| shapes inside the outline, keep-out, layers | as release 2.0 | every shape inside, nothing below TopMetal1 in the keep-out, signals on Metal1 to Metal5 | R38 own checks |
-| scan | eight chains, every register on a chain | 6,272 scan flops on eight chains; all shift on the final netlist (2,412 shift cycles) | R38 own check |
-| clock skew and insertion, slow, extracted | at most 0.29 ns and 2.95 ns (specification, Clock tree) | clk 0.274 ns and 2.710 ns; ring_clk 0.012 ns and 0.455 ns (R35: clk 0.392 ns) | R38 own check |
-| clock slew | 0.30 ns on clock paths, gates included | worst 0.297 ns at slow | R38 own check |
-| global route | at most 100 gcells over capacity (the flow's guard of release 1.2) | 10 | R38 |
-| routing | Metal1 to Metal5, no marker | 0 router markers | R38 sign-off |
-| channel's ECO reserve | 71 free tracks at the busiest row | **69 free** (listed miss; R35: 85) | R38 own check |
-| IR drop | 2% at 1.25 times the peak window's power | 0.23% (2.7 mV) of VDD and 0.25% (3.0 mV) of VSS at the measured power, fed at the four points per rail | R38 sign-off |
-| spare cells | 2% of instances, every flop within 150 um | 2.17% (970 of 44,663), farthest flop 103.8 um | R38 own check |
-| decap | 4% of standard-cell area | 39.19% | R38 own check |
-| fill, DRC and LVS with fill | the kit's rules, no waiver | DRC clean with the main and extra rules, LVS passes | R38 sign-off |
-| equivalence, structure, crossings, size, coverage | sign-off | pass | R38 sign-off |
-| mutants | 85% general, 70% control | 26 of 30 general, 16 of 20 control | R38 sign-off |
-| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 checks); the own channel check fails | R38 `make signoff` |
+| cell count | about 32,000 (estimate) | 33,617 cells at the first synthesis of the gated RTL (5% over, reported, not cut), 33,329 at the release; release 2.0 had 36,804 | synthesis, R40 sign-off |
+| macros | twelve | twelve, 2,831,995 um2 | R40 |
+| outline | 1.4:1 | 2,468.16 x 1,761.48 um (4,347,614 um2), held from release 1.1 | R40 |
+| shapes inside the outline, keep-out, layers | as release 2.0 | every shape inside, nothing below TopMetal1 in the keep-out, signals on Metal1 to Metal5 | R40 own checks |
+| scan | eight chains, every register on a chain | 6,272 scan flops on eight chains; all shift on the final netlist (2,412 shift cycles) | R40 own check |
+| clock skew and insertion, slow, extracted | at most 0.29 ns and 2.95 ns (specification, Clock tree) | clk 0.259 ns and 2.674 ns; ring_clk 0.011 ns and 0.455 ns (R35: clk 0.392 ns) | R40 own check |
+| clock slew | 0.30 ns on clock paths, gates included | worst 0.263 ns at slow | R40 own check |
+| global route | at most 100 gcells over capacity (the flow's guard of release 1.2) | 9 | R40 |
+| routing | Metal1 to Metal5, no marker | 0 router markers | R40 sign-off |
+| channel's ECO reserve | 71 free tracks at the busiest row | 96 free (R38: 69, with Metal4 off its tracks) | R40 own check |
+| IR drop | 2% at 1.25 times the peak window's power | 0.24% (2.85 mV) of VDD and 0.25% (3.03 mV) of VSS at the measured power, fed at the four points per rail | R40 sign-off |
+| spare cells | 2% of instances, every flop within 150 um | 2.17% (970 of 44,651), farthest flop 103.8 um | R40 own check |
+| decap | 4% of standard-cell area | 39.18% | R40 own check |
+| fill, DRC and LVS with fill | the kit's rules, no waiver | DRC clean with the main and extra rules, LVS passes | R40 sign-off |
+| equivalence, structure, crossings, size, coverage | sign-off | pass | R40 sign-off |
+| mutants | 85% general, 70% control | 26 of 30 general, 16 of 20 control | R40 sign-off |
+| sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (29 checks); every own check passes | R40 `make signoff` |
 
 ## Closed and open
 
@@ -88,27 +91,24 @@ locked bench on the RTL and both netlists, the full flow from synthesis to a fil
 and LVS with fill in place, timing met at every corner and mode with the gating checks, the grid with its drop,
 antennas, spares and decap, every register on a scan chain, the clock tree's skew, insertion delay and slew bounds
 (the tree is built on the kit's extraction rules, `runs/r36_clock_tree_rules.rst`), the global route within the
-flow's original guard of 100 gcells, and the hand-off views. The own checks (scan shift, four-state reset,
+flow's original guard of 100 gcells, the channel's least margin and ECO reserve (routes kept to the tracks,
+`runs/r39_tracks_and_legalizer.rst`), and the hand-off views. The own checks (scan shift, four-state reset,
 floorplan and chains, spare cells and decap, clocks, GDS inside the outline with its keep-out and TopMetal2,
-abstract, feed points, the GDS stage's Activ window) pass on the release layout and each fails on its cases; the
-bank, window and memory wrapper benches pass and fail on their faulty copies.
+abstract, feed points, the GDS stage's Activ window, channel) pass on the release layout and each fails on its
+cases; the bank, window and memory wrapper benches pass and fail on their faulty copies.
 
-Open, listed in `tb/pending` with its figure and cause:
+Open: nothing stands in `tb/pending`.
 
-- The channel's ECO reserve: 69 free tracks at the routed channel's busiest row against 71 (the least margin of 31
-  and the reserve of 40), where the release run of commit 5a1165d (R35) kept 85. The same 350 nets cross that row;
-  with the tree on the extraction rules the router took 17 more of them on Metal2, and its Metal4 wires, off that
-  layer's track grid, block more tracks each (`runs/r38_release.rst`). No attempt on the channel was made on this
-  layout. The build of 5a1165d meets the channel and misses the skew (0.392 ns against 0.29 ns); this one meets the
-  skew and misses the channel by two tracks.
-
-Weak points: the ECO makes clock buffers of late branches one size larger and gives them room by moving the cells
-beside them and removing decap cells (24 in run R38); a larger buffer with no room is left to the legalizer and
+Weak points: the ECO makes clock buffers of late branches one size larger, and cells that its repair makes wider
+take room too, by moving the cells beside them up to 150 um along their row or the two rows either side and
+removing decap cells (9 in run R40); a cell that grows with no room is legalized with every other cell locked and
 taken back if it moves over 20 um, and a round's larger buffers are taken back if they do not bring the latest pin
-earlier. The skew of 0.274 ns leaves 0.016 ns to its bound. The layout tool's timer leaves the slew of nets that the
+earlier. Without that, the repair's own legalization had thrown a gate of a lane's sum 258 um away (run R39). The
+latest pins of `clk` are the readout's word registers behind a branch that the tree builder lengthened east and
+west four times; the late step works round it. The skew of 0.259 ns leaves 0.031 ns to its bound. The layout tool's timer leaves the slew of nets that the
 constraints hold constant unjudged, so the ECO lifts the scan enable's case while it repairs slew; any other
 constant net would go unseen there, while sign-off judges them all. The clock tree stage's and the ECO's changes
-after the design review of release 2.1 (runs R36 to R38) have had no design review of their own. The ECO's setup
+after the design review of release 2.1 (runs R36 to R39) have had no design review of their own. The ECO's setup
 repair works to a margin of 0.20 ns on its own extraction, because sign-off's slow corner read a lane's product up
 to 0.09 ns worse (run R34). The readout's word flag is clocked in spine A
 while the spine rules place it in spine B. The equality of the two window ends is checked in simulation, not proved.
