@@ -1,4 +1,4 @@
-BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl flow/scenes.tcl
+BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl flow/scenes.tcl tools/layout.tcl
 MODE_CONSTRAINTS := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc constraints/mission.sdc \
   constraints/scan.sdc constraints/layout.sdc
 

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source tools/layout.tcl
 source flow/scenes.tcl
 source flow/spines.tcl
 set out $::env(FLOW_OUT)
@@ -14,7 +15,7 @@ set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_c
 # The builder balances the tree on the estimates, which follow the kit's extraction rules once these are read.
 # On the platform's wire values alone its routed tree spread over 0.530 ns as the own clock check reads it, bank
 # 1's read register behind the longest way of the trunk the latest (run R35); on the rules over 0.335 ns (R36).
-set_extraction_rules_file $rc_rules
+read_extraction_rules $rc_rules
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer
 estimate_parasitics -placement
 
@@ -100,7 +101,7 @@ set narrow [odb::dbBlockage_create $block [$frame xMax] [$row_2 yMin] [$row_2 xM
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
-  -max_skew $clock_max_skew -useful_skew 0 -max_slew $clock_max_slew -no_gate_clones
+  {*}[tree_bounds $clock_max_skew $clock_max_slew]
 odb::dbBlockage_destroy $narrow
 
 # TREE CHECK

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source tools/layout.tcl
 source flow/scenes.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $layout_threads
@@ -26,7 +27,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $rc_rules {*}$extraction_timing_options
 report_scenes "eco, before"
 
 # Ends that still miss setup (max), hold (min) or either in some scene
@@ -270,8 +271,10 @@ puts "eco: $upsized clock buffers made $clock_root_buffer for the slew at their 
 # A clock gate comes in one size, and where the builder set the first buffer of its branch far from it, the
 # gate's edge at that buffer grew slow: bank 3's BIST gate drove 120 um to a buf_16 at 0.308 ns against the
 # constraints' 0.300 ns (run R37). The buffers that such a gate drives are made one size smaller in place, which
-# takes load off the gate and moves no wire.
+# takes load off the gate and moves no wire. They come later for it, and the late step below leaves them at that
+# size, so that it cannot bring the gate's slew back.
 set downsized 0
+set gate_loads_downsized {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [pin_driver $net]
@@ -287,6 +290,7 @@ foreach net [$block getNets] {
     set size [lsearch -exact $clock_buffers [[$load getMaster] getName]]
     if {$size > 0} {
       replace_cell $load [lindex $clock_buffers [expr {$size - 1}]]
+      dict set gate_loads_downsized $load 1
       incr downsized
     }
   }
@@ -362,7 +366,8 @@ set seen {}
 set late_grown {}
 # A clock buffer that is not a pad and not yet seen is made one size larger, and its size kept for a give-back.
 proc grow_late {driver} {
-  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $::seen $driver]} { return 0 }
+  if {$driver eq "NULL" || [string match skew_delay* [$driver getName]] || [dict exists $::seen $driver]
+      || [dict exists $::gate_loads_downsized $driver]} { return 0 }
   dict set ::seen $driver 1
   set size [lsearch -exact $::clock_buffers [[$driver getMaster] getName]]
   if {$size < 0 || $size == [llength $::clock_buffers] - 1} { return 0 }
@@ -577,7 +582,7 @@ if {[dict size $restored_nets] > 0} {
   set changes 1
 }
 if {!$changes} {
-  global_route -end_incremental -keep_to_tracks
+  global_route -end_incremental {*}$route_track_options
 }
 if {$changes} {
   set changed {}
@@ -614,12 +619,12 @@ if {$changes} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  global_route -end_incremental -keep_to_tracks
+  global_route -end_incremental {*}$route_track_options
   global_connect
   puts "eco: [llength $changed] new or changed cells, [dict size $nets] nets routed again"
 
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
-    -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
+    -output_drc $out/drc.rpt {*}[route_time_options $eco_route_time_limit] -verbose 1
 
   # The change is routed among fixed wires, and a crowded corner can keep markers that a second pass from
   # the first one's wires removes.
@@ -628,7 +633,7 @@ if {$changes} {
   if {$change_markers > 0} {
     puts "eco: $change_markers markers left by the change's route, routed again"
     detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
-      -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
+      -output_drc $out/drc.rpt {*}[route_time_options $eco_route_time_limit] -verbose 1
   }
 }
 
@@ -640,7 +645,7 @@ if {$antennas > 0} {
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   global_connect
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
-    -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
+    -output_drc $out/drc.rpt {*}[route_time_options $eco_route_time_limit] -verbose 1
   puts "eco: [check_antennas] nets over the antenna rules"
 }
 
@@ -652,7 +657,7 @@ close $report
 puts "eco: $route_markers markers left by the route"
 if {!$changes && $antennas == 0 && $route_markers > 0} {
   detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
-    -output_drc $out/drc.rpt -droute_time_limit $eco_route_time_limit -verbose 1
+    -output_drc $out/drc.rpt {*}[route_time_options $eco_route_time_limit] -verbose 1
 }
 if {[file exists $out/drc.rpt]} {
   set left [llength [regexp -all -inline -line {^violation type} [read [set report [open $out/drc.rpt]]]]]
@@ -667,7 +672,7 @@ write_def $out/eco.def
 write_verilog $out/microburst.v
 
 if {$changes || $antennas > 0} {
-  extract_parasitics -ext_model_file $rc_rules -for_timing
+  extract_parasitics -ext_model_file $rc_rules {*}$extraction_timing_options
 }
 set arrivals [clock_arrivals]
 puts [format "eco: clk arrives %.3f to %.3f ns after the change" [lindex $arrivals 0 1] [lindex $arrivals end 1]]

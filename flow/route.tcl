@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source tools/layout.tcl
 source flow/scenes.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $layout_threads
@@ -21,7 +22,7 @@ set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -keep_to_tracks -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
+global_route {*}$route_track_options -allow_congestion -congestion_report_file $out/congestion.rpt -verbose
 set overflow [llength [regexp -all -inline -line {^violation type} [read [set report [open $out/congestion.rpt]]]]]
 close $report
 puts "global route: $overflow gcells over capacity"
@@ -45,7 +46,7 @@ detailed_placement
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental -keep_to_tracks
+global_route -end_incremental {*}$route_track_options
 
 # ANTENNAS
 # Diodes go beside the gates of long nets now, so that the detailed route keeps clear of them.
@@ -75,7 +76,7 @@ foreach scene [concat {*}[lmap mode $modes { list ${mode}_slow ${mode}_fast }]] 
 # A route that does not close stops after the time limit with what is left, so that a run that does
 # not converge ends in the log, not in a hung job.
 detailed_route -bottom_routing_layer $bottom_signal_layer -top_routing_layer $top_signal_layer \
-  -output_drc $out/drc.rpt -droute_time_limit $route_time_limit -verbose 1
+  -output_drc $out/drc.rpt {*}[route_time_options $route_time_limit] -verbose 1
 set violations 0
 set report [open $out/drc.rpt]
 while {[gets $report line] >= 0} {
@@ -90,7 +91,7 @@ write_db $out/route.odb
 write_def $out/route.def
 write_verilog $out/microburst.v
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_parasitics -ext_model_file $rc_rules {*}$extraction_timing_options
 report_scenes "detailed route"
 report_clock_skew -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.txt

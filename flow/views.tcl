@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source tools/layout.tcl
 set out $::env(FLOW_OUT)
 set view $::env(FLOW_VIEW)
 set_thread_count $layout_threads
@@ -61,7 +62,7 @@ if {$view eq "lef"} {
     read_sdc -mode $mode constraints/$mode.sdc
     read_sdc -mode $mode constraints/scan.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -mode $mode $out/$mode.sdc
+    write_mode_constraints $mode $out/$mode.sdc
   }
 } else {
   # PARASITICS AND TIMING VIEW
