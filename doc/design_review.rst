@@ -689,3 +689,102 @@ register with a reset behind the new gates resets asynchronously and the ring no
 units table on ``clk`` itself with no gated clock through a second gate, scan shift on all eight chains with every
 test enable on ``scan_en``, and the bank read's clock budget with the macro and its read register behind two
 gates (0.29 + 0.1 x 2.95 = 0.585 ns of the 0.59 ns).
+
+Review of the closure of release 2.1
+------------------------------------
+
+After the release run of 2.1 missed the clock skew bound and then the channel's reserve, the clock tree stage, the
+ECO and the route changed (specification, Power, Clock tree and Spines and channels). The changed text was reviewed
+from the requirements and the specification alone, without the flow, the runs or the checks. The cases worked were
+a larger buffer in a full row, a cell that the repair makes wider, a round whose larger buffers make the latest pin
+later, a pad that overshoots, the slew repair behind a gate, a metal-only change that needs the channel's reserve, a
+global route that cannot carry its wires on the tracks, the clock bounds and the bank read budget, hold at the fast
+corner, and the spare cells, decap and Activ fill when the ECO removes decap cells. Several rows asked for a check
+that the flow already has on the final layout, and there the fix is the text that names it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 5 35 30
+
+   * - failing case
+     - sev
+     - fix or reason
+     - covered by
+   * - A pin is padded only where a 0.30 ns pad cannot pass the latest pin, so the 0.23 ns and 0.20 ns thresholds
+       decide nothing, and a tree with pins 0.29 to 0.30 ns early stays over the 0.29 ns bound.
+     - S
+     - The Clock tree section says that in effect only pins more than 0.30 ns early are padded, that the ECO does
+       not guarantee the bounds, and that the own clock check holds the final layout to them and fails
+       ``make signoff``.
+     - Own check ``final-clocks`` on the release layout (run R40: 0.259 ns) and its case ``clock_skew``; it failed
+       run R35's layout at 0.392 ns.
+   * - A pad that overshoots makes its own pin the latest, so a rule that takes out pads whose pins come after the
+       latest pin never takes it out.
+     - S
+     - The ECO compares padded pins with the latest pin that no pad delays, and the text now says so.
+     - ECO rounds of run R40 (no pad placed); the rule's first form padded again after overshoot in run R23.
+   * - The third round's changes are never measured, so nothing compares the final tree with the bounds.
+     - S
+     - Each round measures its own changes once they are routed, and the own clock check reads the final layout
+       at every pin of the tree. The text gives the order of a round's steps.
+     - ECO log of run R40 (``clk arrives ... after the change`` in each round); own check ``final-clocks``.
+   * - Buffers made smaller behind a gate for its slew are later, fall within 0.03 ns of the latest, and the late
+       step makes them larger again, which brings the slew back.
+     - S
+     - The late step now leaves the buffers that the slew step made smaller at that size.
+     - Own check ``final-clocks``, clock slew at every pin of the tree (run R41).
+   * - Decap cells removed and sizes given back leave empty sites, and nothing fills them, where gaps of a site or
+       two break NW.b and pSD.b.
+     - S
+     - No fix needed: the fill stage runs after the last ECO round and fills every free site. The text says so.
+     - Kit DRC with fill on the release layout (run R40, clean); own decap check on the final layout.
+   * - A metal-only change could route off the tracks as the global route did in run R38, and 40 nets would then
+       block about 47 tracks, more than the reserve.
+     - S
+     - The text says that every later route, the ECO's and a metal-only change's included, keeps to the tracks.
+       The ECO's incremental routes already do.
+     - Own check ``final-channel`` on the release layout (run R40: 96 free, every channel wire on the grid but one
+       a layer), and its failure on run R38's layout at 69.
+   * - The clock slew limit is not among the tree's bounds and is not said to be measured at every pin.
+     - M
+     - The bounds table gives 0.30 ns at every pin of the tree, gates included, as the constraints set it.
+     - Own check ``final-clocks`` (run R40: 0.263 ns worst at slow over 9,731 pins); sign-off's clock slew.
+   * - The decap share and the spare cells are not said to be checked after the ECO moves and removes cells.
+     - M
+     - The text names the own checks on the final layout, and that only as many decap cells go as the room
+       needs.
+     - Own checks of spare cells and decap on the release layout (run R40).
+   * - A size taken back undoes a timing repair unseen, and fixed cells are not said to stay put.
+     - M
+     - A fixed cell ends the search for room. The next round repairs what is left, and sign-off times the final
+       layout.
+     - Sign-off setup and hold on the release layout (run R40: +0.582 ns and +0.074 ns).
+   * - Hold at the fast corner is not said to be repaired after the clock changes.
+     - M
+     - The text gives the order: the clock changes first, then setup, hold and slew repair on extracted wires.
+     - Sign-off hold at every corner and mode (run R40).
+   * - A branch that the router takes round a macro can exceed the 500 um buffer spacing.
+     - M
+     - The 500 um is the builder's spacing on its estimate. The slew limit at every pin judges a longer branch.
+     - Own check ``final-clocks`` clock slew (run R40).
+   * - No check is said to hold the channel's free tracks on the final layout.
+     - M
+     - The text names the own channel check and its limit of 71.
+     - Own check ``final-channel`` (run R40) and its failing case.
+   * - The text does not say which stage keeps to the tracks, where the global route's overflow lies, or that the
+       detailed route closes it.
+     - M
+     - It names the route stage and the ECO's routes, the 9 gcells in the lanes' rows east of the channel's mouth,
+       and the detailed route with no marker.
+     - Route stage of run R40; sign-off's routing check.
+   * - The Releases section says the ECO pads the tree while the Power section says the tree has no pad, and two
+       layouts are each called the first of release 2.1.
+     - M
+     - Releases and the tree's depth paragraph now say that the ECO evens out the tree, and the Power section
+       calls run R35 the first release build.
+     - Power breakdown of run R40 (no pad).
+
+Cases that did not fail: the power of 80.0 mW adds up and stays under 85 mW, the bank read budget of 0.59 ns holds
+with the bounds and with the release layout's figures (0.259 + 0.1 x 2.674 = 0.53 ns), the insertion delay of
+2.674 ns is under 2.95 ns, the channel's counts add up for runs R38 and R40, and the static drop does not depend on
+the removed decap cells.

@@ -407,7 +407,7 @@ The load enables' multiplexers go with the gates, which takes 1.5 mW of logic an
 
 The release layout of 2.1 draws 80.0 mW in the window, 52.6 mW of it in the memories, 14.6 mW in the scan flops
 and 7.4 mW in the clock tree with its 65 gates (run R40). Its tree, built on the kit's extraction rules (Clock
-tree), needs no skew pad, where release 2.0's had 565 and the first build of 2.1 270 (run R35, 80.9 mW).
+tree), needs no skew pad, where release 2.0's had 565 and the first release build of 2.1 270 (run R35, 80.9 mW).
 
 
 Clocks, resets and modes
@@ -454,31 +454,47 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters on the south edge at the mouth of the vertical channel, and its tree is built after
-placement with buffers no more than 500 um apart. It reaches the free registers, the memories outside the banks
-and the 65 clock gates, and behind each gate a tree of its own is balanced against the rest. The builder
+placement with buffers no more than 500 um apart on the builder's estimate. A branch that the router takes round
+a macro is longer, and the slew limit at every pin of the tree (below) judges it. The tree reaches the free
+registers, the memories outside the banks and the 65 clock gates, and behind each gate a tree of its own is
+balanced against the rest. The builder
 balances on its estimates, which the clock tree stage bases on the kit's extraction rules, and it spends no skew
 on the data paths: on the platform's wire values alone the routed tree spread over 0.530 ns, with bank 1's read
 register behind the longest way of the trunk the latest (run R35), and on the rules over 0.335 ns (run R36).
 
-The ECO stage then measures the arrivals on extracted wires, in three rounds, each on the routed result of the
-one before. Before it measures, it makes the driver of any clock net whose loads see more than 0.27 ns of slew
-the largest clock buffer, because the builder joins some branches straight over a macro and the router takes
-them round it; a clock gate comes in one size, so where a gate's loads see such a slew, the buffers that it drives
-are made one size smaller instead (run R37: 0.308 ns behind bank 3's BIST gate). It then makes one size larger the leaf buffers of the pins within 0.03 ns of the latest, and the
-buffers of any branch whose every pin lies that close to the latest. A larger buffer takes room in its own row or
-in the two nearest rows on either side, where the cells beside it move into the gaps and decap cells within
-150 um, which go: the lanes' and the readout's rows round the latest leaves had none within 120 um (run R39). Where
-no row has room, the buffer is legalized at once with every other cell locked, and takes its size and place back
-if it moved more than 20 um; left overlapping, it was moved by the repair's own legalization, which pushed a gate
-of a lane's sum into the place it left and, once the buffer came back, 258 um away (run R39). A cell that the
-repair makes wider takes room in the same way. A round whose larger buffers do not bring the latest pin 5 ps
-earlier gives them back their sizes, since in a tight tree each loads the buffer before it (run R36). Where the
-spread exceeds 0.23 ns, pins that arrive over 0.20 ns before the latest get a pad only where no pad can pass the
-latest pin, at the 0.30 ns
-that a pad was seen to add: a local branch whose every pin is early gets one pad at its top, a copy of the buffer
-that drives it, other early pins a pad on their leaf net, and each round takes out the pads whose pins end up
-after the tree's latest pin. Pads placed on the delays that pads mostly add left over a thousand router markers
-at the channel's mouth (run R36).
+The ECO stage works in three rounds, each on the routed and extracted result of the one before, so each round
+measures what the round before changed. The ECO does not guarantee the bounds below. The own clock check measures
+the last round's result on the final layout against them, at every pin of the tree, and ``make signoff`` fails if
+one is missed (it failed the skew of run R35). A round goes through these steps in order:
+
+- Clock slew. The driver of a clock net whose loads see more than 0.27 ns at the slow corner becomes the largest
+  clock buffer, because the builder joins some branches straight over a macro and the router takes them round it.
+  A clock gate comes in one size, so where a gate's loads see such a slew the buffers that it drives are made one
+  size smaller instead (run R37: 0.308 ns behind bank 3's BIST gate), and the late step leaves them at that size.
+- Late leaves and branches. The leaf buffers of the pins within 0.03 ns of the latest, and the buffers of a branch
+  whose every pin lies that close to the latest, are made one size larger. A larger cell takes room in its own row
+  or in the two nearest rows on either side, where the cells beside it move into the gaps and decap cells within
+  150 um. Only as many decap cells go as the room needs, nearest first, and a fixed cell ends the search. The
+  lanes' and the readout's rows round the latest leaves had no room within 120 um (run R39). Where no row has room,
+  the cell is legalized at once with every other cell locked, and takes its size and place back if it moved more
+  than 20 um. Left overlapping, such a buffer had been moved by the repair's own legalization, which pushed a gate
+  of a lane's sum into the place it left and, once the buffer came back, 258 um away (run R39). The round's larger
+  buffers are then measured and given back their sizes unless they bring the latest pin 5 ps earlier, since in a
+  tight tree each loads the buffer before it (run R36). A later round may make such a buffer larger again.
+- Pads. Where the spread still exceeds 0.23 ns, pins that arrive over 0.20 ns before the latest get a pad, but only
+  where a pad of 0.30 ns, the most that a pad was seen to add, cannot pass the latest pin. A local branch whose
+  every pin is early gets one pad at its top, a copy of the buffer that drives it, and other early pins a pad on
+  their leaf net. Each round first takes out the pads whose pins end up after the latest pin that no pad delays.
+  In effect only pins more than 0.30 ns early are padded, and a spread between 0.23 ns and the bound can stay.
+  Pads placed on the delays that pads mostly add left over a thousand router markers at the channel's mouth (run
+  R36). Release 2.1's tree has no pad (run R40).
+- Repair. Setup, hold at the fast corner and slew and capacitance are repaired on extracted wires after the clock
+  changes. A cell that the repair makes wider takes room as a larger buffer does, and where it takes its size back
+  the next round repairs what is left. The round's changes are then routed on the tracks (Spines and channels).
+
+The fill stage runs after the last round, so the sites that the rounds free are filled with decap and filler
+cells again. The own checks of decap and spare cells read the final layout (run R40: decap 39.18% of the
+standard-cell area, spare cells 2.17% of the instances with the farthest flop 103.8 um from a group).
 
 The readout's and the scatter's gates in spine A drive registers on both sides of the channel's mouth, and the
 builder, which moves each gate towards the middle of its registers, put such gates into the vertical channel:
@@ -492,7 +508,7 @@ trunks cross it. Repair may use it afterwards.
 The tree's depth comes from the die and the gates. In run R33 the root buffer's trunk climbed the channel and
 reached bank 6's gates, 1.2 mm away, after seven buffer stages and 1.30 ns at the slow corner; the gate added
 0.28 ns and its branch two to three stages. The gated registers are therefore the latest, and the free registers
-near the root are balanced to them by the builder and the pads.
+near the root are balanced to them by the builder and, where it falls short, by the ECO.
 
 The bounds on the tree come from the tightest budget that it shares, the bank read. Release 2.1 puts a bank's
 macro and its read register behind two gates (``u_cg_control`` and ``u_cg_read``) that hang on the same part of
@@ -514,6 +530,8 @@ insertion delay. We give each half:
      - 0.29 ns
    * - insertion delay, latest clock pin
      - 2.95 ns
+   * - slew at every pin of the tree, gates included
+     - 0.30 ns
 
 Release 2.1's layout has ``clk``'s skew at 0.259 ns and its insertion delay at 2.674 ns (run R40), its tree built on
 the extraction rules; the tree of the earlier flow left the skew at 0.392 ns (run R35; the runs of R29 to R39 give
@@ -668,8 +686,13 @@ Release 2.1's first build kept 85 free tracks (run R35), and the build with its 
 rules 69 (run R38, at 763.56 um: 384 signal, 3 clock, 12 supply), two short of the least margin and the reserve.
 In both the global route, finding that the tracks could not carry its wires, had laid Metal4 off them at the
 least pitch of the layer's rules, 0.415 um: at R38's busiest row 185 of its 187 Metal4 wires lay off the 0.48 um
-grid and blocked 221 tracks, with gaps of one such step between them that no wire on the grid can take. The flow
-therefore keeps the global route to the tracks (run R39). The release layout keeps 96 free tracks at its busiest
+grid and blocked 221 tracks, with gaps of one such step between them that no wire on the grid can take. The route
+stage's global route and the ECO's incremental ones therefore keep to the tracks, and a metal-only change must
+route the same way (run R39). Kept to them, the global route of release 2.1 ends 9 gcells over capacity, in the
+lanes' rows of spine A east of the channel's mouth (tightest from 1,022 to 1,051 um east and 446 to 475 um north),
+and detailed routing closes them with no marker (run R40). The own channel check counts the free tracks at every
+track row of the routed channel's narrow part on the final layout and fails below 71, as it failed run R38's
+layout at 69. The release layout keeps 96 free tracks at its busiest
 row (run R40, at 551.88 um: 358 signal, 2 clock, 12 supply), 25 over the least margin and the reserve, with the
 same 325 counted nets and 9 gcells over capacity at global route where R38 had 10.
 
@@ -889,5 +912,5 @@ arrangement, the grid and the feed points are those of release 1.1.
 
 Release 2.1 is a full-mask respin for power, with release 2.0's function at the ports, its bank schedule and its
 bench. Register groups that hold in most cycles stand behind 61 new clock gates (Clocks, resets and modes), the
-banks' unit gate becomes one gate per bank, and the ECO pads the clock tree's early branches (Clock tree). The
+banks' unit gate becomes one gate per bank, and the ECO evens out the clock tree (Clock tree). The
 outline, the pins, the macros, the grid and the feed points are those of release 2.0.

@@ -2,15 +2,15 @@ R3: congestion of the vertical channel
 ======================================
 
 The first clock tree, spare cells and decap on the placement of R2 went through cleanly (clk skew 141 ps, hold met
-at both corners), but global routing stopped with overflow (GRT-0116)::
+at both corners), but global routing stopped with overflow. Metal2 was at 201% of its resources, and 4,230 nets
+had to cross the edge of the area from (0.0, 1209.6) to (1483.2, 1765.3) um, which the router gave 1,338 tracks
+at these settings (Log excerpts, R3). The global route's resources and demand by layer were::
 
     Layer         Resource        Demand        Usage (%)
     Metal2          122392        246580          201.47%
     Metal3          200775        262121          130.55%
     Metal4          342366        396203          115.72%
     Metal5          669723        405019           60.48%
-    [WARNING GRT-1285] 4230 nets must cross the edge of the area from (0.0, 1209.6) to (1483.2, 1765.3) um,
-      but at these settings the router counts 1338 tracks across it
 
 Cause. The bank macros block Metal2 and Metal4 over their whole area and Metal5 runs east-west, so the vertical
 channel between macro columns 1 and 2 is the only north-south path between spine A and spine B. The placer had

@@ -36,15 +36,14 @@ TNS is 0 in every scene after repair. These figures rest on estimated wires, not
 mode times clean since its constraints hold ``test_mode`` low; before, the raw ring reset reached the core's
 synchronizer through the reset bypass with 32 ns of input delay, at -26.7 ns.
 
-Global routing stopped with overflow (GRT-0116), 21,081 at 37% total use, in two places: spine A east of the
+Global routing stopped with overflow, 21,081 at 37% total use, in two places: spine A east of the
 channel, where 925 nets must cross an edge with 617 horizontal tracks, and the vertical channel, where about 500
 nets leave spine A through about 370 tracks. With the layer adjustments lowered to 0.05 on every layer (an earlier
 revision of the tree script, in a scratch run) the
-overflow was 4,952, mostly at the pin edges of the bank macros that face spine A::
-
-    [INFO GRT-9011] Tightest area (1670.4, 302.4) (1699.2, 331.2) um: 204% of what detailed routing can fill
-    [WARNING GRT-1285] 924 nets must cross the edge of the area from (1087.2, 324.0) to (2468.2, 547.2) um,
-      but at these settings the router counts 765 tracks across it
+overflow was 4,952, mostly at the pin edges of the bank macros that face spine A. The tightest area, from
+(1670.4, 302.4) to (1699.2, 331.2) um, asked 204% of what detailed routing can fill, and 924 nets had to cross the
+edge of the area from (1087.2, 324.0) to (2468.2, 547.2) um, which the router gave 765 tracks at these settings
+(Log excerpts, R5).
 
 A detailed route forced through a global route at zero adjustment, outside the flow, went from 65,000 to 381,000,
 373,000 and 208,000 violations in 13 minutes, almost all in the channel and at its mouth, and was stopped as not

@@ -7,9 +7,10 @@ single net through a gcell with no capacity, and timing was met in every scene (
 ns at the fast corner). Detailed routing then stopped by itself after seven iterations and 6 minutes::
 
     violations after each iteration: 11496 8485 8183 5869 14925 3899 2156 1385 2666
-    [WARNING DRT-9910] 2666 violations are left after 7 rounds; this call does not close the route.
-      133 at ( 787.10 538.34 ) - ( 806.07 556.64 ): more nets than tracks
-      107 at ( 883.50 537.46 ) - ( 901.54 556.18 ): more nets than tracks
+
+The router warned that 2,666 violations were left after 7 rounds and that the route was not closed. The worst
+areas had more nets than tracks, 133 markers from (787.10, 538.34) to (806.07, 556.64) um and 107 from (883.50,
+537.46) to (901.54, 556.18) um (Log excerpts, R11).
 
 Of the 2,666 markers, 1,928 were TopVia1 cut shorts and spacings inside the grid itself: where a rail runs under
 a Metal5 strap of its own net (the channels and the strip beside the keep-out), the rail's stack to TopMetal1 and

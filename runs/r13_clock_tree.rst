@@ -5,10 +5,9 @@ R12 met every slack, but its clk tree failed the own clock check: 0.496 ns of sk
 delay at the slow corner on extracted wires. The builder had made 26 levels. Behind the bank gate, whose
 registers fill both spines from end to end, the tree ran east to x = 1,274 um and back west to x = 348 um,
 with a buffer every 200 um, and every other branch was padded to the same depth with chains of single-fanout
-buf_2 cells::
+buf_2 cells. By the builder's own estimate the tree's latency ran from 3486.5 to 3659.1 ps, with a skew of
+172.6 ps and a largest slew at a register of 146.4 ps (Log excerpts, R13). The own clock check read::
 
-    [INFO CTS-0017]     Max level of the clock tree: 26.
-    [INFO CTS-0901]  Latency 3486.5 - 3659.1 ps, skew 172.6 ps, largest slew at a register 146.4 ps
     FAILED clk in func at slow: skew 0.496 ns from u_register.u_fftmem.u_macro/A_CLK to
       u_seq.frame_count[14]$_DFFE_PP0P_/CLK, insertion delay 4.215 ns
 

@@ -77,11 +77,10 @@ Attempts
 Attempt 1 took all the ring node's cells from group 47, the group nearest the mean of its inputs. The read data
 gates then sat 250 um from the read mux in the channel's south stretch, and two of their nets and the copy's
 output crossed its crowded mouth. One detailed route left 17 markers, all within (784, 338) to (790, 346) um,
-shorts and spacing between neighbouring nets that the router had moved for the new wires::
+shorts and spacing between neighbouring nets that the router had moved for the new wires. One of them was a
+short on Metal4 between ``u_ring.u_core.status_scatter_cycles[11]`` and ``u_ring.u_node.copy_peak_x[1]``, from
+(783.90, 342.62) to (784.10, 342.82) um (Log excerpts, R19)::
 
-    violation type: Short
-        srcs: net:u_ring.u_core.status_scatter_cycles\[11\] net:u_ring.u_node.copy_peak_x\[1\]
-        bbox = (783.9000, 342.6200) - (784.1000, 342.8200) on Layer Metal4
     eco short frame: 17 markers left by the route
 
 The read data gates now come from the group nearest the read mux, and a route that leaves markers goes on from its
@@ -148,7 +147,7 @@ Timing of the new paths, from the stage's own extraction:
 Sign-off of the result, on the local build of attempt 3: frozen, equiv (against a fresh synthesis of the changed
 RTL), rtl, gatesim, crossings, slack, electrical, clocks, power and IR pass, with the same timing and drop as
 release 1.1 (setup +0.633 ns, hold +0.062 ns at the fast corner, 0.34%). The release run of this layout, with DRC
-and LVS, is R20 (``r20_release.rst``).
+and LVS, is R20 (record "R20: release run of 1.2").
 
 Not checked here: the stage's own timing report is from its nominal extraction, not sign-off's. The bench read
 SHORT_FRAME across a ring reset and in BIST mode only from R21 on.

@@ -25,6 +25,6 @@ expectation. The RTL, the flow and the layout are those of R20, so R21 repeats R
 The mutant draw keeps its survivors (general 25 of 30: 10, 17, 19, 22, 23; control 17 of 20: 92, 100, 109), and
 ``runs/signoff.csv`` came out unchanged.
 
-Every figure of the layout equals R20's (``r20_release.rst``): the rebuilt start equals the digest of R18's GDS on
+Every figure of the layout equals R20's: the rebuilt start equals the digest of R18's GDS on
 40 layers, the change takes the same 21 cells of groups 45, 0, 47 and 13, and sign-off's frozen check gives 0
 cells added, removed, resized or moved and 397 nets rerouted. Every own check passes and fails on its cases.

@@ -73,9 +73,9 @@ tree spread only 0.381 ns, and two rounds of branch pads routed clean::
 The own check then read skew 0.280 ns and insertion 2.402 ns, within the bounds, but 0.339 ns of slew at a branch
 pad's input: the tool had placed the pad at its loads, and the driver ran its whole wire to it. The global route
 ran 151 gcells over capacity, nearly all at the pin rows of banks 1 to 4 under the crossbar's tap wires. The
-builder's limit of 0.15 ns gave 0.179 ns before routing and 0.476 ns after it, no better. laypnr's own
-``repair_clock_tree`` on R29's routed tree changed 593 clock cells and undid its round when the legalizer could
-not fill a gap at the mouth.
+builder's limit of 0.15 ns gave 0.179 ns before routing and 0.476 ns after it, no better. The layout tool's own
+repair of the clock tree, run on R29's routed tree, changed 593 clock cells and undid its round when the
+legalizer could not fill a gap at the mouth (Log excerpts, R29).
 
 R31: wire model, rounds and the pad's place
 -------------------------------------------

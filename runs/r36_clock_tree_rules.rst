@@ -56,11 +56,11 @@ Attempts
      - b, c and d together
      - 0.325 ns (2.344 to 2.669 by the ECO, which here reads as the check)
    * - f
-     - c, with the builder given the kit's extraction rules (``set_extraction_rules_file``)
+     - c, with the builder given the kit's extraction rules
      - the builder's own latency estimate 2.28 to 2.48 ns (2.00 to 2.23 before); it skewed the tree on purpose
        (0.207 ns by its estimate); global route 17 gcells over capacity; routed tree 0.341 ns, after the ECO 0.314
    * - g
-     - f, with ``-useful_skew 0``
+     - f, with the builder's useful skew turned off
      - global route 10 gcells over capacity; routed tree 0.335 ns (2.431 to 2.766); after the ECO see below
 
 Trial c found why the conservative padding put in nothing: the make variable that was to mark the ECO's third
@@ -95,4 +95,4 @@ The ECO on trial g's tree
 The last form, with the builder on the rules and no useful skew, is the flow of commit ccf0332. On its third ECO
 database the ECO's reading gives setup +0.311 ns at the slow corner and hold +0.074 ns at the fast corner, with no
 pin over a slew or capacitance limit by this timer. Release attempt R37 built it from a fresh clone
-(``r37_release_attempt.rst``).
+(record "R37: release attempt of commit ccf0332"). The commands of trials f and g are in Log excerpts, R36.

@@ -13,19 +13,16 @@ Where the tracks went
 ---------------------
 
 The global route of R38 first ran on the track grid, stopped at 51 tracks over capacity after 13 rounds, and then
-said::
-
-    [WARNING GRT-9013] The tracks can't carry the wires: upper layers are routed off them, at the least pitch
-    that their rules allow or in step with the straps. global_route -keep_to_tracks forbids this.
-
-It routed again with Metal4's resources raised from 347,419 to 404,679 and ended 10 gcells over capacity. In the
+warned that the tracks could not carry the wires. It would route the upper layers off them, at the least pitch that
+their rules allow or in step with the straps, unless the route is told to keep to the tracks (Log excerpts, R39). It
+routed again with Metal4's resources raised from 347,419 to 404,679 and ended 10 gcells over capacity. In the
 channel, at R38's busiest row (763.56 um), all 164 Metal2 wires lie on the 0.48 um tracks, but of the 187 Metal4
-wires only 2 do: the rest stand at 0.415 um steps (the layer's width of 0.20 um and spacing of 0.21 um, on the
-5 nm grid) from x = 786.075 um, with 65 gaps of one step between runs of them. The check counts the tracks of the
-layout's grid that a wire and its spacing block; a wire off the grid blocks two of them in most places, and the
-gap of one 0.415 um step that the router leaves is no track. So 187 wires blocked 221 tracks. R35, whose route
-gave the same warning, had its Metal4 wires off the grid too (204 wires on 219 tracks); its count of 85 came from
-fewer wires on Metal4, not from wires on the grid.
+wires only 2 do: the rest stand at 0.415 um steps (the layer's width of 0.20 um and spacing of 0.21 um, on the 5 nm
+grid) from x = 786.075 um, with 65 gaps of one step between runs of them. The check counts the tracks of the layout's
+grid that a wire and its spacing block; a wire off the grid blocks two of them in most places, and the gap of one
+0.415 um step that the router leaves is no track. So 187 wires blocked 221 tracks. R35, whose route gave the same
+warning, had its Metal4 wires off the grid too (204 wires on 219 tracks); its count of 85 came from fewer wires on
+Metal4, not from wires on the grid.
 
 Trials
 ------
@@ -37,7 +34,7 @@ Trials
      - change
      - result
    * - a
-     - ``global_route -keep_to_tracks`` in the route stage
+     - the route stage's global route kept to the tracks
      - global route 9 gcells over capacity (R38: 10), detailed route 0 violations; every channel wire on the
        grid but one on each layer; channel **95 free tracks** at the busiest row (551.88 um: 359 signal, 2 clock,
        12 supply); skew 0.272 ns; but the second ECO round left setup at **-0.90 ns** (ECO's reading) on lane 4's

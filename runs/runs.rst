@@ -26,7 +26,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - not run
      - 587,700 (36,318 cells)
-     - ``r01_trial_synthesis.rst``
+     - R1: trial synthesis at nine lanes
    * - R2 first placement
      - 539ff4a
      - detailed placement
@@ -36,7 +36,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - not run
      - 679,900 with scan flops (floorplan figure)
-     - ``r02_first_placement.rst``
+     - R2: first placement on the designed floorplan
    * - R3 clock tree and global route on R2
      - 96d3be7
      - global route (overflow)
@@ -46,7 +46,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 419,690
      - not run
      - 815,100 with tree and hold cells
-     - ``r03_channel_congestion.rst``
+     - R3: congestion of the vertical channel
    * - R4 unit fences, crossbar copies, readout select
      - 17bbf15
      - global route (overflow)
@@ -56,7 +56,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 54,466 (1,866 with no adjustment)
      - not run
      - 680,300 with scan flops (floorplan figure)
-     - ``r03_channel_congestion.rst``
+     - R3: congestion of the vertical channel
    * - R5 clock tree, spares and decap on R4
      - 17bbf15
      - global route (overflow)
@@ -66,7 +66,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 21,081 (4,952 at adjustment 0.05)
      - not run
      - 780,200 with tree, hold cells, spares and decap
-     - ``r05_tree_on_fenced_placement.rst``
+     - R5: clock tree, spare cells and decap on the fenced placement
    * - R6 logic checks on the placed netlist of R4
      - a52eead
      - sign-off logic and gate simulation
@@ -76,7 +76,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 
      - 
      - 
-     - ``r06_logic_checks.rst``
+     - R6: logic sign-off checks on the placed netlist
    * - R7 logic cones follow their registers
      - efb804d
      - global route (overflow)
@@ -86,7 +86,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 17,285 (1,635 with no adjustment)
      - not run
      - 
-     - ``r07_register_cones.rst``
+     - R7: logic cones follow their registers across the spines
    * - R8 detailed route trial on R7, no adjustment
      - efb804d
      - detailed route, stopped
@@ -96,7 +96,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 1,588
      - 21,156 after 10 iterations
      - 780,300 with tree, hold cells, spares and decap
-     - ``r08_detailed_route_trial.rst``
+     - R8: detailed routing trial on the placement of R7
    * - R9 Metal5 straps only over the macro rows
      - 3e6e00f
      - global route (overflow)
@@ -106,7 +106,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 11,732
      - not run
      - 779,100 with tree, hold cells, spares and decap
-     - ``r09_spine_metal5.rst``
+     - R9 and R10: Metal5 left to the spines, crossbar at the channel mouth
    * - R10 crossbar at the channel mouth
      - d351b47
      - global route (overflow)
@@ -116,7 +116,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 11,191 (4 with no adjustment)
      - not run
      - not recorded
-     - ``r09_spine_metal5.rst``
+     - R9 and R10: Metal5 left to the spines, crossbar at the channel mouth
    * - R11 route with no adjustment, ECO
      - a1bcd22
      - ECO (312 markers)
@@ -126,7 +126,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 21
      - 2,666 after routing, 312 after the ECO
      - 775,700 with tree, hold cells, spares and decap
-     - ``r11_first_full_route.rst``
+     - R11 and R12: the first detailed routes that close
    * - R12 channel mouth kept free, grid fixes in the grid stage
      - ca1538d
      - ECO (no marker)
@@ -136,7 +136,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 31
      - 1 after routing, 0 after the ECO
      - 774,600 with tree, hold cells, spares and decap
-     - ``r11_first_full_route.rst``
+     - R11 and R12: the first detailed routes that close
    * - R12 full sign-off on the filled GDS
      - 8dbda18
      - SIGNOFF OPEN (TM2.c, mutants)
@@ -146,7 +146,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 31
      - 0 router markers; kit DRC: TM2.c only (listed)
      - 784,300 with fill cells excluded
-     - ``r12_signoff.rst``
+     - R12 sign-off: the first full run on a filled GDS
    * - R13 pins clear of the rail stacks, tree at 500 um, skew step in the ECO
      - 618b5fa
      - filled GDS; sign-off's layout, timing, power and logic checks (19 groups) pass
@@ -156,7 +156,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 22
      - 0 router markers
      - 792,800 with tree, hold cells, spares and decap
-     - ``r13_clock_tree.rst``
+     - R13: a shallower clock tree and a skew step in the ECO
    * - R14 TopMetal2 fill, keep-out empty below TopMetal1, decap in free sites (on R12's ECO database)
      - a12189d
      - filled GDS; sign-off DRC and LVS
@@ -166,7 +166,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - as R12
      - DRC passes with fill (TM2.c met, TopMetal2 31.2%); Activ 35.9%, worst window 25.3%
      - 784,300 and 229,300 of decap in free sites
-     - ``r14_fill_topmetal2.rst``
+     - R14: TopMetal2 fill, and the keep-out empty below TopMetal1
    * - R15 release run, ``make signoff`` from a fresh clone
      - 8ec99d3
      - SIGNOFF OPEN (mutants), every own check passes
@@ -176,7 +176,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 22
      - 0 router markers; kit DRC and LVS clean with fill
      - 792,800 with tree, hold cells, spares and decap; 264,200 of decap
-     - ``r15_release.rst``
+     - R15: release run
    * - R16a base copy of banks 5 to 8 in spine B, ring unit in spine A
      - 0c6aaa6
      - detailed placement (spine A 84.1%)
@@ -186,7 +186,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - not run
      - 679,453 with scan flops (floorplan figure)
-     - ``r16_outline_and_channel.rst``
+     - R16: core margin and the nets across the channel
    * - R16b core margin; ring node and BIST in the channel's south stretch, output stage in spine B
      - 0c6aaa6
      - global route (overflow)
@@ -196,7 +196,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 726; 582 with wires out of the margin
      - not run
      - 679,453 with scan flops (floorplan figure)
-     - ``r16_outline_and_channel.rst``
+     - R16: core margin and the nets across the channel
    * - R16c whole ring unit in the south stretch, BIST in the projection channel
      - 0c6aaa6
      - global route (overflow)
@@ -206,7 +206,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 216
      - not run
      - 679,453 with scan flops (floorplan figure)
-     - ``r16_outline_and_channel.rst``
+     - R16: core margin and the nets across the channel
    * - R16d ring core west of the crossbar, word of banks 0 to 4 at the channel's mouth
      - 0c6aaa6
      - detailed route (markers)
@@ -216,7 +216,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 36
      - 816 cut spacing on Via4 at the seam of macro rows 2 and 3
      - 679,453 with scan flops (floorplan figure)
-     - ``r16_outline_and_channel.rst``
+     - R16: core margin and the nets across the channel
    * - R16e Metal5 straps off the seam, BIST back in the south stretch
      - 9040103
      - filled GDS, own checks pass
@@ -226,7 +226,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 22
      - 0 router markers
      - 679,453 with scan flops (floorplan figure)
-     - ``r16_outline_and_channel.rst``
+     - R16: core margin and the nets across the channel
    * - R17 first release run of 1.1, ``make signoff`` from a fresh clone
      - 8520a11
      - SIGNOFF FAIL (electrical: one net's slew), own checks not reached
@@ -236,7 +236,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 22
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,028 with tree, hold cells, spares and decap
-     - ``r17_release_slew.rst``
+     - R17: first release run of 1.1, one slew over its limit
    * - R18 release run of 1.1, ``make signoff`` from a fresh clone
      - 364d09e
      - SIGNOFF OPEN (mutants), every own check passes
@@ -246,7 +246,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 22
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,251 with tree, hold cells, spares and decap; 306,672 of decap
-     - ``r18_release.rst``
+     - R18: release run of 1.1
    * - R19 metal-only change for SHORT_FRAME on release 1.1's database, three attempts
      - a8a2b04
      - sign-off without DRC and LVS: frozen, equiv and rtl pass on attempt 3 (attempt 1: 17 router markers;
@@ -257,7 +257,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not measured (incremental route)
      - 0 router markers; 397 nets rerouted, no cell added or moved
      - 796,251 (unchanged)
-     - ``r19_short_frame_eco.rst``
+     - R19: SHORT_FRAME as a metal-only change of release 1.1
    * - R20 release run of 1.2, ``make signoff`` from a fresh clone
      - a8a2b04
      - SIGNOFF OPEN (mutants), every own check passes; rebuilt start equal to R18's digest
@@ -267,7 +267,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not measured (incremental route)
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,251 (unchanged; no cell added, moved or resized)
-     - ``r20_release.rst``
+     - R20: release run of 1.2
    * - R21 release run of 1.2 with the bench's ring reset and BIST checks
      - 04e6db9
      - SIGNOFF OPEN (mutants), every own check passes; rebuilt start equal to R18's digest
@@ -277,7 +277,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not measured (incremental route)
      - 0 router markers; kit DRC and LVS clean with fill
      - 796,251 (unchanged; no cell added, moved or resized)
-     - ``r21_release.rst``
+     - R21: release run of 1.2 with the bench's ring reset and BIST checks
    * - R22 power breakdown of release 1.2's peak window
      - 6dfe2fb
      - sign-off power run of R21 taken apart; access counts beside the bench
@@ -287,7 +287,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - not run
      - not run
      - 796,251 (R21's layout)
-     - ``r22_power_breakdown.rst``
+     - R22: where release 1.2's power goes in the peak window
    * - R23 release 2.0 through routing: shared-word banks, three attempts and the crossbar's reach
      - 612edab
      - detailed route (attempts 1 to 3 stopped at the global route's judgement)
@@ -297,7 +297,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 45 gcells (113 and 230 before the reach, 3 in attempt 2)
      - 0 router markers
      - not recorded
-     - ``r23_respin_layout.rst``
+     - R23: the respin's layout with the shared-word banks
    * - R24 clock gates at the mouth, ECO skew pads, Activ apron
      - fad47ee
      - filled GDS and views; sign-off's slack, electrical, clocks, power, IR and routing pass
@@ -307,7 +307,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 79 gcells
      - 0 router markers after the ECO
      - not recorded
-     - ``r24_clock_eco_apron.rst``
+     - R24: clock gates, the ECO's skew pads and the Activ apron
    * - R25 release run of 2.0, ``make signoff`` from a fresh clone
      - 47c925e
      - SIGNOFF OPEN (mutants); every own check passes but the channel's reserve (65 free tracks against 71)
@@ -317,7 +317,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 79 gcells
      - 0 router markers; kit DRC and LVS clean with fill
      - 791,285
-     - ``r25_release.rst``
+     - R25: release run of 2.0
    * - R26 window position off the channel: four placements of the changed netlist, ECO fixes
      - 8f43f1b to 1729449
      - filled GDS and views of the last trial; own channel and clock checks pass
@@ -327,7 +327,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 114 to 256 gcells
      - 0 markers after route; 15 after the ECO until its repairs changed, then 0
      - 797,318
-     - ``r26_window_position.rst``
+     - R26: the window position off the channel
    * - R27 release run of 2.0, ``make signoff`` from a fresh clone
      - 1729449
      - SIGNOFF OPEN (mutants); every own check passes, the channel's reserve with 82 free tracks against 71
@@ -337,7 +337,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 256 gcells
      - 0 router markers; kit DRC and LVS clean with fill
      - 797,318
-     - ``r27_release.rst``
+     - R27: release run of 2.0 with the window change
    * - R28 register groups behind their own gates: release 2.0's power by gate and group, the first gated layout
      - 04bf1a6, be3f1b7
      - sign-off power, slack, clocks and electrical pass; own clock check fails
@@ -347,7 +347,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 142 gcells
      - 0 markers
      - not recorded
-     - ``r28_register_gates.rst``
+     - R28: register groups behind gates of their own
    * - R29 one side of the channel per gate, gates at their registers
      - 860424a, fbc2fa0
      - ECO: 1,427 markers at the channel's mouth
@@ -357,7 +357,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 32 gcells
      - 1,427 markers after the ECO
      - not recorded
-     - ``r29_gated_clock_tree.rst``
+     - R29 to R34: the gated clock tree
    * - R30 branch pads; crossbar's reach 310 um; builder's skew limit 0.15 ns
      - trials on R29's netlist
      - ECO routes clean at 310 um; own check skew 0.280 ns, slew 0.339 ns
@@ -367,7 +367,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 151 (310 um), 66 (limit 0.15)
      - 0 to 2,001 markers
      - not recorded
-     - ``r29_gated_clock_tree.rst``
+     - R29 to R34: the gated clock tree
    * - R31 clock wire model, three ECO rounds, pads beside their driver
      - ca83ead
      - own check skew 0.300 ns at 310 um
@@ -377,7 +377,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 32, 67 and 151 gcells
      - 0 markers
      - not recorded
-     - ``r29_gated_clock_tree.rst``
+     - R29 to R34: the gated clock tree
    * - R32 larger leaf buffers, gates off the mouth, the readout's word flag moved (not kept)
      - trials
      - ECO skew 0.340 to 0.354 ns
@@ -387,7 +387,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 32 to 225 gcells
      - 0 markers
      - not recorded
-     - ``r29_gated_clock_tree.rst``
+     - R29 to R34: the gated clock tree
    * - R33 ``make signoff`` at 310 um, from a fresh clone
      - ca83ead
      - SIGNOFF FAIL: slack and electrical (the scan enable's slew); 27 checks pass, 80.73 mW
@@ -397,7 +397,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 151 gcells
      - 0 router markers; kit DRC and LVS clean with fill
      - 774,990
-     - ``r29_gated_clock_tree.rst``
+     - R29 to R34: the gated clock tree
    * - R34 setup margin of the ECO at 280 um
      - 5a1165d
      - sign-off slack and electrical pass; own clock check skew 0.392 ns
@@ -407,7 +407,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 32 gcells
      - 0 markers
      - not recorded
-     - ``r29_gated_clock_tree.rst``
+     - R29 to R34: the gated clock tree
    * - R35 release run of 2.1, ``make signoff`` from a fresh clone
      - 5a1165d
      - SIGNOFF PASS; every own check passes but the clock skew (0.392 ns)
@@ -417,7 +417,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 32 gcells
      - 0 router markers; kit DRC and LVS clean with fill
      - 779,010
-     - ``r35_release.rst``
+     - R35: release run of 2.1
    * - R36 clock tree on the extraction rules, late branches in the ECO (seven trials on release 2.1's placement)
      - ccf0332 and trials
      - ECO; skew by the check's reading 0.273 ns (from 0.392)
@@ -427,7 +427,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 10 gcells
      - 0 markers
      - not recorded
-     - ``r36_clock_tree_rules.rst``
+     - R36: the clock tree on the extraction rules
    * - R37 release attempt of ccf0332, ``make signoff`` from a fresh clone (stopped during DRC)
      - ccf0332
      - electrical failed (the scan enable's slew, 2.76 ns against 2.51); own clock check: skew 0.275 ns met, clock slew 0.308 ns against 0.300
@@ -437,7 +437,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 10 gcells
      - 0 router markers
      - not recorded
-     - ``r37_release_attempt.rst``
+     - R37: release attempt of commit ccf0332
    * - R38 release run of 2.1, ``make signoff`` from a fresh clone
      - 3277064
      - SIGNOFF PASS; every own check passes but the channel's (69 free tracks against 71); skew 0.274 ns
@@ -447,7 +447,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 10 gcells
      - 0 router markers; kit DRC and LVS clean with fill
      - 771,809
-     - ``r38_release.rst``
+     - R38: release run of 2.1 at commit 3277064
    * - R39 routes kept to the tracks, the ECO's legalizer (three trials on release 2.1's placement)
      - c7dcc64 and trials
      - ECO; channel 96 free tracks (from 69); skew 0.259 ns by the check's reading
@@ -457,7 +457,7 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 9 gcells
      - 0 router markers
      - not recorded
-     - ``r39_tracks_and_legalizer.rst``
+     - R39: routes kept to the tracks, and the ECO's legalizer
    * - R40 release run of 2.1, ``make signoff`` from a fresh clone
      - c7dcc64
      - SIGNOFF PASS; every own check passes; channel 96 free tracks, skew 0.259 ns
@@ -467,4 +467,14 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 9 gcells
      - 0 router markers; kit DRC and LVS clean with fill
      - 771,588
-     - ``r40_release.rst``
+     - R40: release run of 2.1 at commit c7dcc64
+   * - R41 release run of 2.1, ``make signoff`` from a fresh clone
+     - 6e33adc
+     - SIGNOFF PASS; every own check passes; final layout the same to the byte as R40's
+     - +0.582
+     - 0.00
+     - +0.074 fast
+     - 9 gcells
+     - 0 router markers; kit DRC and LVS clean with fill
+     - 771,588
+     - R41: release run of 2.1 at commit 6e33adc
