@@ -104,7 +104,9 @@ Frames are 160 by 120 pixels in raster order. The pixel with ``pix_in_sof`` high
 Pixels before the first ``pix_in_sof`` after reset, and pixels after the 19,200th of a frame, are taken and
 dropped. A start of frame in the middle of a frame abandons the rest of the old one. The engine takes pixels at up
 to one a cycle while it is idle or between bursts. During a burst it holds ``pix_in_ready`` low only when the ROI of
-the next frame would overwrite a frame-buffer word that the scatter has not read yet.
+the next frame would overwrite a frame-buffer word that the scatter has not read yet, and for one or two cycles when
+a start of frame follows at once the pixel that completes a frame-buffer word of the frame that it cuts. The start
+of frame then waits until that word is written. No pixel is lost in either case.
 
 Short frames
 ~~~~~~~~~~~~
@@ -119,9 +121,9 @@ SHORT_FRAME is 1 when the burst whose image is being read out, or was read out l
 burst when its start of frame is taken from the cycle after the burst's first start of frame up to and including the
 second cycle after the last pixel of the last frame's projection window, that is, while the burst takes its frames.
 The start of frame that begins a burst does not count, even if it cuts the frame before short, since that frame is
-not one of the burst's. A cut after the last window does not count either, because the image no longer depends on
-that frame. The cycles here are those in which the engine takes the pixels at full rate; the input buffer holds a
-pixel back only while a frame-buffer word waits to be written.
+not one of the burst's. A later cut does not count either, because the image no longer depends on that frame. The
+cycles here are those in which the engine takes the pixels at full rate. The input buffer holds a pixel back only
+while a frame-buffer word waits to be written, which is the case only where Pixel input lets ``pix_in_ready`` fall.
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +151,12 @@ pixel back only while a frame-buffer word waits to be written.
 
 The flag of an image therefore stands in STATUS from at most 17 ``ring_clk`` cycles (1.36 us) after its readout
 begins until the next burst's readout begins; a read within those first 17 cycles returns the old flag or the new
-one. A readout lasts at least 9,216 ``clk`` cycles (87 us), so a read of STATUS made while the image streams out, or
-right after its last pixel, shows the flag of that image. With ARM held at 1 the next burst starts at the next start
-of frame after the readout, and its readout can begin as early as about 81,000 ``clk`` cycles (0.76 ms) later when
-pixels come at full rate, or about 63 ms later at 60 frames a second. A host that reads the flag of each image reads
-it within that time, or runs with ARM at 0 and reads it once BUSY is 0. While the ring sees the core in reset,
-SHORT_FRAME reads 0 with the rest of STATUS.
+one. A readout lasts at least 9,216 ``clk`` cycles (87 us), so a read of STATUS made from 17 ``ring_clk`` cycles
+after the first point until right after the last shows the flag of that image. With ARM held at 1 the next burst
+starts at the next start of frame after the readout (Configuration and status transfers), and its readout can begin
+as early as about 81,000 ``clk`` cycles (0.76 ms) later when pixels come at full rate, or about 63 ms later at 60
+frames a second. A host that reads the flag of each image reads it within that time, or runs with ARM at 0 and reads
+it once BUSY is 0. While the ring sees the core in reset, SHORT_FRAME reads 0 with the rest of STATUS.
 
 Pixel output
 ------------
@@ -197,11 +199,11 @@ changes only frames of its own number:
 
 Frames for other nodes, and frames with other commands, pass unchanged. A frame is served only if the node is ready
 when its first beat arrives; otherwise all its beats pass unchanged. A frame that a new ``ring_in_sof`` cuts short is
-dropped: a write in it takes no effect, and a read cut short captures nothing. Beats that arrive without a start of
-frame since the node became ready are passed unchanged. A write to an unknown or read-only address is still forwarded
-with command 9 and does nothing, and a read of an unknown address is answered with command 10 and the value 0. Write
-frames keep their data beats. ``ring_out_sof`` is high only with ``ring_out_valid``, and ``ring_out_data`` holds
-between beats.
+dropped: the beats that came are forwarded as those of a served frame, a write in it takes no effect, and a read cut
+short captures nothing. Beats that arrive without a start of frame since the node became ready are passed unchanged.
+A write to an unknown or read-only address is still forwarded with command 9 and does nothing, and a read of an
+unknown address is answered with command 10 and the value 0. Write frames keep their data beats. ``ring_out_sof`` is
+high only with ``ring_out_valid``, and ``ring_out_data`` holds between beats.
 
 Registers
 ~~~~~~~~~
@@ -238,7 +240,7 @@ Registers
    * - 0x04
      - PEAK_X
      - read
-     - correlation peak of the x axis, 12 bits signed, as captured by the last read of SHIFT_X
+     - correlation peak of the x axis, 12 bits signed, sign-extended, as captured by the last read of SHIFT_X
      - 0
    * - 0x05
      - PEAK_Y
@@ -266,12 +268,20 @@ Registers
      - starts of frame taken since the core reset, 16 bits, wrapping
      - 0
 
-A BURST_LEN written below 4 becomes 4, and one above 16 becomes 16. STATUS bits: BUSY is high while a burst or its
-readout runs, READY once the clear pass after reset is done, FRAME is the index within the burst of the last
-registered frame, PENDING while a written configuration waits in the core, SHORT_FRAME as given under Short frames
-above. The x and y results of one frame take
-two reads, so a read of SHIFT_X captures SHIFT_Y, PEAK_X and PEAK_Y from the same status transfer, and the reads of
-0x03 to 0x05 return those captured values. The host reads SHIFT_X first.
+A BURST_LEN written below 4 becomes 4, and one above 16 becomes 16. Bits that the table does not name read 0, and
+writes to them are ignored.
+
+STATUS bits: BUSY is high while a burst or its readout runs, READY once the clear pass after reset is done, FRAME is
+the index within the burst of the last registered frame, PENDING while a written configuration waits in the core,
+SHORT_FRAME as given under Short frames above. The clear pass ends on the 1,032nd rising edge of ``clk`` after
+``rst_n`` rises, and a start of frame taken up to that edge begins no burst. At an idle core PENDING can read 1 for
+one status transfer, the one loaded in the cycle in which a configuration that waited through a burst is applied. A
+configuration written to an idle core never shows as PENDING, because the core applies it in the cycle after it
+takes it, and no status transfer is loaded in that cycle.
+
+The x and y results of one frame take two reads, so a read of SHIFT_X captures SHIFT_Y, PEAK_X and PEAK_Y from the
+same status transfer, and 0 while the ring sees the core in reset. The reads of 0x03 to 0x05 return those captured
+values. The host reads SHIFT_X first.
 
 Configuration and status transfers
 ----------------------------------
@@ -279,9 +289,11 @@ Configuration and status transfers
 The ring registers live in the ``ring_clk`` domain. Writes to CTRL are sent to the core as a held bundle with a
 request, and the core takes them into a pending register at once and applies them only while it is idle, that is
 between bursts. The last configuration written before the core becomes idle is the one applied. The core sends its
-status, results and applied configuration back the same way, continuously, so a register reflects the core within
-about 16 ``ring_clk`` cycles. ARM set to 1 makes the engine start a burst of BURST_LEN frames at the next start of
-frame, and again after each readout while ARM stays 1. ARM set to 0 lets the burst in progress finish.
+status, results and applied configuration back the same way, continuously, so a read shows a change in the core when
+its address beat comes at least 16 ``ring_clk`` cycles (1.28 us) after the change. ARM set to 1 makes the engine
+start a burst of BURST_LEN frames at the next start of frame, and again after each readout while ARM stays 1. A start
+of frame taken in the cycle in which the last point is taken, or up to three ``clk`` cycles after it, begins no
+burst. ARM set to 0 lets the burst in progress finish.
 
 Resets
 ------
@@ -306,10 +318,10 @@ during the ring reset.
    * - ``ring_rst_n`` alone
      - CTRL returns to its reset value and ``ring_out_valid`` falls. The core keeps its applied configuration and its
        burst, drops any configuration pending from the ring, and when the ring reset ends sends its applied
-       configuration back into CTRL. A frame that starts before the 34th rising edge of ``ring_clk`` after
-       ``ring_rst_n`` rises is passed on unchanged; from that edge on, frames are served. This holds when
-       ``ring_rst_n`` meets the recovery time of its synchronizer; a release inside that window can move the first
-       served edge to the 35th.
+       configuration back into CTRL. Beats are forwarded from the third rising edge of ``ring_clk`` after
+       ``ring_rst_n`` rises. A frame that starts before the 34th such edge is passed on unchanged, and from that
+       edge on, frames are served. These edges hold when ``ring_rst_n`` meets the recovery time of its
+       synchronizer, and a release inside that window can move each of them one edge later.
    * - both, overlapping
      - If the core is in reset at any time between the start of the ring reset and the core's return of its
        configuration, the ring registers win: CTRL keeps the value that the ring holds (its reset value, or a value
@@ -323,23 +335,29 @@ the core's reset configuration, so when both resets end close together and neith
 still agree.
 
 The ring decides the overlap by order of events: the ring registers win if the ring sees the core reset before it
-takes the core's return. A core reset that starts within about 250 ns after ``ring_rst_n`` rises always ends with the
-reset values; one that starts more than about 470 ns after keeps the core's configuration; between the two either
-outcome occurs, and CTRL, APPLIED and the core always agree.
+takes the core's return, which it does on the seventh rising edge of ``ring_clk`` after ``ring_rst_n`` rises. It
+sees a core reset two edges after ``rst_n`` falls. A core reset that starts before the fifth edge therefore ends with
+the reset values, and one that starts after it keeps the core's configuration. In time, a core reset that starts
+within 4 ``ring_clk`` cycles (320 ns) after ``ring_rst_n`` rises always ends with the reset values, and one that
+starts more than 5 cycles (400 ns) after always keeps the core's configuration. These edges hold when ``ring_rst_n``
+meets the recovery time of its synchronizer, a core reset that starts within the recovery time of the fifth edge can
+give either outcome, and CTRL, APPLIED and the core always agree.
 
 While the ring sees the core in reset, STATUS, SHIFT_X, SCATTER_CYCLES, BIST_FLAGS, FRAME_COUNT and APPLIED read their
-reset values. The values captured by a read of SHIFT_X are cleared only by a ring reset. After every core reset that
-the ring sees end, the ring sends CTRL again, even if it is unchanged. A configuration written reaches an idle core
-about four ``ring_clk`` cycles after the frame's last beat, and PENDING follows through the status transfer up to
-about 16 cycles later.
+reset values. A ring reset clears the values captured by a read of SHIFT_X, and a core reset leaves them as they
+are. After every core reset that the ring sees end, the ring sends CTRL again, even if it is unchanged. A
+configuration written reaches an idle core at most 3 ``ring_clk`` cycles after the frame's last beat, or at most 9
+when the transfer of an earlier write is still under way. A read of APPLIED, or of PENDING at a busy core, shows it
+when its address beat comes at least 16 cycles after that.
 
 Memory BIST
 -----------
 
 ``bist_mode`` is set while ``rst_n`` is low and held. When the reset ends, the controller runs March C- at speed over
-every memory (both ports of the two-port memories), in about 13,000 cycles, then raises ``bist_done`` and, if any
-word read back wrong, ``bist_fail``. BIST_FLAGS tells which memory failed. The pixel ports take no transfer in BIST
-mode.
+every memory (both ports of the two-port memories). It raises ``bist_done`` on the 12,808th rising edge of ``clk``
+after ``rst_n`` rises and, if any word read back wrong, ``bist_fail``. BIST_FLAGS tells which memory failed. In BIST
+mode the clear pass runs as after any reset, so READY rises, and APPLIED follows CTRL. The pixel ports take no
+transfer in BIST mode. The core reset clears ``bist_done``, ``bist_fail`` and BIST_FLAGS.
 
 Memory accesses
 ---------------
@@ -396,9 +414,16 @@ Where requests meet
    * - frame-buffer word
      - the next frame's ROI reaches a word the scatter has not read
      - the read comes first and ``pix_in_ready`` falls until it has
+   * - frame-buffer word
+     - a start of frame in the cycle after the pixel that completes a word
+     - the start of frame waits until the word is written, and ``pix_in_ready`` falls for one or two cycles
    * - frame-buffer port
      - a scatter read and an ingest write in one cycle
      - the read comes first and the write waits
+   * - burst start
+     - a start of frame taken in the cycle in which a readout's last point is taken, or up to three ``clk`` cycles
+       after it
+     - no burst begins, and the next start of frame begins it
    * - CTRL
      - a write during a burst
      - pending until the burst and its readout end, then applied; a later write replaces it

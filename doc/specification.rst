@@ -292,10 +292,11 @@ Timing of the work
 
 With nine lanes the scatter accepts one ROI pixel every two cycles, 4,608 cycles a frame. From the acceptance of an
 ROI pixel (it leaves the frame-buffer read register into the scatter) to the first bank write of its taps is at most
-10 cycles without contention. Registration takes about 4,000 cycles after the end of the window. At one input pixel a
-cycle, the window of frame ``n`` ends 10,345 cycles before the ROI of frame ``n + 1`` starts to overwrite the frame
-buffer, so registration and scatter of frame ``n`` fit with room to spare. When they do not, the ingest holds
-``pix_in_ready`` low rather than overwrite an unread word.
+10 cycles without contention. Registration takes at most 3,516 cycles, from the cycle in which the last pixel of the
+window is taken to the registered shift (1,058 for the reference frame), and its counters fix that length for any
+image. At one input pixel a cycle, the window of frame ``n`` ends 10,345 cycles before the ROI of frame ``n + 1``
+starts to overwrite the frame buffer, so registration and scatter of frame ``n`` fit with room to spare. When they do
+not, the ingest holds ``pix_in_ready`` low rather than overwrite an unread word.
 
 Power
 -----
