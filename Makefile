@@ -471,7 +471,7 @@ early-ci: ci-flow equivalence
 	signoff run signoff/$(TOP).toml --early $(BUILD)/scan_stitch/scan_stitch.def --out $(SIGNOFF_OUT)/ci_early
 
 ci: model-check function-check early-ci bank-bench window-bench memory-bench gate-faults power-breakdown-case \
-  load-shares-case
+  load-shares-case $(BUILD)/macro_gap_case/passed
 
 # BACK END: clock tree, spare cells and decap, routing, ECO, fill, GDS and hand-off views
 include flow/backend.mk
@@ -484,8 +484,9 @@ FINAL_DEF := $(FINAL_DIR)/final.def
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_SPEF := --spef slow=$(VIEWS)/slow/$(TOP)_slow.spef --spef fast=$(VIEWS)/fast/$(TOP)_fast.spef
 LAYOUT_CHECK := $(PYTHON_EXE) scripts/check_layout.py
-OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-abstract final-channel feed-points \
-  layout-cases $(BUILD)/floorplan_case/passed $(BUILD)/scan_shift_case/passed reset-x \
+OWN_CHECKS := final-floorplan final-scan-shift final-cells final-clocks final-gds final-macro-gaps final-abstract \
+  final-channel feed-points layout-cases $(BUILD)/macro_gap_case/passed $(BUILD)/floorplan_case/passed \
+  $(BUILD)/scan_shift_case/passed reset-x \
   $(BUILD)/abstract_case/passed $(BUILD)/feed_points_case/passed $(BUILD)/fill_margin_case/passed bank-bench window-bench \
   memory-bench gate-faults
 .PHONY: signoff own-checks $(filter-out $(BUILD)/%,$(OWN_CHECKS))
@@ -512,6 +513,30 @@ final-clocks: views
 # keep-out, and every shape of every layer inside the die.
 final-gds: views
 	$(LAYOUT_CHECK) gds --gds $(FINAL_GDS) --def $(FINAL_DEF)
+
+# Every gap between two memories within 10 um of each other, cut out of the GDS with 10 um round it, passes
+# the kit's main and extra rules. The sign-off's deck takes the kit's memories as black boxes, so it does not
+# judge one memory's shapes against another's.
+MACRO_GAP_CHECK := python3 scripts/check_macro_gaps.py
+final-macro-gaps: views
+	$(MACRO_GAP_CHECK) --gds $(FINAL_GDS) --out $(BUILD)/macro_gaps --jobs 4 --parts 2
+
+# The same check passes two of the kit's two-port memories back to back 2.52 um apart, fails them abutted
+# and cannot run on one memory alone.
+MACRO_GAP_CASES := $(BUILD)/macro_gap_case/layouts
+$(BUILD)/macro_gap_case.stamp: scripts/check_macro_gaps.py scripts/macro_gap_cases.py FORCE
+	$(call stamp,$(MACRO_GAP_CHECK))
+$(BUILD)/macro_gap_case/passed: $(BUILD)/macro_gap_case.stamp
+	@mkdir -p $(@D) && rm -f $@
+	python3 scripts/macro_gap_cases.py --out $(MACRO_GAP_CASES)
+	$(MACRO_GAP_CHECK) --gds $(MACRO_GAP_CASES)/apart.gds --out $(@D)/apart --jobs 1 > $(@D)/apart.log & \
+	  $(MACRO_GAP_CHECK) --gds $(MACRO_GAP_CASES)/abutted.gds --out $(@D)/abutted --jobs 1 > $(@D)/abutted.log; \
+	  abutted=$$?; wait $$!; apart=$$?; test $$apart -eq 0 && test $$abutted -eq 1
+	grep '^macro gap check: passed' $(@D)/apart.log
+	grep '^FAILED gap 0 between .*: 0.00 um across, 702.83 um long: .*NW.b ' $(@D)/abutted.log
+	$(MACRO_GAP_CHECK) --gds $(MACRO_GAP_CASES)/single.gds --out $(@D)/single > $(@D)/single.log; test $$? -eq 2
+	grep '^macro gap check: could not run: no two of the 1 memories lie within 10.0 um' $(@D)/single.log
+	@echo "macro gap check passes the memories apart and fails them abutted, as it must" && touch $@
 
 # The abstract read back: every pin and obstruction shape inside the outline, the keep-out open below
 # TopMetal1, OVERLAP the outline less the keep-out, TopMetal2 outside the landing bands and the supply pins
