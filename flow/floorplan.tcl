@@ -59,17 +59,19 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 # MACRO ARRANGEMENT
 # Four rows of three columns; each pin edge faces a spine. Column 1 takes the frame buffer in row 2 and
 # the two-port memories in row 3, where the projection memory faces a channel above the frame buffer.
+# Rows 2 and 3, columns 2 and 3, and the two-port memories stand apart by the gaps of the settings. Spine A,
+# the tighter one, keeps its height, so the gap between rows 2 and 3 comes out of spine B.
 set bank_master [$db findMaster $bank_macro]
 set two_port_master [$db findMaster $two_port_macro]
 set macro_width [expr {[$bank_master getWidth] / double($dbu)}]
 set macro_height [expr {[$bank_master getHeight] / double($dbu)}]
 set two_port_height [expr {[$two_port_master getHeight] / double($dbu)}]
-set channel [expr {$width - 2 * $core_margin_x - 3 * $macro_width}]
+set channel [expr {$width - 2 * $core_margin_x - 3 * $macro_width - $macro_gap_x}]
 set spine [expr {floor(($height - 2 * $core_margin_y - 4 * $macro_height) / 2 / 0.005) * 0.005}]
 set projection_channel [expr {$macro_height - 2 * $two_port_height}]
-set row_y [lmap y [list 0.0 [expr {$macro_height + $spine}] [expr {2 * $macro_height + $spine}] \
+set row_y [lmap y [list 0.0 [expr {$macro_height + $spine}] [expr {2 * $macro_height + $spine + $macro_gap_y}] \
   [expr {3 * $macro_height + 2 * $spine}]] { expr {$core_margin_y + $y} }]
-set column_x [lmap x [list 0.0 [expr {$macro_width + $channel}] [expr {2 * $macro_width + $channel}]] {
+set column_x [lmap x [list 0.0 [expr {$macro_width + $channel}] [expr {2 * $macro_width + $channel + $macro_gap_x}]] {
   expr {$core_margin_x + $x}
 }]
 
@@ -101,7 +103,7 @@ foreach entry $arrangement {
   set x [lindex $column_x [expr {$column - 1}]]
   set y [lindex $row_y [expr {$row - 1}]]
   if {$offset eq "projection"} {
-    set y [expr {$y + $projection_channel}]
+    set y [expr {$y - $macro_gap_y + $projection_channel}]
   } elseif {$offset eq "top"} {
     set y [expr {$y + $macro_height - $two_port_height}]
   }
@@ -134,6 +136,47 @@ foreach inst $macros {
       $group addInst $cell
     }
   }
+}
+
+# GAPS BETWEEN MEMORIES
+# The router takes a gap as a channel of a few tracks between the spines and cannot clear the spacing
+# violations that its wires leave there, so no signal wire enters a gap below Metal5. The corner where four
+# memories meet is the gap of the two diagonal pairs.
+set gap_reach [expr {round(10.0 * $dbu)}]
+set gaps 0
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set box {}
+    set far 0
+    foreach {low high} {xMin xMax yMin yMax} {
+      if {[$a $high] <= [$b $low]} {
+        lappend box [$a $high] [$b $low]
+      } elseif {[$b $high] <= [$a $low]} {
+        lappend box [$b $high] [$a $low]
+      } else {
+        lappend box [expr {max([$a $low], [$b $low])}] [expr {min([$a $high], [$b $high])}]
+        continue
+      }
+      if {[lindex $box end] - [lindex $box end-1] > $gap_reach} { set far 1 }
+    }
+    lassign $box x0 x1 y0 y1
+    if {$far || $x0 == $x1 || $y0 == $y1} continue
+    foreach layer {Metal1 Metal2 Metal3 Metal4} {
+      odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    incr gaps
+  }
+}
+
+# MEMORIES ON METAL4
+# The memories' LEF obstructs Metal3 over the whole macro but Metal4 only along its supply stripes, and
+# detailed routing could not finish the wires that the global route sent between them. Signal wires cross the
+# memories only on Metal5.
+foreach inst $macros {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [[$db getTech] findLayer Metal4] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # KEEP-OUT
@@ -249,15 +292,17 @@ foreach inst $macros {
   }]]}]
 }
 set spine_b_keepout [expr {$keepout_y - [lindex $row_y 2] - $macro_height}]
-set fits [expr {$channel >= $least_channel && $spine >= $least_spine}]
+set fits [expr {$channel >= $least_channel && $spine - $macro_gap_y >= $least_spine}]
 puts [format "floorplan: cell area %.0f um2 with scan flops, macros %.0f um2" $cell_area $macro_area]
 puts [format "floorplan: outline %.2f x %.2f um, %.0f um2, sized for %.0f um2 of cells at %.0f%%" \
   $width $height [expr {$width * $height}] $outline_cell_area [expr {100 * $utilization}]]
 puts [format "floorplan: utilization %.2f%% of the outline, %.2f%% of the core inset by %.2f x %.2f um" \
   [expr {100 * $cell_area / $free_area}] [expr {100 * $cell_area / $core_free}] $core_margin_x $core_margin_y]
 puts [format "floorplan: spine A %.2f um, spine B %.2f um (%.2f um under the keep-out), projection channel %.2f um" \
-  $spine $spine $spine_b_keepout $projection_channel]
+  $spine [expr {$spine - $macro_gap_y}] $spine_b_keepout $projection_channel]
 puts [format "floorplan: vertical channel %.2f um" $channel]
+puts [format "floorplan: memories %.2f um apart across columns and %.2f um across rows, %d gaps closed below Metal5" \
+  $macro_gap_x $macro_gap_y $gaps]
 puts [format "floorplan: fit test (channel at least %.0f um, spines at least %.0f um): %s" \
   $least_channel $least_spine [expr {$fits ? "holds" : "FAILS, the arrangement needs a redesign"}]]
 

@@ -53,7 +53,8 @@ pdngen
 # SPINES
 # The spines keep Metal5 for signals, so the straps that lie between two rows of macros are taken out
 # with their vias. The rails there reach TopMetal1 through their own stacks, and the current runs east
-# and west over the macros, where the straps are denser.
+# and west over the macros, where the straps are denser. The gaps between memories that face each other hold
+# no rows and are no spines.
 set dbu [$block getDefUnits]
 set macro_spans [lsort -integer -index 0 [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -63,7 +64,7 @@ set spines {}
 set reach [lindex $macro_spans 0 1]
 foreach span $macro_spans {
   lassign $span low high
-  if {$low > $reach} { lappend spines [list $reach $low] }
+  if {$low - $reach > 2 * round($macro_halo * $dbu)} { lappend spines [list $reach $low] }
   set reach [expr {max($reach, $high)}]
 }
 set strap_height [expr {round($strap_width * $dbu)}]

@@ -33,6 +33,13 @@ set keepout_width_share 0.2         ;# fuse bank in the northeast corner
 set keepout_height_share 0.25
 set macro_halo 4.0                  ;# rows stop this far from a macro
 set activ_apron 48.0                ;# rows west of the keep-out stop this far from it
+# The kit's memories draw NWell up to their outline on every side but the pin edge, Metal1 0.06 um and
+# Metal2 0.03 um inside it, so two of them abutted break NW.b, M1.b and M2.b. Memories that face each other
+# across a column or a row stand apart by NWell's spacing between different nets (NW.b1, 1.80 um), rounded
+# up to whole routing pitches, 4 x 0.48 um between columns and 6 x 0.42 um between rows, so that each
+# memory's pins keep their places on the tracks.
+set macro_gap_x 1.92
+set macro_gap_y 2.52
 set memory_strip 20.0               ;# depth of the strip for a memory's own registers
 set least_channel 100.0             ;# fit test of the arrangement
 set least_spine 170.0
@@ -121,9 +128,9 @@ set crossbar_reach 280.0            ;# um on each side of the vertical channel, 
 set spine_vote_fanout 32            ;# nets with more pins (resets, enables) do not vote
 set spine_vote_passes 20
 set spine_pin_margin 10.0           ;# um into a macro row, where the macros' pins lie
-# The vertical channel is the only path between the spines: 234 tracks on each of Metal2 and Metal4 over
-# its 112.80 um. At its busiest track row, routed in run R12, the grid's via stacks took 12, the clock 11,
+# The vertical channel is the only path between the spines: 230 tracks on each of Metal2 and Metal4 over
+# its 110.88 um. At its busiest track row, routed in run R12, the grid's via stacks took 12, the clock 11,
 # signal wires that this count misses 18, and 31 stayed free, the least margin at which the channel has been
 # seen to route. A metal-only ECO through the four spare groups at its ends keeps 40 more, one net across
-# per spare cell: 468 - 12 - 11 - 18 - 31 - 40 = 356 nets.
-set crossing_limit 356
+# per spare cell: 460 - 12 - 11 - 18 - 31 - 40 = 348 nets.
+set crossing_limit 348

@@ -50,8 +50,8 @@ mode = "func"
 workload = "test=workload,case=tremor4"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-sources.VDD = [["TopMetal1", 15.00, 172.01], ["TopMetal1", 15.00, 1048.97], ["TopMetal1", 2415.00, 172.01], ["TopMetal1", 2415.00, 712.51]]
-sources.VSS = [["TopMetal1", 45.00, 172.01], ["TopMetal1", 45.00, 1048.97], ["TopMetal1", 2445.00, 172.01], ["TopMetal1", 2445.00, 712.51]]
+sources.VDD = [["TopMetal1", 15.00, 172.01], ["TopMetal1", 15.00, 1051.49], ["TopMetal1", 2415.00, 172.01], ["TopMetal1", 2415.00, 712.51]]
+sources.VSS = [["TopMetal1", 45.00, 172.01], ["TopMetal1", 45.00, 1051.49], ["TopMetal1", 2445.00, 172.01], ["TopMetal1", 2445.00, 712.51]]
 
 # The specification ignores bits 15 and 14 of every input pixel.
 [[allow]]
