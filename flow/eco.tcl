@@ -15,6 +15,7 @@ set eco_room_reach 150.0            ;# um along a row within which a larger cell
 set eco_room_rows 2                 ;# rows above and below its own in which it may find room
 set eco_room_moved 20.0             ;# um that the legalizer may move a cell made larger, by the repair or for the skew
 set eco_late_gain 0.005             ;# ns by which a round's larger clock buffers bring the latest pin earlier
+set eco_long_net 2000.0             ;# um of routed wire over which a net's weakest buffer or inverter grows
 
 load_corners
 read_db $::env(FLOW_IN)
@@ -518,6 +519,27 @@ set before_repair {}
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [[$inst getMaster] getName]
 }
+# LONG NETS
+# This extraction reads the delay of a long net and the slew at its far pins short of sign-off: on 2.43 mm of
+# wire from a buf_2 sign-off read 1.38 ns more on the path and 2.59 ns of slew at a far pin against the cells'
+# 2.51 ns, where this timer found the path 1.1 ns inside its clock (run R42). So a buffer or inverter of the two
+# smallest sizes that drives more than the set length of routed wire is made the 8x cell. Each such net is routed
+# again, and the new route of a 3 mm net from an inverter made larger at 1.5 mm and any size read 2.80 ns at its
+# far pins, where the old one had passed, so the rule takes the weakest drivers of the longest nets alone.
+set long_net_drivers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+  if {[[$net getWire] getLength] <= round($eco_long_net * [$block getDefUnits])} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_[12]$} [[$inst getMaster] getName] -> kind]} {
+      replace_cell $inst sg13g2_${kind}_8
+      incr long_net_drivers
+    }
+  }
+}
+puts "eco: $long_net_drivers drivers of nets over $eco_long_net um of wire made the 8x cell"
 # Each side is repaired only where it fails, and hold to a margin for extracted wires. A hold repair to the
 # route stage's margin after the pads put in 788 hold buffers (run R26), and their routes left markers beside
 # bank 0's north-east corner, where the ring's status bus turns west into spine A.
