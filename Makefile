@@ -101,7 +101,7 @@ final-picture: $(FINAL_DIR)/final.png
 # CHECKS
 # The flow's own check of constraints, endpoints, macros and supplies after global placement.
 $(BUILD)/flow_check.stamp: $(BUILD)/scan_stitch/scan_stitch.odb flow/ci_checks.tcl flow/spines.tcl $(SETTINGS) \
-  $(STITCHED_CONSTRAINTS) FORCE
+  $(STITCHED_CONSTRAINTS) $(wildcard tb/pending) FORCE
 	$(call stamp,$(LAYOUT))
 $(BUILD)/flow_check/passed: $(BUILD)/flow_check.stamp
 	rm -f $@

@@ -84,21 +84,21 @@ foreach net {VDD VSS} {
 # CROSSINGS OF THE VERTICAL CHANNEL
 source flow/spines.tcl
 set crossings [spine_report $block "flow check"]
-# A miss listed in signoff/pending under channel_crossings is reported as open and does not stop the flow.
+# A miss listed in tb/pending under channel_crossings is reported as open and does not stop the flow.
 set crossing_listed 0
-if {[file exists signoff/pending]} {
-  set pending [open signoff/pending]
+if {[file exists tb/pending]} {
+  set pending [open tb/pending]
   set crossing_listed [regexp -line {^channel_crossings\s} [read $pending]]
   close $pending
 }
 if {$crossings > $crossing_limit} {
   if {$crossing_listed} {
-    puts "flow check: open, $crossings signal nets with pins in both spines, more than the channel's $crossing_limit (listed in signoff/pending)"
+    puts "flow check: open, $crossings signal nets with pins in both spines, more than the channel's $crossing_limit (listed in tb/pending)"
   } else {
     lappend faults "$crossings signal nets with pins in both spines, more than the channel's $crossing_limit"
   }
 } elseif {$crossing_listed} {
-  lappend faults "channel_crossings is listed in signoff/pending, but $crossings nets are within $crossing_limit"
+  lappend faults "channel_crossings is listed in tb/pending, but $crossings nets are within $crossing_limit"
 }
 
 if {[llength $faults]} {
