@@ -17,8 +17,8 @@ else, with no via down from them inside it. Chip routing may cross the corner on
 straps on TopMetal1. The block meets the kit's densities with the corner empty, so the fuse bank's layout can
 only add to them.
 
-The pins sit on the edges as follows (runs R35, R38 and R40 alike; the pin placer keeps the order from run to run only
-as long as the netlist and floorplan stay):
+The pins sit on the edges as follows (run R42; the pin placer keeps the order from run to run only as long as the
+netlist and floorplan stay):
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +34,12 @@ as long as the netlist and floorplan stay):
    * - east
      - ``pix_out_data[15:0]``, ``pix_out_valid``, ``pix_out_sof``, ``pix_out_ready`` (19)
      - Metal3
-     - y = 1,237.7 to 1,302.4 um, beside spine B and below the keep-out
+     - y = 1,238.6 to 1,310.0 um, beside spine B and below the keep-out
    * - south
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ring data and framing (20), ``test_mode``, ``scan_en``,
        ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_mode``, ``bist_done``, ``bist_fail`` (45)
      - Metal2
-     - x = 796.3 to 887.5 um, under the vertical channel
+     - x = 796.3 to 883.7 um, under the vertical channel
 
 The LEF abstract gives each pin's exact place.
 
@@ -59,10 +59,10 @@ differ:
      - west, over rows 1 and 3
      - east, over rows 1 and 2
    * - VDD
-     - (15.00, 172.01) and (15.00, 1,048.97) um
+     - (15.00, 172.01) and (15.00, 1,051.49) um
      - (2,415.00, 172.01) and (2,415.00, 712.51) um
    * - VSS
-     - (45.00, 172.01) and (45.00, 1,048.97) um
+     - (45.00, 172.01) and (45.00, 1,051.49) um
      - (2,445.00, 172.01) and (2,445.00, 712.51) um
 
 The chip's TopMetal2 may come down on the block only in two landing bands over the full height, 65 um wide along
@@ -92,14 +92,14 @@ loads:
      - slow
      - fast
    * - ``clk`` insertion delay
-     - 2.67 ns
-     - 1.07 ns
+     - 2.58 ns
+     - 1.03 ns
    * - ``ring_clk`` insertion delay
-     - 0.46 ns
-     - 0.19 ns
+     - 0.50 ns
+     - 0.21 ns
 
-These figures are from the clock check of run R40 and rest on the kit's SRAM models for the memories' clock pins.
-``clk``'s skew inside the block is 0.259 ns at slow and that of ``ring_clk`` 0.011 ns.
+These figures are from the clock check of run R43 and rest on the kit's SRAM models for the memories' clock pins.
+``clk``'s skew inside the block is 0.273 ns at slow and that of ``ring_clk`` 0.023 ns.
 Both must run while either reset is asserted, and each reset must stay low for at least 4 ``ring_clk`` cycles.
 Resets may be asserted asynchronously; each is released inside the block by its own synchronizer. In scan,
 ``test_mode`` bypasses both synchronizers, so the tester drives the resets directly.
@@ -130,6 +130,17 @@ units*, Clock gates), and each gate's test enable is ``scan_en``, so scan shifts
 outline, the pins' edges, the macros, the grid and the feed points are release 2.0's; the order of the pins along
 the edges and the timing views are new.
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 is release 2.1 with its memories apart. In release 2.1 they abutted along six edges, where the kit's
+rules NW.b, M1.b and M2.b broke between one memory's shapes and the next; the sign-off's DRC deck takes the kit's
+memories as black boxes and did not see it. Column 2 now stands 1.92 um further west and row 3 2.52 um further north
+(*Microburst-SRE specification*, Gaps between memories). The function, register map, port budgets, reset rules,
+outline and TopMetal1 straps are release 2.1's. For the chip top three things change: the west feed points over
+row 3 move to y = 1,051.49 um (Supplies), the east and south pins take the stretches given in Placement and pins,
+and every view is new, since the whole block is placed and routed again. Every mask is new as well.
+
 Interfaces
 ----------
 
@@ -148,16 +159,16 @@ separately or with a tester that keeps them apart.
 
 BIST runs March C- over every memory in about 13,000 ``clk`` cycles after the reset ends. The scan chains hold
 861 flops on ``clk`` in each of chains 0 to 5 and 858 in chain 6, and 248 on ``ring_clk`` (chain 7), so a load
-takes 861 shift cycles, 34 us at 25 MHz (run R40). Every one of the block's 6,272 registers is on a chain, the
+takes 861 shift cycles, 34 us at 25 MHz (run R43). Every one of the block's 6,272 registers is on a chain, the
 three of the short-frame flag included.
 
 Power
 -----
 
-At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 80.0 mW at the
-typical corner, 52.6 mW of it in the memories (run R40, from the bench's activity and the kit's SRAM models, so an
-estimate). Release 2.0 took 91.6 mW in the same window (run R27). The static drop at 80.0 mW is 0.24% (2.85 mV) of
-VDD and 0.25% (3.03 mV) of VSS with the supply ideal at the four feed points of each net. The specification allows the block 2% at 1.25
+At the workload's peak window, full-rate scatter while the next frame streams in, the block takes 80.2 mW at the
+typical corner, 52.6 mW of it in the memories (run R43, from the bench's activity and the kit's SRAM models, so an
+estimate). Release 2.0 took 91.6 mW in the same window (run R27). The static drop at 80.2 mW is 0.26% (3.14 mV) of
+VDD and 0.25% (3.00 mV) of VSS with the supply ideal at the four feed points of each net. The specification allows the block 2% at 1.25
 times that power, so the chip must budget its own drop up to the feed points on top of the block's.
 
 What was not checked
@@ -228,7 +239,7 @@ capacitance scaled to the corner at which timing is signed off. Each corner's SP
 The arcs count from the edge at the ``clk`` or ``ring_clk`` pin and include the block's clock tree, whose insertion
 delay is given on the clock pins. The constraints' 5% derates are in the arcs and the clock uncertainty is not, so
 the chip adds its own uncertainty but should not derate the block's arcs again. The port budgets (Interfaces) count
-from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R40 give,
+from the mean clock arrival at the registers, which lies inside the insertion range. The views of run R43 give,
 at the smallest input slew and load of their tables (the insertion range is the own clock check's):
 
 .. list-table::
@@ -238,36 +249,36 @@ at the smallest input slew and load of their tables (the insertion range is the 
      - slow
      - fast
    * - ``clk`` insertion delay, earliest to latest register or memory clock pin
-     - 2.42 to 2.67 ns
-     - 0.96 to 1.07 ns
+     - 2.30 to 2.58 ns
+     - 0.91 to 1.03 ns
    * - pixel input setup, worst bit (``pix_in_valid``)
-     - 0.20 ns
-     - 0.08 ns
+     - 0.48 ns
+     - 0.18 ns
    * - ``pix_out_ready`` setup
+     - 1.15 ns
      - 0.64 ns
-     - 0.25 ns
-   * - pixel input hold, worst bit (``pix_in_sof``)
-     - 1.75 ns
-     - 0.70 ns
+   * - pixel input hold, worst bit (``pix_in_data[1]`` at slow, ``pix_in_sof`` at fast)
+     - 1.68 ns
+     - 0.68 ns
    * - clock to ``pix_in_ready`` and to the latest ``pix_out_data`` bit
-     - 2.99 and 3.00 ns
-     - 1.21 and 1.24 ns
+     - 3.06 and 2.89 ns
+     - 1.23 and 1.18 ns
 
 Sign-off checks every port against its budget at every corner and mode on the same layout, and they pass (run
-R40). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
-platform's copy of them, an older revision. The slow view's own worst setup slack reads +0.15 ns where sign-off
-reads +0.582 ns, so the slow view is the more pessimistic of the two by 0.43 ns (0.47 ns in run R38, 0.31 ns in run
-R35, 0.06 ns in release 2.0); the path behind that figure was not traced, and the chip team should time the block
-flat with its own Liberty revision. The fast view's worst hold slack reads 0.05 ns against sign-off's 0.074 ns.
+R43). The views' sessions time the standard cells with the kit's Liberty files, while sign-off reads the flow
+platform's copy of them, an older revision. The slow view's own worst setup slack reads +0.07 ns where sign-off
+reads +0.108 ns, so the slow view is the more pessimistic of the two by 0.04 ns (0.43 ns in release 2.1, run R40);
+the path behind that figure was not traced, and the chip team should time the block flat with its own Liberty
+revision. The fast view's worst hold slack reads 0.06 ns against sign-off's 0.081 ns.
 
 No port path begins or ends at a memory in the functional mode, so the port arcs rest on the standard cells. The
 memories' own timing comes from the kit's Liberty models of the SRAM macros, and the figures that rest on it are
 estimates: every slack of a path into or out of a memory, and the block's worst slacks where they lie on such a
-path. The least hold slack, 0.074 ns at fast, runs from bank 3's pending sum register to its macro's data pin
-and so rests on the SRAM model. The least setup slack, 0.582 ns at slow, runs from the readout's bank select
-to its bank tag register and rests on the standard cells (run R40).
+path. The least hold slack, 0.081 ns at fast, runs from bank 2's first value register to its macro's data pin
+and so rests on the SRAM model. The least setup slack, 0.108 ns at slow, runs from the readout's accumulator clear
+to bank 3's address register over two nets of about 2 mm each and rests on the standard cells (run R43).
 
-Every cell of release 2.1 was placed anew, and its ``clk`` insertion delay is 2.67 ns at slow where release 2.0's
-was 2.70 ns, so its arcs moved against release 2.0's views (run R27). At slow the setup of ``pix_in_valid`` went
-from -0.11 to +0.20 ns and that of ``pix_out_ready`` from 0.67 to 0.64 ns, the clock to ``pix_in_ready`` from 3.48
-to 2.99 ns and to the latest ``pix_out_data`` bit from 3.36 to 3.00 ns. Each stays inside its budget (Interfaces).
+Every cell of release 2.1.1 was placed anew, and its ``clk`` insertion delay is 2.58 ns at slow where release 2.1's
+was 2.67 ns, so its arcs moved against release 2.1's views (run R40). At slow the setup of ``pix_in_valid`` went
+from 0.20 to 0.48 ns and that of ``pix_out_ready`` from 0.64 to 1.15 ns, the clock to ``pix_in_ready`` from 2.99
+to 3.06 ns and to the latest ``pix_out_data`` bit from 3.00 to 2.89 ns. Each stays inside its budget (Interfaces).

@@ -489,6 +489,12 @@ one is missed (it failed the skew of run R35). A round goes through these steps 
   In effect only pins more than 0.30 ns early are padded, and a spread between 0.23 ns and the bound can stay.
   Pads placed on the delays that pads mostly add left over a thousand router markers at the channel's mouth (run
   R36). Release 2.1's tree has no pad (run R40).
+- Long nets. A buffer or inverter of the two smallest sizes that drives more than 2 mm of routed wire becomes the
+  8x cell. The layout tool's extraction reads such a net's delay and the slew at its far pins short of sign-off:
+  on 2.43 mm of wire from a buf_2 sign-off found 1.38 ns more on the path, 0.26 ns past the clock, and 2.59 ns of
+  slew at a far pin against the cells' 2.51 ns, where the ECO's timer had 1.1 ns in hand (run R42). Each such net
+  is routed again. Taken from 1.5 mm and for every size, the rule changed 123 drivers, and the new route of a
+  3 mm net read 2.80 ns at its far pins where the old one had passed (run R42).
 - Repair. Setup, hold at the fast corner and slew and capacitance are repaired on extracted wires after the clock
   changes. A cell that the repair makes wider takes room as a larger buffer does, and where it takes its size back
   the next round repairs what is left. The round's changes are then routed on the tracks (Spines and channels).
@@ -548,7 +554,8 @@ Floorplan
 
 The floorplan script derives every size below from the netlist. The outline was sized from the netlist of
 the first RTL freeze (run R11) and is held since, so later changes move the utilization and never the die.
-Each run prints the results; the figures here are those of release 1.1 (run R16).
+Each run prints the results; the figures here are those of release 1.1 (run R16), with the gaps between
+memories of release 2.1.1 (run R42).
 
 The macros stand in four rows of three columns with their pin edges facing two horizontal spines. Pixels enter on
 the west edge at spine A and leave on the east edge at spine B, below the keep-out. Ring, clock, reset and test
@@ -604,10 +611,11 @@ so the base crosses once, as the scatter's 16 result bits, and their address and
 registers. The ring node sits above its ports. Its core side sits in spine A, where the frame count, the scatter
 cycles and the shifts already are, so only the registration's peak values cross to it, and the BIST controller
 beside the node leaves only its bus and the flags of the six northern macros crossing. With the output stage in
-spine B the quotient no longer crosses back, only the credit return. The count is 340 against the budget of 356
-below: 126 taps and base bits of banks 5 to 8, 99 of the readout's words, tags and bank requests, 64 status and
-result bits, 22 of the BIST bus and flags, 9 of the bank units' address and write logic, 8 scan ports and 12
-clocks, resets, constants and split cones.
+spine B the quotient no longer crosses back, only the credit return. The count was 340 against the budget of
+356 that the channel then gave (348 since the gap between columns 2 and 3, below): 126 taps and base bits of
+banks 5 to 8, 99 of the readout's words, tags and bank requests, 64 status and result bits, 22 of the BIST bus
+and flags, 9 of the bank units' address and write logic, 8 scan ports and 12 clocks, resets, constants and split
+cones.
 
 Two placements follow from the global route (run R16). Spine A is 3.78 um lower than in release 1.0 (Outline),
 and its horizontal tracks east of the channel's mouth, already the tightest area then, ran over: with the
@@ -619,19 +627,19 @@ closed with no marker. After detailed placement spine A holds 72.9% of its rows,
 west part 76.8%, the channel's south stretch 75.5% and spine B 66.1%.
 
 The vertical channel is the only north-south path between the spines, since the bank macros block Metal2 and
-Metal4 and Metal5 runs east-west. Its 112.80 um hold 234 tracks on each of Metal2 and Metal4 at 0.48 um, with the
+Metal4 and Metal5 runs east-west. Its 110.88 um hold 230 tracks on each of Metal2 and Metal4 at 0.48 um, with the
 spacing kept to both macro edges. The flow check counts the nets with pins in both spines. Their budget is derived
 from the routed channel of run R12 at its busiest track row (563.22 um, beside the frame buffer), which every
 north-south wire must cross. The count takes a net when it has pins south of a line 10 um inside macro row 2
 and north of a line 10 um inside macro row 3, so the south stretch and the south pins count to the south. The
 uses other than the crossing nets are those measured there. The core's margin
-(Outline) took 0.96 um from each side of the channel, and with it 8 of the 476 tracks, which come out of the
-crossing nets:
+(Outline) took 0.96 um from each side of the channel and the gap between columns 2 and 3 (Gaps between memories)
+1.92 um more, and with them 16 of the 476 tracks, which come out of the crossing nets:
 
 .. list-table::
    :header-rows: 1
 
-   * - use of the 468 tracks at that row
+   * - use of the 460 tracks at that row
      - tracks
    * - via stacks of the grid under the TopMetal1 straps
      - 12
@@ -644,7 +652,7 @@ crossing nets:
    * - reserve for a metal-only ECO
      - 40
    * - nets with pins in both spines
-     - 356
+     - 348
 
 The 18 tracks are the 422 signal tracks of that row less the 404 nets that the flow check counts on the same
 design. The ECO reserve assumes that a change across the channel takes its cells from the four spare groups that
@@ -697,6 +705,12 @@ layout at 69. The release layout keeps 96 free tracks at its busiest
 row (run R40, at 551.88 um: 358 signal, 2 clock, 12 supply), 25 over the least margin and the reserve, with the
 same 325 counted nets and 9 gcells over capacity at global route where R38 had 10.
 
+Release 2.1.1's channel is 8 tracks narrower (Gaps between memories), so its budget is 348 nets, and the flow
+check counts 354 on the stitched placement. The check reports that miss as open, since the open list names it.
+The routed channel keeps 76 free tracks at its busiest row (run R43, at 544.32 um: 369 signal, 3 clock, 12
+supply), 5 over the least margin and the reserve, with 327 connections with pins in both spines by the own
+channel check and 94 gcells over capacity at global route.
+
 Outline
 ~~~~~~~
 
@@ -744,27 +758,71 @@ utilization of the core less the macros and the keep-out.
 Spines and channels
 ~~~~~~~~~~~~~~~~~~~
 
-Four rows of macros stand on the south and north edges and back to back in the middle, so the two spines
-share what the rows leave of the height, and the vertical channel takes what three columns leave of the
-width:
+Four rows of macros stand on the south and north edges and back to back in the middle, g = 2.52 um apart
+(Gaps between memories). The two spines share what the rows leave of the height, spine B less the gap, and the
+vertical channel takes what three columns and the 1.92 um between columns 2 and 3 leave of the width:
 
 .. math::
 
-   s = \frac{H - 2 \times 3.78 - 4 \times 336.46}{2} = 204.04\ \mu m, \qquad
-   c = W - 2 \times 0.96 - 3 \times 784.48 = 112.80\ \mu m
+   s_A = \frac{H - 2 \times 3.78 - 4 \times 336.46}{2} = 204.04\ \mu m, \qquad
+   s_B = s_A - g = 201.52\ \mu m, \qquad
+   c = W - 2 \times 0.96 - 3 \times 784.48 - 1.92 = 110.88\ \mu m
 
-The arrangement fits when c is at least 100 um and s at least about 170 um, which holds. Column 1 holds
-the two 256x32 macros back to back in row 3; the projection memory faces a channel of
+The arrangement fits when c is at least 100 um and each spine at least about 170 um, which holds. Spine A, which
+carries the crossbar and is the tightest area of the global route, keeps its height. Column 1 holds the two
+256x32 macros back to back in row 3, 2.52 um apart, and the projection memory faces a channel of
 336.46 - 2 x 136.97 = 62.52 um above the frame buffer. The keep-out reaches down to 0.75 H, so spine B
-keeps 103.91 um under it, which takes the output pins. The channel carries a soft placement blockage beside
+keeps 101.39 um under it, which takes the output pins. The channel carries a soft placement blockage beside
 rows 2 and 3, so the placer leaves it to repeaters. Beside row 1 it leads only to the south pins, and its
-35,207 um2 of rows hold the ring node and the BIST controller.
+34,561 um2 of rows hold the ring node and the BIST controller.
 
 The registers of each memory wrapper (read data, BIST request and compare) are held to a strip 20 um deep
 along the macro's pin edge, 16 um of rows beyond the 4 um halo. A wrapper has about 88 flops, 5,400 um2,
 about half of its strip. After global placement each read data register, and the gate before it, is set
 under the data pin that it reads, so the wire from the macro's read data, which arrives 7.3 to 7.6 ns after the
 clock at the slow corner, stays within the 0.9 ns that is left.
+
+Gaps between memories
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's memories draw NWell up to their outline on every side but the pin edge, and Metal1 and Metal2 within
+0.06 and 0.03 um of it. Two of them abutted break NW.b (0.62 um), M1.b (0.18 um) and M2.b (0.21 um) of the kit's
+DRC, as release 2.1 did along all six edges where its memories met. Memories that face each other therefore stand
+apart by the NWell space between different nets (NW.b1, 1.80 um), rounded up to whole routing pitches so that each
+memory's pins keep their places on the tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap
+     - width
+     - taken from
+   * - between columns 2 and 3, rows 1 to 3
+     - 1.92 um, 4 x 0.48 um
+     - the vertical channel, as column 2 moves west
+   * - between rows 2 and 3, columns 2 and 3
+     - 2.52 um, 6 x 0.42 um
+     - spine B, as row 3 moves north
+   * - between the projection and transform memories
+     - 2.52 um
+     - the projection channel's share of row 3
+
+Spine B keeps its rows, since the halo had left 3.52 um between its lowest row and row 3. The gaps hold no rows
+and are no spines for the grid, whose Metal5 straps cross them. The router takes a gap as a channel of a few
+tracks and cannot clear the spacing violations that its wires leave there (run R42), so the floorplan closes each
+gap, and the corner where four memories meet, to signal wires below Metal5. It closes Metal4 over the memories as
+well. Their LEF obstructs Metal3 over the whole macro but Metal4 only along the supply stripes, and the wires that
+detailed routing laid between the stripes, where the global route had sent them round the crowded pin rows, broke
+the spacing to the macro's shapes and stayed (run R42). Release 2.1's route had no wire there, so signal wires
+cross the memories on Metal5 alone.
+
+The sign-off's DRC deck takes the kit's memories as black boxes and does not judge one memory's shapes against
+another's; on release 2.1's layout it passed. The own gap check therefore cuts every gap between two memories
+within 10 um of each other out of the final GDS, with 10 um of layout round it, runs the kit's main and extra
+rules on each cut, flat and without the density rules, which the whole layout's run judges, and fails on any
+marker that reaches into a gap. On release 2.1's GDS it fails six of the eight gaps on NW.b, M1.b and M2.b, and on
+two of the kit's two-port memories abutted it fails on NW.b and M2.b, while it passes the same two 2.52 um apart.
+It passes all eight gaps of release 2.1.1's GDS (run R43).
 
 Power grid
 ~~~~~~~~~~
@@ -797,7 +855,7 @@ Each net is fed at four TopMetal1 points: on its westmost strap over macro rows 
 strap over rows 1 and 2, below the keep-out. Feeds at a quarter of the height landed in the spines, where the
 current first ran north or south on a single strap. The straps keep their places from the die's west edge, so
 for this outline the feed points are VDD at x = 15 and 2,415 um and VSS at x = 45 and 2,445 um, at the middle
-of the macro rows, y = 172.01 and 1,048.97 um (west) and 172.01 and 712.51 um (east). The grid stage prints them,
+of the macro rows, y = 172.01 and 1,051.49 um (west) and 172.01 and 712.51 um (east). The grid stage prints them,
 and the sign-off configuration takes them as the drop analysis's sources; a flow step fails when the two
 differ.
 
@@ -915,3 +973,9 @@ Release 2.1 is a full-mask respin for power, with release 2.0's function at the 
 bench. Register groups that hold in most cycles stand behind 61 new clock gates (Clocks, resets and modes), the
 banks' unit gate becomes one gate per bank, and the ECO evens out the clock tree (Clock tree). The
 outline, the pins, the macros, the grid and the feed points are those of release 2.0.
+
+Release 2.1.1 corrects release 2.1's layout, whose memories abutted along six edges and broke NW.b, M1.b and M2.b
+there. The memories stand apart (Gaps between memories), so column 2 lies 1.92 um further west and row 3 2.52 um
+further north, the vertical channel is 1.92 um narrower and spine B 2.52 um lower. The RTL, the netlist's
+function, the outline and the grid's straps are release 2.1's. The west feed points over row 3 move north with it,
+to y = 1,051.49 um, and the pins take new places along their edges.

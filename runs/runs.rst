@@ -478,3 +478,23 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill
      - 771,588
      - R41: release run of 2.1 at commit 6e33adc
+   * - R42 memories apart: the kit's decks on release 2.1's gaps, six floorplan and ECO trials
+     - d18671a, 360a011
+     - filled layout; sign-off's slack, electrical and clocks
+     - +0.108
+     - 0.00
+     - +0.081 fast
+     - 94 gcells
+     - 0 router markers; own gap check clean (release 2.1: 6 of 8 gaps fail)
+     - not measured
+     - R42: memories apart
+   * - R43 release run of 2.1.1, ``make signoff`` from a fresh clone
+     - 360a011
+     - SIGNOFF PASS; every own check passes, the gap check among them
+     - +0.108
+     - 0.00
+     - +0.081 fast
+     - 94 gcells
+     - 0 router markers; kit DRC and LVS clean with fill; own gap check clean
+     - 772,822
+     - R43: release run of 2.1.1 at commit 360a011
