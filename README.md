@@ -111,11 +111,14 @@ chains, spare cells and decap, clocks, GDS inside the outline with its keep-out 
 memories, abstract, feed points, the GDS stage's Activ window, channel) pass on the release layout and each fails
 on its cases; the bank, window and memory wrapper benches pass and fail on their faulty copies.
 
-Open: `tb/pending` holds one row, `microburst:drc`, whose reason starts with 'tool:'. The sign-off command's DRC
-checks nothing inside the kit's memories, so it cannot judge one memory's NWell, Metal1 and Metal2 against the
-memory beside it; it passed release 2.1's GDS. The own gap check (`make final-macro-gaps`) runs the kit's main and
-extra rules on every gap between two memories and stands in for that part. The sign-off command notes that nothing
-fails under the row, since its own DRC passes.
+Open: `tb/pending` holds two rows. `microburst:drc`, whose reason starts with 'tool:': the sign-off command's DRC
+checks nothing inside the kit's memories, so it cannot judge one memory's NWell, Metal1 and Metal2 against the memory
+beside it; it passed release 2.1's GDS. The own gap check (`make final-macro-gaps`) runs the kit's main and extra
+rules on every gap between two memories and stands in for that part. The sign-off command notes that nothing fails
+under the row, since its own DRC passes. `channel_crossings` is the flow check's count of nets with pins in both
+spines, which misses the narrower channel's budget (Targets and results, crossings of the channel) while the routed
+channel keeps its ECO reserve (Targets and results, channel's ECO reserve); no attempt to bring the count down was
+made.
 
 Weak points: the global route's overflow moves far with any change of the memories' places, from 9 gcells over
 capacity on release 2.1's floorplan to between 21 and 209 on seven others with the same netlist (run record R42).
