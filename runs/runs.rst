@@ -498,3 +498,14 @@ uncertainty; before the clock tree it uses ideal clocks. Area is standard-cell a
      - 0 router markers; kit DRC and LVS clean with fill; own gap check clean
      - 772,822
      - R43: release run of 2.1.1 at commit 360a011
+   * - R44 releases 2.1.1 and 2.1 rebuilt on a new machine; sign-off's deck on release 2.1's GDS again
+     - 20b6bc7 (design 360a011), 6e33adc
+     - SIGNOFF PASS at 2.1.1 with R43's final DEF and figures; sign-off's deck 1.6d passes release 2.1's GDS, the
+       own gap check fails 6 of its 8 gaps
+     - +0.108
+     - 0.00
+     - +0.081 fast
+     - 94 gcells
+     - 0 router markers; kit DRC and LVS clean with fill; own gap check clean
+     - 772,822
+     - R44: releases 2.1.1 and 2.1 rebuilt on a new machine, and the sign-off deck on release 2.1's gaps again

@@ -63,9 +63,10 @@ today's lock. Release 2.0's power goal was 100 mW; `make signoff` at 1729449 hol
 
 Every figure comes from run R43, one `make signoff` from a fresh clone of commit 360a011 with `build/` empty and
 the locked limits beside it (run record R43; the sign-off command's figures are in the runs folder's sign-off
-table). Its final DEF is the same to the byte as that of the trial that run record R42 kept. Release 2.1's figures
-are those of its release runs R40 and R41, release 2.0's those of R27, and the power breakdown and measures are
-run R28's.
+table). Its final DEF is the same to the byte as that of the trial that run record R42 kept. Run R44 repeated
+`make signoff` from a fresh clone of commit 20b6bc7 on a new machine: SIGNOFF PASS, every own check passing, the
+same final DEF and the same sign-off figures to the last digit. Release 2.1's figures are those of its release
+runs R40 and R41, release 2.0's those of R27, and the power breakdown and measures are run R28's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -113,12 +114,12 @@ on its cases; the bank, window and memory wrapper benches pass and fail on their
 
 Open: `tb/pending` holds two rows. `microburst:drc`, whose reason starts with 'tool:': the sign-off command's DRC
 checks nothing inside the kit's memories, so it cannot judge one memory's NWell, Metal1 and Metal2 against the memory
-beside it; it passed release 2.1's GDS. The own gap check (`make final-macro-gaps`) runs the kit's main and extra
-rules on every gap between two memories and stands in for that part. The sign-off command notes that nothing fails
-under the row, since its own DRC passes. `channel_crossings` is the flow check's count of nets with pins in both
-spines, which misses the narrower channel's budget (Targets and results, crossings of the channel) while the routed
-channel keeps its ECO reserve (Targets and results, channel's ECO reserve); no attempt to bring the count down was
-made.
+beside it; it passed release 2.1's GDS in run R42 and again at version 1.6d in run R44. The own gap check (`make
+final-macro-gaps`) runs the kit's main and extra rules on every gap between two memories and stands in for that part.
+The sign-off command notes that nothing fails under the row, since its own DRC passes. `channel_crossings` is the
+flow check's count of nets with pins in both spines, which misses the narrower channel's budget (Targets and results,
+crossings of the channel) while the routed channel keeps its ECO reserve (Targets and results, channel's ECO
+reserve); no attempt to bring the count down was made.
 
 Weak points: the global route's overflow moves far with any change of the memories' places, from 9 gcells over
 capacity on release 2.1's floorplan to between 21 and 209 on seven others with the same netlist (run record R42).
