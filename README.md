@@ -13,21 +13,22 @@ transform memories in four rows around two horizontal spines and one vertical ch
 next; the fuse-bank keep-out in the northeast corner with the Activ apron west of it; output pins on the east edge
 at the upper spine. The supply grid and fill are not drawn.*
 
-This is release 2.1.1, the design of commit 360a011; later commits change the flow check's reading of the open
-list, the open list, documents and records, not the design or the layout. Release 2.1.1 corrects release 2.1's layout, whose memories abutted along six edges: there one memory's
-NWell, Metal1 and Metal2 stood closer to the next memory's than the kit's rules allow (NW.b, M1.b, M2.b). The sign-off
-command's DRC takes the kit's memories as black boxes and passed that GDS (run record R42). The memories now stand
-1.92 um apart between columns 2 and 3 and 2.52 um apart between rows 2 and 3 and between the two-port memories
-(specification, Gaps between memories), and an own check cuts every gap between memories out of the final GDS and
-runs the kit's main and extra rules on it. Column 2 moves into the vertical channel and row 3 into spine B, so the
-west feed points over row 3 and the pins along the east and south edges move; the RTL, the function at the ports,
-the outline and the TopMetal1 straps are release 2.1's. The new placement needed two changes to close: Metal4 is
-closed to signal wires over the memories, whose LEF leaves it open between their supply stripes, and the ECO makes
-the weakest buffers and inverters of nets over 2 mm the 8x cell, since the layout tool reads such nets short of
-sign-off (run record R42). `make signoff` from a fresh clone ends with status 0: the sign-off command ends
-**SIGNOFF PASS** with all 29 checks, the power goal of 85 mW among them (80.2 mW), and every own check passes, the
-gap check among them. The open list `tb/pending` names the sign-off deck's black-box view of the memories, for
-which the gap check stands in, and one miss of the flow check, the count of nets across the narrower channel.
+This is release 2.1.1, the design of commit 360a011; later commits change the flow check's reading of the open list,
+the open list, documents and records, not the design or the layout. Release 2.1.1 corrects release 2.1's layout,
+whose memories abutted along six edges: there one memory's NWell, Metal1 and Metal2 stood closer to the next memory's
+than the kit's rules allow (NW.b, M1.b, M2.b). The sign-off command's DRC takes the kit's memories as black boxes and
+passed that GDS (run record R42). The memories now stand 1.92 um apart between columns 2 and 3 and 2.52 um apart
+between rows 2 and 3 and between the two-port memories (specification, Gaps between memories), and an own check cuts
+every gap between memories out of the final GDS and runs the kit's main and extra rules on it. Column 2 moves into
+the vertical channel and row 3 into spine B, so the west feed points over row 3 and the pins along the east and south
+edges move; the RTL, the function at the ports, the outline and the TopMetal1 straps are release 2.1's. The new
+placement needed two changes to close: Metal4 is closed to signal wires over the memories, whose LEF leaves it open
+between their supply stripes, and the ECO makes the weakest buffers and inverters of nets over 2 mm the 8x cell,
+since the layout tool reads such nets short of sign-off (run record R42). `make signoff` from a fresh clone ends with
+status 0: the sign-off command ends **SIGNOFF PASS** with all 29 checks, the power goal of 85 mW among them (80.2
+mW), and every own check passes, the gap check among them. The open list `tb/pending` names the sign-off deck's
+black-box view of the memories, for which the gap check stands in, and one miss of the flow check, the count of nets
+across the narrower channel.
 
 Release 2.1 is a full-mask respin of release 2.0 for power: at most 85 mW in the workload's peak window, where
 release 2.0 took 91.6 mW. Its function at the ports, its bank schedule and its bench are release 2.0's. Inside,
@@ -122,41 +123,41 @@ crossings of the channel) while the routed channel keeps its ECO reserve (Target
 reserve); no attempt to bring the count down was made.
 
 Weak points: the global route's overflow moves far with any change of the memories' places, from 9 gcells over
-capacity on release 2.1's floorplan to between 21 and 209 on seven others with the same netlist (run record R42).
-The release is at 94, under the guard of 100, and detailed routing took 41 iterations to close, where release 2.1
-took 9, so a later change of the floorplan or the netlist may need another look at spine A's pin rows. The long-net
-rule makes up for the layout tool's short reading of long wires on the weakest drivers only; a net of a larger
-driver or a register can still read worse in sign-off, which judges them all. Setup slack is +0.108 ns, on the readout's accumulator clear to bank 3's address, against
-release 2.1's +0.582 ns. The gap check judges the gaps between memories only; a memory's edge against standard
-cells, fill and wires is left to the sign-off command's DRC, which checks spacing to the memories' metal. The
-ECO makes clock buffers of late branches one size larger, and cells that its repair makes wider take room too, by
-moving the cells beside them up to 150 um along their row or the two rows either side and removing decap cells; a
-cell that grows with no room is legalized with every other cell locked and taken back if it moves over 20 um. The
-ECO guarantees none of the clock bounds by itself, and the own clock check holds the final layout to them. The
-layout tool's timer leaves the slew of nets that the constraints hold constant unjudged, so the ECO lifts the scan
-enable's case while it repairs slew; any other constant net would go unseen there, while sign-off judges them all.
-The ECO's setup repair works to a margin of 0.20 ns on its own extraction (run R34). The readout's word flag is
-clocked in spine A while the spine rules place it in spine B. The equality of the two window ends is checked in
-simulation, not proved. Leaving BIST mode in the cycle after a read request still lets the compare three cycles
-later run against the last word read (the memory bench keeps that word equal to the background), as in release
-2.0; the bench enters and leaves BIST only in reset. The power figure counts a flop's clock pin at 4.5 uW where the
-placement estimate's timer reads 2.2 uW for the same Liberty (run R28); sign-off's is the figure held to the goal.
-What the chip team must check is listed in the integration notes.
+capacity on release 2.1's floorplan to between 21 and 209 on seven others with the same netlist (run record R42). The
+release is at 94, under the guard of 100, and detailed routing took 41 iterations to close, where release 2.1 took 9,
+so a later change of the floorplan or the netlist may need another look at spine A's pin rows. The long-net rule
+makes up for the layout tool's short reading of long wires on the weakest drivers only; a net of a larger driver or a
+register can still read worse in sign-off, which judges them all. Setup slack is +0.108 ns, on the readout's
+accumulator clear to bank 3's address, against release 2.1's +0.582 ns. The gap check judges the gaps between
+memories only; a memory's edge against standard cells, fill and wires is left to the sign-off command's DRC, which
+checks spacing to the memories' metal. The ECO makes clock buffers of late branches one size larger, and cells that
+its repair makes wider take room too, by moving the cells beside them up to 150 um along their row or the two rows
+either side and removing decap cells; a cell that grows with no room is legalized with every other cell locked and
+taken back if it moves over 20 um. The ECO guarantees none of the clock bounds by itself, and the own clock check
+holds the final layout to them. The layout tool's timer leaves the slew of nets that the constraints hold constant
+unjudged, so the ECO lifts the scan enable's case while it repairs slew; any other constant net would go unseen
+there, while sign-off judges them all. The ECO's setup repair works to a margin of 0.20 ns on its own extraction (run
+R34). The readout's word flag is clocked in spine A while the spine rules place it in spine B. The equality of the
+two window ends is checked in simulation, not proved. Leaving BIST mode in the cycle after a read request still lets
+the compare three cycles later run against the last word read (the memory bench keeps that word equal to the
+background), as in release 2.0; the bench enters and leaves BIST only in reset. The power figure counts a flop's
+clock pin at 4.5 uW where the placement estimate's timer reads 2.2 uW for the same Liberty (run R28); sign-off's is
+the figure held to the goal. What the chip team must check is listed in the integration notes.
 
 ## Building
 
 `make ci` is the test command; `.ci/run` installs what it needs and calls it. It runs the model's self-test, the
-sign-off command on the lock, the design description and the bench with coverage and mutants, the flow through
-global placement with its own checks (among them the feed point check), the equivalence of that netlist with the
-RTL, the early sign-off run on the placed layout, the bank, window and memory wrapper benches with their faulty
-copies, the gate faults under the bench, the cases of the power breakdown and the load shares, and the cases of the
-gap check on two of the kit's two-port memories. `make place`, `make route`, `make fill`, `make gds` and `make views` run the flow in `build/flow`.
-`make signoff` builds every stage from a clean checkout, runs the sign-off command in full on
+sign-off command on the lock, the design description and the bench with coverage and mutants, the flow through global
+placement with its own checks (among them the feed point check), the equivalence of that netlist with the RTL, the
+early sign-off run on the placed layout, the bank, window and memory wrapper benches with their faulty copies, the
+gate faults under the bench, the cases of the power breakdown and the load shares, and the cases of the gap check on
+two of the kit's two-port memories. `make place`, `make route`, `make fill`, `make gds` and `make views` run the flow
+in `build/flow`. `make signoff` builds every stage from a clean checkout, runs the sign-off command in full on
 `signoff/microburst.toml` with `--record`, and then every own check; it fails if any of them fails. `make
 access-counts` counts the memory accesses in the workload's peak window, `make load-shares` the edges at which each
 gated register group loads there, `make power-breakdown POWER_RUN=build/signoff/microburst` takes sign-off's power
-apart by unit, kind and clock gate, and `make power-estimate` estimates a placed layout's power with the RTL
-bench's activity.
+apart by unit, kind and clock gate, and `make power-estimate` estimates a placed layout's power with the RTL bench's
+activity.
 
 The project needs the machine's `signoff` command (the project's sign-off), the IHP SG13G2 kit in `$PDK_ROOT`,
 OpenROAD, Verilator and Python 3 with KLayout's module. The synthesis, layout, simulation and equivalence tools,
